@@ -1,0 +1,40 @@
+# Mokpo-XIC build
+SHELL := /bin/bash
+export TMPDIR := /tmp
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci cases function early check-floorplan signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# Regenerate the testbench cases from the model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Run the bench, coverage-free checks and mutants
+function:
+	signoff run signoff/xic.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+# Hold the placed design's constraints to the limits
+early: place
+	signoff run signoff/xic.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
+
+# Hold the placed design to the floorplan
+check-floorplan: place
+	$(FLOW_OPENROAD) -exit scripts/check_floorplan.tcl
+
+# Continuous integration
+ci:
+	@passed=0; failed=0; \
+	for step in function place early check-floorplan; do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,271 @@
+Mokpo-XIC interface
+===================
+
+This is what you see at the ports and registers of the block. The processing
+and the alignment rules behind them are in the Mokpo-XIC specification.
+
+Ports
+-----
+
+In the table, l runs from 0 to 5. Every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - edge
+     - description
+   * - clk_core
+     - in
+     -
+     - west
+     - core clock, 133 MHz
+   * - clk_cfg
+     - in
+     -
+     - west
+     - register port clock, 50 MHz, asynchronous to clk_core
+   * - rst_core_n
+     - in
+     - async
+     - west
+     - core reset, active low
+   * - rst_cfg_n
+     - in
+     - async
+     - west
+     - register port reset, active low
+   * - dmd<l>_valid
+     - in
+     - clk_core
+     - north
+     - sample of link l present in this cycle
+   * - dmd<l>_i[11:0], dmd<l>_q[11:0]
+     - in
+     - clk_core
+     - north
+     - equalized sample
+   * - dmd<l>_tag[7:0]
+     - in
+     - clk_core
+     - north
+     - frame tag of the sample
+   * - dcd<l>_valid
+     - out
+     - clk_core
+     - south
+     - decoder output of link l present in this cycle
+   * - dcd<l>_i[11:0], dcd<l>_q[11:0]
+     - out
+     - clk_core
+     - south
+     - cancelled sample, saturated to 12 bits
+   * - dcd<l>_sym[7:0]
+     - out
+     - clk_core
+     - south
+     - final decision, I index in bits 7:4, Q index in bits 3:0
+   * - dcd<l>_tag[7:0]
+     - out
+     - clk_core
+     - south
+     - frame tag of the symbol
+   * - cfg_req
+     - in
+     - clk_cfg
+     - west
+     - request level
+   * - cfg_we
+     - in
+     - clk_cfg
+     - west
+     - 1 for a write
+   * - cfg_addr[7:0]
+     - in
+     - clk_cfg
+     - west
+     - register address
+   * - cfg_wdata[31:0]
+     - in
+     - clk_cfg
+     - west
+     - write data
+   * - cfg_ack
+     - out
+     - clk_cfg
+     - west
+     - acknowledge level
+   * - cfg_rdata[31:0]
+     - out
+     - clk_cfg
+     - west
+     - read data, valid while cfg_ack is high
+   * - test_mode
+     - in
+     - static
+     - west
+     - 1 in shift and capture
+   * - scan_en
+     - in
+     - static in func
+     - west
+     - scan shift enable
+   * - scan_in[7:0]
+     - in
+     - clk_core
+     - west
+     - scan chain inputs
+   * - scan_out[7:0]
+     - out
+     - clk_core
+     - west
+     - scan chain outputs, low until scan is inserted
+
+The north pins are in the order dmd0 to dmd5 from west to east, and the south
+pins dcd0 to dcd5 alike.
+
+Demodulator input
+-----------------
+
+The interface has no back-pressure. A sample is taken in every cycle in which
+dmd<l>_valid is high, and a link may present at most one sample in any 13
+cycles. The tag follows the frame rule of the specification: position p of the
+frame carries tag p, except position 1, which carries the frame number. The
+input budget is 3.0 ns after clk_core.
+
+Decoder output
+--------------
+
+dcd<l>_valid is high for one cycle for each symbol of link l that was joined
+for its aligned read. The other outputs of the link change only in that cycle
+and hold their value until the next one. All joined links of one symbol give
+their outputs in the same cycle, 16 cycles after the aligned read of the
+symbol. The output budget is 3.4 ns before clk_core.
+
+Register port
+-------------
+
+The port is a four-phase handshake in clk_cfg:
+
+#. You set cfg_addr, cfg_we and cfg_wdata and raise cfg_req, and hold them
+   until cfg_ack is high.
+#. The block raises cfg_ack. For a read, cfg_rdata is valid from that edge.
+#. You lower cfg_req, at any time after cfg_ack rose.
+#. The block lowers cfg_ack. cfg_rdata and cfg_ack hold until then.
+
+You may raise cfg_req again in the cycle after cfg_ack falls. An access
+takes up to about 14 clk_core cycles plus two synchronizer delays in each
+direction. The budget is 10 ns on inputs and outputs against clk_cfg.
+
+Registers
+---------
+
+Every register is 32 bits wide. A read has no side effect. Unused bits and
+unlisted addresses read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - lane x 32 + slot x 4 + k (lane 0..5, slot 0..4, k 0..3)
+     - TAP
+     - RW
+     - undefined
+     - tap h(lane, slot, k): re in bits 31:16, im in bits 15:0
+   * - 0xC0
+     - LINK_ENABLE
+     - RW
+     - 0
+     - bit l enables link l
+   * - 0xC1
+     - ADAPT_ENABLE
+     - RW
+     - 0
+     - bit l enables LMS adaptation of lane l
+   * - 0xC2
+     - STEP_SHIFT
+     - RW
+     - 0x00444444
+     - bits 4l+3:4l give mu of lane l (dH = P / 2^mu)
+   * - 0xC3
+     - LINK_STATE
+     - RO
+     - 0
+     - bits 5:0 links in run, bit 8 set while any link is in run
+   * - 0xC4
+     - SYMBOL_COUNT
+     - RO
+     - 0
+     - aligned reads since the core reset, wrapping at 2^32
+   * - 0xC5
+     - READ_POSITION
+     - RO
+     - 0
+     - position p of the next read in bits 7:0, frame f in bits 15:8
+   * - 0xC8 + l
+     - ALIGN_STATUS
+     - RW
+     - 0
+     - link l: tag errors in bits 15:0, overflows in bits 23:16, overdue
+       drops in bits 31:24, each saturating. A write of any value clears all
+       three.
+   * - 0xD0 + l
+     - ERASE_THRESHOLD
+     - reserved
+     - 0
+     - reliability threshold of the final drop, reads zero in the base
+   * - 0xD8 + l
+     - ERASE_COUNT
+     - reserved
+     - 0
+     - erasure count of the final drop, reads zero in the base
+
+Tap addresses lane x 32 + 20 to lane x 32 + 31 are unused.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - tap write and an LMS update of the same word
+     - the register write wins. It cancels every LMS update of that word that
+       has been computed and not yet written (see Final error and LMS in the
+       specification).
+   * - tap write and remodulation of a running lane
+     - the write is made in port cycle 8 of the slot. Symbols after it use
+       the new value from the symbol given in Tap memory schedule.
+   * - tap read of a running lane while it adapts
+     - the value returned is the word as stored in port cycle 8, which
+       includes every LMS update written before that cycle.
+   * - tap access to a disabled lane
+     - made at once through the tap clock gate. The lane produces no output
+       and makes no decision.
+   * - LINK_ENABLE write during traffic
+     - takes effect at the next aligned read. A link cannot be enabled and
+       disabled within one symbol.
+   * - ALIGN_STATUS clear and a counted event in the same cycle
+     - the clear wins, and that event is not counted.
+   * - ADAPT_ENABLE or STEP_SHIFT write during traffic
+     - used for the update of the first symbol whose slot starts after the
+       write. The order against a symbol in progress is free.
+   * - request during a core reset
+     - not acknowledged until the core is out of reset. The request is then
+       carried out once.
+   * - core reset after cfg_ack rose
+     - cfg_ack and cfg_rdata hold until cfg_req falls. The request is not
+       repeated.
+   * - clk_cfg reset during an access
+     - cfg_ack falls at once. The core completes the access. No new request
+       is taken until the core has withdrawn its acknowledge.
+   * - tap access in the first cycle after a core reset ends
+     - carried out normally. The tap memory content is undefined until it is
+       written.

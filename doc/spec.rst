@@ -1,0 +1,668 @@
+Mokpo-XIC specification
+=======================
+
+Mokpo-XIC is the cross-link interference canceller of a six-link 256-QAM
+backhaul hub modem. It sits between the six demodulators, which abut its north
+edge, and the six LDPC decoders on its south edge. Every receiver of the hub
+hears the other five transmitters, so the block removes from each link's
+equalized sample the interference that the other links' symbols cause, using
+decisions on those symbols. It is one flat block (top module ``xic``) in IHP
+SG13G2 with clk_core at 133 MHz.
+
+This document is the reference for the RTL, the reference model and the
+testbench. The ports and registers are tabulated in the interface description
+(Mokpo-XIC interface), which also gives the outcome of every pair of requests
+that can meet.
+
+Processing
+----------
+
+For symbol n of victim link v, the interference from the five other links is
+the sum over interferer slots s = 0..4 and delays k = 0..3 of h(v,s,k) times
+d_i(n-k), where i is the link in slot s. Slot s of lane v holds link s when
+s < v and link s+1 otherwise, so lane 2 sees links 0, 1, 3, 4 and 5 in slots 0
+to 4.
+
+Each symbol is processed in two iterations:
+
+#. The aligned sample y_v(n) is sliced, giving the decision d0_v(n).
+#. Iteration 1 subtracts the remodulated interference of the d0 decisions
+   (k = 0) and of the final decisions of the three earlier symbols (k = 1 to 3)
+   and slices the result, giving d1_v(n).
+#. Iteration 2 does the same with the d1 decisions in place of d0 for k = 0.
+   Its slice is the final decision d_v(n), and its difference is the cancelled
+   sample c_v(n).
+#. The decoder receives c_v(n), d_v(n) and the frame tag of the symbol.
+#. The LMS unit adapts one tap word of lane v from the final error
+   e_v(n) = c_v(n) minus the level of d_v(n).
+
+Number formats
+--------------
+
+All values are two's complement integers. The scale is fixed by the constellation:
+one level step is 128 LSB of the sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - meaning
+   * - sample y (dmd i, q)
+     - 12 bits
+     - level L at 64 x L LSB, L odd in -15..15, full scale plus or minus 2048
+   * - decision index (I or Q)
+     - 4 bits, unsigned
+     - x = 0..15, level L = 2x - 15
+   * - decision as remodulated
+     - 5 bits per axis
+     - L, or 0 for a masked link
+   * - tap H (re and im)
+     - 16 bits
+     - coupling H / 2^14, range -2 to just under 2
+   * - accumulator
+     - at least 26 bits per axis
+     - exact sum of H x L products
+   * - cancelled sample c
+     - 19 bits inside, 12 bits at the decoder port
+     - saturated to -2048..2047 at the port
+   * - error E
+     - 12 bits
+     - saturated to -2048..2047
+
+Remodulation and the cancelled sample
+-------------------------------------
+
+For each tap (s, k) of lane v, with H = Hr + jHi and the decision
+D = Lr + jLi of link i for symbol n-k, the complex product H x D is
+(Hr Lr - Hi Li) + j(Hr Li + Hi Lr). The products are exact integers. Writing
+A1 for the sum of all 20 products with D0 at k = 0 and A2 for the same sum
+with D1 at k = 0, each per axis:
+
+* c1 = y - ((A1 + 128) >>> 8)
+* c2 = y - ((A2 + 128) >>> 8)
+
+where >>> is the arithmetic shift, so the interference is rounded half up to
+the sample LSB. Because every sum is exact, A2 can be formed either from a
+held k = 1..3 partial sum or as A1 plus the sum of H(s,0) x (D1 - D0). Both
+give the same bits.
+
+Slicer
+------
+
+The slicer maps a value x of any width, per axis, to the index
+
+    index = min(15, max(0, floor((x + 1024) / 128)))
+
+so each decision boundary lies halfway between two levels, a value on a
+boundary goes to the upper level, and values beyond the outer levels saturate
+to index 0 or 15. The level of index x is 128x - 960 LSB. The d0 slicer works on
+y, the iteration 1 slicer on c1 and the iteration 2 slicer on c2.
+
+Masked links
+------------
+
+A link is joined for symbol n when it takes part in the aligned read of that
+symbol and its stored tag passes the check (see Alignment). The decisions d0,
+d1 and d of a link that is not joined for symbol n are zero (L = 0 on both
+axes) wherever other lanes use them, including the history of later symbols.
+Such a link gives no decoder output and no LMS update for symbol n.
+
+Each lane keeps the final decisions of its five interferers for the three
+symbols before the one in progress. A lane that is enabled starts with this
+history at zero, and while it stays enabled the history is updated on every
+symbol that the block reads, whether or not its own link is joined.
+
+Final error and LMS
+-------------------
+
+For a joined lane v with adaptation enabled, the error of symbol n is
+
+    E = sat12(c2 - (128 x index(d) - 960))    per axis
+
+The tap words step through words 0 to 9 in turn, one word per symbol read,
+for all lanes together. The word of symbol n is the count of symbols read
+since the core reset, modulo 10. For each of the two taps (s, k) in that word,
+with D the final decision of link i for symbol n-k (zero where masked),
+
+    P = E x conj(D) = (Er Lr + Ei Li) + j(Ei Lr - Er Li)
+    dH = (P + 2^(mu-1)) >>> mu   for mu > 0, and P for mu = 0
+    H = sat16(H + dH)            per axis
+
+where mu is the lane's step shift (STEP_SHIFT register). A lane whose link is
+not joined for symbol n, or whose adaptation is off, makes no update.
+
+The update computed from symbol n is first used by symbol n+3 for all ten
+words. To reach one offset, words 5 to 7 are written during the slot of
+symbol n+1 and the other words during the slot of symbol n+2 (see Tap memory
+schedule). While no symbol is read, pending updates wait for the next symbol
+slots.
+
+A register-port write to a tap word cancels any LMS update of that word that
+has been computed and not yet written. The update from symbol n counts as
+computed from the end of the slot of symbol n.
+
+Tap memory
+----------
+
+Each lane stores its 20 taps two to a word in a 64x64 SRAM. A tap is 32 bits,
+{re[15:0], im[15:0]}. Bits 31:0 of a word hold the first tap of the pair and
+bits 63:32 the second. The pairs follow the order in which the slot uses them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 31:0
+     - bits 63:32
+     - used in cycle
+   * - 0
+     - h(0,0)
+     - h(1,0)
+     - 0
+   * - 1
+     - h(1,1)
+     - h(2,1)
+     - 1
+   * - 2
+     - h(3,1)
+     - h(4,1)
+     - 2
+   * - 3
+     - h(4,0)
+     - h(0,1)
+     - 3
+   * - 4
+     - h(2,0)
+     - h(3,0)
+     - 4
+   * - 5
+     - h(0,2)
+     - h(1,2)
+     - 5
+   * - 6
+     - h(2,2)
+     - h(3,2)
+     - 6
+   * - 7
+     - h(4,2)
+     - h(0,3)
+     - 7
+   * - 8
+     - h(1,3)
+     - h(2,3)
+     - 11
+   * - 9
+     - h(3,3)
+     - h(4,3)
+     - 12
+
+Words 10 to 63 are not used. The register port addresses a tap as
+lane x 32 + slot x 4 + k and is decoded through this map. The memory content
+is undefined after a core reset, because the reset can meet a write, so taps
+must be loaded after every core reset.
+
+Symbol slot
+-----------
+
+A symbol slot is 13 cycles of clk_core. Cycle 0 is the cycle in which the final
+decision d(n-1) crosses the crossbar. Every step ends in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - multiply-accumulate units (MACS = 2)
+     - crossbar
+   * - -3
+     - aligned read address of y(n) in all six buffers
+     -
+   * - -2
+     - y(n) captured at the SRAM pins, d0 = slice of y(n), tag check
+     -
+   * - -1
+     -
+     - d0(n) and the joined mask to all lanes
+   * - 0
+     - two k = 0 taps with d0
+     - d(n-1) to all lanes
+   * - 1 to 3
+     - five k = 1 taps with d(n-1), one k = 0 tap with d0
+     -
+   * - 4
+     - two k = 0 taps with d0
+     -
+   * - 5
+     - last accumulate
+     -
+   * - 6
+     - combine and slice, giving d1(n)
+     -
+   * - 7
+     -
+     - d1(n) to all lanes
+   * - 8 to 10
+     - five k = 0 taps with d1
+     -
+   * - 11
+     - last accumulate
+     -
+   * - 12
+     - combine and slice, giving d(n) and c(n), loaded into the output and
+       crossbar registers
+     -
+
+The ten k = 2 and k = 3 taps of symbol n+1 use the free multiplier slots of
+cycles 5, 6, 7, 11 and 12. They use d(n-1) and d(n-2), which are known then.
+
+Two budgets have no spare cycle, so no stage may be added inside them. The
+recursion from d(n-1) to d(n) is 13 cycles, equal to the slot. The latency from
+the address edge of the aligned read to the output register is 16 cycles,
+which is the limit. Both are held by assertions in the RTL.
+
+Successive reads are at least 13 cycles apart. A read is made at the first
+cycle that the alignment rules allow, so the slots of consecutive symbols need
+not be back to back. The lane holds y(n) and tag(n) until cycle 12, after the
+aligned read of y(n+1) has started.
+
+With MACS = 3 the slot is 11 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - multiply-accumulate units (MACS = 3)
+   * - 0
+     - three k = 0 taps with d0, while d(n-1) crosses
+   * - 1
+     - three k = 1 taps with d(n-1)
+   * - 2
+     - two k = 1 taps, one k = 0 tap
+   * - 3
+     - one k = 0 tap
+   * - 4
+     - last accumulate
+   * - 5
+     - combine and slice, giving d1(n)
+   * - 6
+     - d1(n) to all lanes
+   * - 7 and 8
+     - five k = 0 taps with d1
+   * - 9
+     - last accumulate
+   * - 10
+     - combine and slice, giving d(n)
+
+With three units a word read feeds one and a half cycles, so the word map is
+paired afresh and the port carries ten reads and one write in 11 cycles. A
+register-port tap read is then served from the word as it is read for
+remodulation, and a tap write takes the LMS write cycle and delays that
+lane's LMS update by one symbol. MACS = 2 is the implemented setting (see
+Size).
+
+Tap memory schedule
+-------------------
+
+A read whose address is applied in port cycle p gives data in cycle p+1, where
+it is captured by a register at the SRAM pins. In the slot of symbol n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port cycle
+     - use
+   * - 12 of the previous slot
+     - read word 0 (symbol n)
+   * - 0 to 3
+     - read words 1 to 4 (symbol n)
+   * - 4 to 6
+     - read words 5 to 7 (symbol n+1)
+   * - 7
+     - LMS write of words 0 to 4, 8 and 9 (update of symbol n-2)
+   * - 8
+     - register-port access
+   * - 9
+     - LMS write of words 5 to 7 (update of symbol n-1)
+   * - 10 and 11
+     - read words 8 and 9 (symbol n+1)
+
+The LMS takes the old value of each word from its remodulation read, and no
+other write can fall between that read and the LMS write except a
+register-port write in port cycle 8, which cancels the update. Outside a
+symbol slot the port is free, and a register-port access is made at once.
+
+A register-port tap write in port cycle 8 of the slot of symbol n is first
+used by symbol n+1 for words 0 to 4, 8 and 9 and by symbol n+2 for words 5 to
+7. A write made while no slot uses the port is first used by the next symbol
+read for words 0 to 4, and by the symbol after it for words 5 to 9, whose
+values for the next symbol were read in the last slot.
+
+Frame tag
+---------
+
+The 8-bit tag of a symbol gives its position in a frame of 256 symbols, and
+the tag of position 1 gives the frame number instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position p in the frame
+     - tag
+   * - 0
+     - 0
+   * - 1
+     - frame number modulo 256
+   * - 2 to 255
+     - p
+
+All six demodulators count frames alike, so symbol n has the same tag on every
+link. The frame number resolves which frame a link is in when links start up
+to 256 symbols apart, which a position count alone cannot tell.
+
+Alignment
+---------
+
+Each link writes its samples in order, with their tags, into its 256-word
+alignment buffer through a two-word input queue. The block reads symbol n of
+all joined links together in one aligned read, and a common read position
+(frame f, position p) gives the tag that every word read must carry: p, or f
+at position 1.
+
+A sample presented at the rising edge t (dmd valid high) is stored and can be
+read by an aligned read whose address edge is t+3 or later. A link stores at
+most 257 samples. A sample that arrives while its link already stores 257 is
+an overflow: it is lost, the overflow is counted, and the link restarts.
+With arrivals at most one symbol apart in phase, a link that leads the slowest
+joined link by up to 256 symbols is absorbed, and a lead of 257 always
+overflows.
+
+A link is delivering while its last sample arrived at most 64 cycles ago.
+
+Each link is in one of these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - off
+     - link disabled, buffer empty
+   * - hunt
+     - enabled, discards samples until tag 0 arrives, frame unknown
+   * - lag
+     - as hunt, but the link is known to be behind the read position
+   * - open
+     - stores from its tag 0, waits for the next sample, which gives its frame
+   * - wait
+     - stores from its tag 0 with its frame number known
+   * - run
+     - joined, one word is read at every aligned read
+
+A link in hunt or lag stores the sample with tag 0 and goes to open. The next
+sample is stored too, and its tag gives the frame number, so the link goes to
+wait. To restart is to empty the buffer and go to hunt.
+
+Start. While no link is in run, the read waits until at least one link is in
+wait and every enabled link that is delivering is in wait. The latest frame F
+of the links in wait is then taken, where frame a is later than frame b when
+(a - b) modulo 256 is 1 to 127. Links in wait with frame F go to run, links in
+wait with an earlier frame empty their buffers and go to lag, and the read
+starts at (F, 0).
+
+Read. An aligned read is made at the first cycle that is at least 13 cycles
+after the previous read and at which every link in run has a word. A link in
+run that has no word and is not delivering is overdue: the drop is counted,
+the link restarts and the read goes on without it. At position 0 the read
+also waits while any link in lag or open is delivering, until a link in run
+stores 256 words, when the links still in lag go to hunt. In the read at
+position 0, links in wait with frame f go to run. While links are in run, a
+link that reaches wait with a frame that is not later than f empties its
+buffer and goes to lag, except with frame f while the next read is at
+position 0. The position (f, p) is that of the next read. It advances by
+one after each read, and the frame by one when the position wraps from 255 to
+0. When no link is left in run, the start rule applies again.
+
+Tag check. A word whose stored tag differs from the tag of the read position
+is an alignment error. It is counted, the link is not joined for that symbol,
+and it restarts.
+
+A link in wait whose frame is later than f simply waits for its frame. A link
+in hunt does not hold the read, because its frame is unknown, and a link that
+finds itself behind the read once it learns its frame goes to lag and joins
+at the next frame. A link that stays silent holds the read for at most 64
+cycles, so the other links continue.
+
+Link enable and disable
+-----------------------
+
+LINK_ENABLE changes take effect at the next aligned read, or at once while
+no link is in run. A link that is disabled goes to off at that point: its
+buffer is emptied, it is not joined for the symbol read then, its lane clears
+its output valid and crossbar decisions, and its datapath clock gate closes
+after its last symbol has left the lane. A link that is enabled goes to hunt,
+and its lane starts from cleared state. The tap memory of a disabled lane is
+kept and can be written and read through the register port, which opens the
+tap clock gate for the access.
+
+Each link has two clock gates: one for its lane's datapath, opened by the
+link enable, and one for its tap SRAM and tap access logic, opened by the
+link enable or a register-port access to that lane. Their test enable is
+scan_en.
+
+Resets
+------
+
+rst_core_n and rst_cfg_n are asserted asynchronously and released through a
+two-stage reset synchronizer in their own clock. test_mode bypasses both
+synchronizers, so the reset pins drive the flip-flops directly in test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - rst_core_n alone
+     - every clk_core register: enables, step shifts, counters, alignment
+       state, lanes, LMS, the core side of the register port. The tap
+       memories become undefined.
+     - 80 ns (four clk_cfg periods)
+   * - rst_cfg_n alone
+     - the clk_cfg side of the register port, cfg_ack and cfg_rdata
+     - 80 ns
+   * - both
+     - all of the above
+     - 80 ns each, in any order or overlap
+
+The minimum length lets the other domain's two-stage synchronizer sample the
+ready flag of the domain in reset at least once with margin, since the slower
+clock (clk_cfg, 20 ns) takes up to three periods to see it.
+
+While rst_core_n is asserted or its release has not yet passed the
+synchronizer, the block accepts no demodulator sample and gives no decoder
+output, and the register port gives no acknowledge to a request that it has
+not yet acknowledged. Demodulator samples need no handshake, so samples
+presented during a core reset are lost, and links start from hunt once they
+are enabled again.
+
+Register port handshake
+-----------------------
+
+The register port is a four-phase request/acknowledge handshake in clk_cfg.
+The clk_cfg side captures a request, holds its address, write flag and data,
+and raises an internal request level, which crosses to clk_core through a
+two-stage synchronizer. The core copies address and data into its own
+registers, completes the access, holds the read data and returns an
+acknowledge level. Once the clk_cfg side has seen that level it registers
+cfg_rdata, raises cfg_ack and lowers its request level at once. cfg_ack and
+cfg_rdata then stay until cfg_req falls and the core has lowered its
+acknowledge level, even through a core reset. Only rst_cfg_n clears that
+phase.
+
+A core reset before the acknowledge clears the core side. The clk_cfg side
+sees the core-ready flag fall, lowers its request level and presents the
+same request again once the core is ready, so a request that has not been
+acknowledged is repeated and one that has is never repeated. A register read
+has no side effect, so a repeated read is harmless, and a repeated write
+writes the same value into a core that has just been reset.
+
+A clk_cfg reset during an access does not disturb the core, which finishes
+the access with its own copy of address and data and then sees the request
+withdrawn. After a clk_cfg reset the clk_cfg side takes no new request until
+it sees the core's acknowledge level low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode func
+     - modes shift and capture
+   * - clk_core
+     - 7.52 ns (133 MHz)
+     - 40 ns
+   * - clk_cfg
+     - 20 ns, asynchronous to clk_core
+     - 40 ns, from the same tester source as clk_core
+
+The only crossings are the register port's request and acknowledge levels,
+the core-ready flag, the address, write flag and data held under the request,
+and the read data held under the acknowledge. The held values are stable
+while the level that qualifies them is seen, so they are bounded by
+set_max_delay rather than synchronized.
+
+clk_core enters on the west edge, is carried unloaded to the die centre and
+is distributed from there by a balanced H-tree into both bands. Of the 0.6 ns
+skew limit, about 0.1 ns is allowed for the trunk, 0.3 ns for the subtrees
+and 0.2 ns for the gated branches. Each SRAM is clocked no later than the
+registers that drive it.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 7.52 ns and 20 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+   * - capture
+     - 1
+     - 0
+     - 40 ns
+
+Full scan uses eight balanced chains. The chain that carries the clk_cfg
+flip-flops continues into clk_core flip-flops through a lockup latch. Until
+scan is inserted, scan_out is driven low.
+
+Timing budgets
+--------------
+
+At the slow corner (1.08 V, 125 C) a register-to-register cycle of 7.52 ns
+loses 0.225 ns of uncertainty, 5% of on-chip variation on the clock and data
+paths, about 0.45 ns of scan flip-flop clock-to-output and up to 0.5 ns of
+setup. That leaves about 6.2 ns for logic and wire between registers on one
+branch of the tree and about 5.5 ns between distant branches, where the 0.6 ns
+of skew counts too.
+
+The SRAM clock-to-output at the slow corner is 5.15 to 5.35 ns, so each read
+data bit goes straight to a capture register placed at the pin, with no logic
+between them, which leaves about 1.3 ns for the register's clock and setup.
+
+A crossbar cycle carries only wire and buffers over at most 3.8 mm (3.24 mm
+across and a channel down), about 1.8 ns. The iteration 1 slice cycle (6)
+and the d1 crossbar cycle (7) keep at least 1.5 ns of slack against the
+budget in the base revision, because the final drop adds its reliability
+gate there.
+
+The SRAMs need 0.85 to 0.91 ns of hold at their inputs at the slow corner and
+0.34 to 0.41 ns at the fast corner, so each driven SRAM input net takes about
+one delay cell. Up to 1,300 such cells are budgeted along the pin edges.
+
+The demodulator inputs arrive 3.0 ns after the clock and land in a register
+just south of the alignment strip. Each decoder output is driven straight
+from its lane's output register, so the 3.4 ns output delay leaves about
+3.9 ns for that register and up to 0.8 mm of wire through a channel. The
+register port has 10 ns in and out against clk_cfg.
+
+Throughput and latency
+----------------------
+
+With MACS = 2 the block accepts and delivers one symbol per link every 13
+cycles, 10.2 Msymbol/s at 133 MHz, when all joined links deliver at that rate.
+The latency from the address edge of the aligned read to the decoder output
+register is 16 cycles.
+
+Floorplan
+---------
+
+The outline is four times as wide as it is tall. At 51% utilization the first
+estimate of 0.75 mm2 of standard cells after scan and 0.60 mm2 of SRAM gives a
+core of about 2.6 mm2, about 3,240 by 810 um. The outline is fixed at RTL
+freeze from the measured base netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip, north to south
+     - height
+     - contents
+   * - alignment strip
+     - 119 um
+     - six 256x32 SRAMs (416.6 by 118.8 um) flush with the north edge, link l
+       in the l-th sixth of the width, pins facing south
+   * - upper band
+     - about 280 um
+     - lanes 0, 2 and 4, alignment logic and d0 slicers of all links
+   * - spine
+     - about 130 um plus halos
+     - three back-to-back pairs of 64x64 SRAMs (784.5 by 64.4 um)
+   * - lower band
+     - about 280 um
+     - lanes 1, 3 and 5, the LMS unit near the centre
+
+The width is divided into three pair columns. Column p holds lane 2p above
+the spine, lane 2p+1 below it, and the tap SRAM pair of those two lanes in the
+spine, each SRAM's pins facing its own lane (MX above the spine centre line,
+R0 below). The pairs are centred in their columns, which leaves channels of
+about 300 um between pairs and about 150 um at each end. Every vertical
+connection between the bands passes through these channels, which carry a
+partial placement blockage so that buffers, not logic, fill them. Metal5 is
+the only signal layer over an SRAM, and it runs horizontally.
+
+Signals use Metal1 to Metal5. The power grid uses Metal5 stripes across the
+whole width, which also cross the SRAMs' Metal4 supply pins, and TopMetal1
+stripes that carry the block's supply pins. TopMetal2 is left to the chip top.
+The static IR drop stays within 3% per rail.
+
+Pins: the demodulator inputs are on the north edge and the decoder outputs on
+the south edge, both in link order from west to east. The register port,
+clocks, resets and scan pins are on the west edge.
+
+Size
+----
+
+The multiply-accumulate units per lane (MACS) set the size. The base
+revision is estimated at about 31,000 cells and the final drop at about
+33,500. The first synthesis counts are recorded in the run records.
+
+Final drop
+----------
+
+The final drop adds reliability-gated remodulation. A first-iteration
+decision whose slicer error, as an L1 distance, exceeds a per-link threshold
+is remodulated as zero and excluded from tap adaptation, and each link counts
+its erasures. The thresholds and erasure counters have reserved addresses in
+the base revision. The drop closes inside the base outline, pins, macro
+placement and power grid.

@@ -1,0 +1,37 @@
+# Mokpo-XIC base revision
+include = "signoff/xic.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xic_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/xic_capture.sdc"]
+
+# scan ports exist in the RTL with scan_out tied low until scan is stitched
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the physical flow after synthesis"
+
+[power]
+workload = "test=workload"
