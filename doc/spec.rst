@@ -372,9 +372,14 @@ A sample presented at the rising edge t (dmd valid high) is stored and can be
 read by an aligned read whose address edge is t+3 or later. A link stores at
 most 257 samples. A sample that arrives while its link already stores 257 is
 an overflow: it is lost, the overflow is counted, and the link restarts.
-With arrivals at most one symbol apart in phase, a link that leads the slowest
-joined link by up to 256 symbols is absorbed, and a lead of 257 always
-overflows.
+While links run, with arrivals at most one symbol apart in phase, a link that
+leads the slowest joined link by up to 256 symbols is absorbed, and a lead of
+257 always overflows. To join, a link must have stored its tag 0 and its
+frame-number sample, so at the start and when a link rejoins from lag the
+leading link must hold one word more than its lead. A lead of up to 255
+symbols then joins in the first frame. With a lead of 256 the start is made
+without the slowest links once the leader stores 257 words, and those links
+do not join while the lead stays at 256.
 
 A link is delivering while its last sample arrived at most 64 cycles ago.
 
@@ -403,7 +408,8 @@ sample is stored too, and its tag gives the frame number, so the link goes to
 wait. To restart is to empty the buffer and go to hunt.
 
 Start. While no link is in run, the read waits until at least one link is in
-wait and every enabled link that is delivering is in wait. The latest frame F
+wait and every enabled link that is delivering is in wait, or until a link in
+wait stores 257 words. The latest frame F
 of the links in wait is then taken, where frame a is later than frame b when
 (a - b) modulo 256 is 1 to 127. Links in wait with frame F go to run, links in
 wait with an earlier frame empty their buffers and go to lag, and the read
@@ -414,7 +420,7 @@ after the previous read and at which every link in run has a word. A link in
 run that has no word and is not delivering is overdue: the drop is counted,
 the link restarts and the read goes on without it. At position 0 the read
 also waits while any link in lag or open is delivering, until a link in run
-stores 256 words, when the links still in lag go to hunt. In the read at
+stores 257 words, when the links still in lag go to hunt. In the read at
 position 0, links in wait with frame f go to run. While links are in run, a
 link that reaches wait with a frame that is not later than f empties its
 buffer and goes to lag, except with frame f while the next read is at
