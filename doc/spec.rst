@@ -415,6 +415,14 @@ of the links in wait is then taken, where frame a is later than frame b when
 wait with an earlier frame empty their buffers and go to lag, and the read
 starts at (F, 0).
 
+The start rule is checked at every edge s. It counts a link as in wait when
+its frame-number sample arrived at s-2 or earlier, and it counts the words
+that arrived before s. No start is made at s when any frame-number sample
+arrived at s-1, even if a link in wait stores 257 words. After a start at s,
+the first read has its address edge at s+5 or later. A start that waits for
+the frame-number sample of the last link, arriving at edge t, thus gives a
+first read at t+7 at the earliest.
+
 Read. An aligned read is made at the first cycle that is at least 13 cycles
 after the previous read and at which every link in run has a word. A link in
 run that has no word and is not delivering is overdue: the drop is counted,
@@ -428,6 +436,17 @@ position 0. The position (f, p) is that of the next read. It advances by
 one after each read, and the frame by one when the position wraps from 255 to
 0. When no link is left in run, the start rule applies again.
 
+Each read is decided at the edge d that is 3 cycles before its address edge,
+which is why a sample presented at edge t can be read from t+3. A link is
+overdue when it has no word and is not delivering at d, and the read that
+goes on without it is decided at d+1 or later. Its address edge is then at
+least 69 cycles after the last sample of the overdue link. For the wait at
+position 0, the link states and stored counts are those left by the samples
+that arrived before d, and delivering is judged at d. A read held by a link
+in lag or open therefore has its address edge at the earliest 4 cycles after
+the frame-number sample of that link arrives. A link in wait with frame f joins
+the read at position 0 when its frame-number sample arrived at d or earlier.
+
 Tag check. A word whose stored tag differs from the tag of the read position
 is an alignment error. It is counted, the link is not joined for that symbol,
 and it restarts.
@@ -435,8 +454,8 @@ and it restarts.
 A link in wait whose frame is later than f simply waits for its frame. A link
 in hunt does not hold the read, because its frame is unknown, and a link that
 finds itself behind the read once it learns its frame goes to lag and joins
-at the next frame. A link that stays silent holds the read for at most 64
-cycles, so the other links continue.
+at the next frame. A link that stays silent holds the read only until it is
+overdue, so the other links continue.
 
 Link enable and disable
 -----------------------

@@ -310,7 +310,8 @@ class Case:
                 longest_tail = [fields(r) for r in longest if optional(r)]
                 if tail != longest_tail[:len(tail)]:
                     raise model.AmbiguousCase("%s: optional outputs of link %d disagree" % (self.name, key[1]))
-            for record in longest:
+            # Take the times from the nominal run, and only the extra tail from the longest
+            for record in lists[0] + longest[len(lists[0]):]:
                 expected.append((epoch, 1 if optional(record) else 0, record))
         expected.sort(key=lambda e: (e[0], e[2]["n"], e[2]["link"]))
         self.expected = expected
@@ -518,6 +519,9 @@ def case_lms():
     case.timeline.origin = case.cursor + 40
     case.note(FIRST_ACCESS, "configure")
     case.note(case.timeline.origin, "traffic")
+
+    # Pause soon after the start so that the reads follow the slowest arrivals
+    case.timeline.pause(case.timeline.time(joined + 20) + 12)
 
     # Each pause follows a symbol chosen so that the written word has an update in flight
     plan = [
@@ -788,6 +792,7 @@ def case_enable():
     case.note(FIRST_ACCESS, "configure")
     case.note(origin, "traffic")
     last = frame_start(frame + 4) + 60
+    case.timeline.pause(case.timeline.time(frame_start(frame) + 15) + 12)
     pause_one = case.timeline.time(frame_start(frame) + 40)
     case.timeline.pause(pause_one)
     pause_two = case.timeline.time(frame_start(frame + 1) + 30)

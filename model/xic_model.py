@@ -10,6 +10,7 @@ WORDS = 10
 SLOT_CYCLES = 13
 LATENCY = 16
 MAX_STORED = 257
+START_DELAY = 2
 FRAME = 256
 STEP_SHIFT_RESET = 0x00444444
 
@@ -231,15 +232,39 @@ class Link:
         self.state = "off"
         self.buffer = deque()
         self.frame = None
+        self.reached = None
         self.last = None
+        self.marks = [(-1, False)]
         self.tag_errors = 0
         self.overflows = 0
         self.overdue = 0
 
-    def restart(self):
+    def restart(self, t):
         self.buffer.clear()
         self.state = "hunt"
         self.frame = None
+        self.reached = None
+        self.mark(t + 1, False)
+
+    def mark(self, edge, pending):
+        # Record from which edge the read decision sees the link in lag or open
+        while len(self.marks) > 1 and self.marks[-1][0] >= edge:
+            self.marks.pop()
+        self.marks.append((edge, pending))
+        if len(self.marks) > 8:
+            del self.marks[:-8]
+
+    def pending(self, edge):
+        for first, value in reversed(self.marks):
+            if first <= edge:
+                return value
+        return False
+
+    def stored_before(self, edge):
+        count = len(self.buffer)
+        while count and self.buffer[count - 1][0] >= edge:
+            count -= 1
+        return count
 
 
 class Slot:
@@ -304,6 +329,7 @@ class Block:
         self.frame = 0
         self.position = 0
         self.previous_read = None
+        self.first_read = 0
         self.slots = []
         self.pending = []
         self.pending_tap = None
@@ -320,10 +346,11 @@ class Block:
             heapq.heappush(self.events, cycle)
 
     def run(self):
+        readable = self.variant.readable
+        silent = self.variant.deliver + 1
         for cycle in self.arrivals:
-            self._at(cycle)
-            self._at(cycle + self.variant.readable)
-            self._at(cycle + self.variant.deliver + 1)
+            for offset in (0, 1, 2, readable, readable + 1, silent, silent + readable):
+                self._at(cycle + offset)
         for access in self.accesses:
             if access.start is not None:
                 self._schedule_access(access, access.start)
@@ -512,6 +539,17 @@ class Block:
     def _has_word(self, link, t):
         return bool(link.buffer) and link.buffer[0][0] + self.variant.readable <= t
 
+    def _to_lag(self, link, edge):
+        link.buffer.clear()
+        link.state = "lag"
+        link.mark(edge, True)
+
+    def _check_wait(self, link, edge):
+        if link.frame == self.frame and self.position == 0:
+            return
+        if not frame_later(link.frame, self.frame):
+            self._to_lag(link, edge)
+
     def _arrive(self, index, i, q, tag, t):
         link = self.links[index]
         if link.state != "off" or self.variant.off_arrivals:
@@ -522,19 +560,20 @@ class Block:
             if tag == 0:
                 link.buffer.append((t, tag, i, q))
                 link.state = "open"
+                link.mark(t + 1, True)
             return
         if link.state == "open":
             link.buffer.append((t, tag, i, q))
             link.frame = tag
+            link.reached = t
             link.state = "wait"
-            if self._any_run() and not frame_later(tag, self.frame):
-                if not (tag == self.frame and self.position == 0):
-                    link.buffer.clear()
-                    link.state = "lag"
+            link.mark(t + 1, False)
+            if self._any_run():
+                self._check_wait(link, t + 1)
             return
         if len(link.buffer) >= MAX_STORED:
             link.overflows = min(link.overflows + 1, 0xFF)
-            link.restart()
+            link.restart(t)
             self.log.append((t, "overflow link %d" % index))
             return
         link.buffer.append((t, tag, i, q))
@@ -543,7 +582,7 @@ class Block:
         for index, link in enumerate(self.links):
             want = (self.link_enable >> index) & 1
             if want and link.state == "off":
-                link.restart()
+                link.restart(t)
                 crossing = {other for other, peer in enumerate(self.links) if peer.state != "off"}
                 self.lane_clear[index] = (self.symbol_count, at_read, crossing)
                 self.captured[index] = [None] * WORDS
@@ -552,17 +591,24 @@ class Block:
                 link.buffer.clear()
                 link.state = "off"
                 link.frame = None
+                link.reached = None
+                link.mark(t + 1, False)
                 self.log.append((t, "disable link %d" % index))
 
     def _start_rule(self, t):
-        waiting = [link for link in self.links if link.state == "wait"]
-        if not waiting:
-            return
-        full = any(len(link.buffer) >= MAX_STORED for link in waiting)
+        # Count a link in wait from the second edge after its frame-number sample
+        counted = [link for link in self.links if link.state == "wait" and link.reached <= t - 2]
+        if not counted:
+            return False
+        if any(link.state == "wait" and link.reached == t - 1 for link in self.links):
+            return False
+        full = any(link.stored_before(t) >= MAX_STORED for link in counted)
         for link in self.links:
-            if not full and link.state not in ("off", "wait") and self._delivering(link, t):
-                return
-        frames = {link.frame for link in waiting}
+            if not full and link.state != "off" and link not in counted and self._delivering(link, t):
+                return False
+
+        # Pick the latest frame
+        frames = {link.frame for link in counted}
         latest = [f for f in frames if not any(frame_later(g, f) for g in frames)]
         if len(latest) != 1:
             raise AmbiguousCase("no single latest frame among %s" % sorted(frames))
@@ -570,57 +616,73 @@ class Block:
         for g in frames:
             if g != start and not frame_later(start, g):
                 raise AmbiguousCase("frames %d and %d are 128 apart" % (start, g))
-        for link in waiting:
+
+        # Apply the start
+        for link in counted:
             if link.frame == start:
                 link.state = "run"
                 self.log.append((t, "join link %d" % self.links.index(link)))
             else:
-                link.buffer.clear()
-                link.state = "lag"
+                self._to_lag(link, t + 1)
         self.frame = start
         self.position = 0
+        for link in self.links:
+            if link.state == "wait" and link not in counted:
+                self._check_wait(link, t + 1)
+        self.first_read = t + START_DELAY + self.variant.readable
+        self._at(self.first_read)
         self.log.append((t, "start at frame %d" % start))
+        return True
 
     def _read_logic(self, t):
         if not self._any_run():
             self._start_rule(t)
-            if not self._any_run():
-                return
+            return
+
+        # Judge the read at its decision edge
+        decide = t - self.variant.readable
         running = [link for link in self.links if link.state == "run"]
-        if self.position == 0 and any(len(link.buffer) >= MAX_STORED for link in running):
+        if self.position == 0 and any(link.stored_before(t) >= MAX_STORED for link in running):
             for link in self.links:
                 if link.state == "lag":
                     link.state = "hunt"
+                    link.mark(t + 1, False)
         if self.previous_read is not None and t < self.previous_read + SLOT_CYCLES:
             return
+        if t < self.first_read:
+            return
+
+        # Drop overdue links, and retry the read one cycle later
+        dropped = False
         for index, link in enumerate(self.links):
-            if link.state == "run" and not self._has_word(link, t) and not self._delivering(link, t):
+            if link.state == "run" and not self._has_word(link, t) and not self._delivering(link, decide):
                 link.overdue = min(link.overdue + 1, 0xFF)
-                link.restart()
+                link.restart(decide)
+                dropped = True
                 self.log.append((t, "overdue link %d" % index))
-        if not self._any_run():
-            self._start_rule(t)
-            if not self._any_run():
-                return
-        running = [link for link in self.links if link.state == "run"]
+        if dropped:
+            if self._any_run():
+                self._at(t + 1)
+            else:
+                # The start rule can hold from the edge after the drop, which is already past
+                for edge in range(decide + 1, t + 1):
+                    if self._start_rule(edge):
+                        break
+            return
+
         if not all(self._has_word(link, t) for link in running):
             return
-        if self.position == 0:
-            if any(len(link.buffer) >= MAX_STORED for link in running):
-                for link in self.links:
-                    if link.state == "lag":
-                        link.state = "hunt"
-            else:
-                for link in self.links:
-                    if link.state in ("lag", "open") and self._delivering(link, t):
-                        return
+        if self.position == 0 and not any(link.stored_before(decide) >= MAX_STORED for link in running):
+            for link in self.links:
+                if link.pending(decide) and self._delivering(link, decide):
+                    return
         self._read(t)
 
     def _read(self, t):
         self._apply_enables(t, at_read=True)
         if self.position == 0:
             for index, link in enumerate(self.links):
-                if link.state == "wait" and link.frame == self.frame:
+                if link.state == "wait" and link.frame == self.frame and link.reached <= t - self.variant.readable:
                     link.state = "run"
                     self.log.append((t, "join link %d" % index))
         expected = frame_tag(self.frame, self.position)
@@ -637,7 +699,7 @@ class Block:
                 tags[index] = tag
             else:
                 link.tag_errors = min(link.tag_errors + 1, 0xFFFF)
-                link.restart()
+                link.restart(t)
                 self.log.append((t, "tag error link %d (%d for %d)" % (index, tag, expected)))
         enabled = [index for index, link in enumerate(self.links) if link.state != "off"]
         slot = Slot(self.symbol_count, t, joined, samples, tags, enabled,
@@ -652,6 +714,12 @@ class Block:
         if self.position == FRAME:
             self.position = 0
             self.frame = (self.frame + 1) % 256
+
+        # Send links left waiting in a passed frame to lag
+        for link in self.links:
+            if link.state == "wait" and self._any_run():
+                self._check_wait(link, max(link.reached + 1, t))
+
         for offset in (2, 7, 10, 11, 12, 13, 15, SLOT_CYCLES):
             self._at(t + offset)
 
@@ -832,6 +900,26 @@ def check_frame_boundary():
     if first.position != (3, 0) or sorted(first.joined) != [0, 1]:
         raise AssertionError("first read at %s with links %s" % (first.position, first.joined))
 
+    # Link 1 holds the read at position 0 until 4 cycles after its frame-number sample
+    joining = 100 + 13 * (3 * FRAME + 1 - (1 * FRAME + 251))
+    if first.read_cycle != joining + 4:
+        raise AssertionError("held read at %d, frame number of link 1 at %d" % (first.read_cycle, joining))
+
+
+def check_start_timing():
+    """The first read comes 7 cycles after the frame-number sample of the last link."""
+    arrivals = []
+    for link, phase in ((0, 0), (1, 5)):
+        for g in range(FRAME - 6, FRAME + 20):
+            arrivals.append((200 + 13 * (g - FRAME + 6) + phase, link, 0, 0, frame_tag(g // FRAME, g % FRAME)))
+    accesses = [Access(number, number, True, tap_address(lane, slot, k), 0)
+                for number, (lane, (slot, k)) in enumerate((lane, tap) for lane in (0, 1) for tap in sorted(TAP_WORD))]
+    accesses.append(Access(len(accesses), 120, True, LINK_ENABLE, 0x3))
+    block = Block(arrivals, accesses, [], VARIANTS[0], 200 + 13 * 30).run()
+    last = 200 + 13 * 7 + 5
+    if block.reads[0].read_cycle != last + 7:
+        raise AssertionError("first read at %d, last frame number at %d" % (block.reads[0].read_cycle, last))
+
 
 def self_check(verbose=True):
     def say(text):
@@ -891,6 +979,9 @@ def self_check(verbose=True):
 
     say("two links ten symbols apart around a frame boundary")
     check_frame_boundary()
+
+    say("start and join timing")
+    check_start_timing()
 
     say("alignment tag rule")
     expect("tag pos 1", frame_tag(7, 1), 7)
