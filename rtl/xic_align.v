@@ -327,8 +327,8 @@ module xic_align #(
     // The queue holds at most one waiting word. A second one would need two
     // reads in successive cycles, which the read spacing excludes.
     always @(posedge clk) begin
-        assert (!(accept & queue_valid & !do_write))
-            else $error("link %0d: input queue overrun", LINK);
+        if (rst_n)
+            assert (!(accept & queue_valid & !do_write));
     end
 
 endmodule

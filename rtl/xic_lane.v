@@ -1,0 +1,765 @@
+// Cancellation lane
+
+module xic_lane #(
+    parameter LANE = 0
+) (
+    input             clk,
+    input             rst_n,
+    input             scan_en,
+
+    input             link_active,
+    input             adapt_enable,
+    input             read_start,
+    input      [53:0] sym_d0,
+    input             sym_joined,
+    input      [11:0] sym_i,
+    input      [11:0] sym_q,
+    input      [7:0]  sym_tag,
+
+    input      [53:0] first_decisions,
+    input      [53:0] final_decisions,
+    output reg [8:0]  first_decision,
+    output reg [8:0]  final_decision,
+
+    output reg [11:0] error_i,
+    output reg [11:0] error_q,
+    output reg [2:0]  error_history,
+    input      [67:0] delta,
+    input      [3:0]  update_word,
+
+    input             tap_request,
+    input             tap_write,
+    input      [3:0]  tap_word,
+    input             tap_upper,
+    input      [31:0] tap_wdata,
+    output            tap_done,
+    output     [31:0] tap_rdata,
+
+    output reg        dcd_valid,
+    output reg [11:0] dcd_i,
+    output reg [11:0] dcd_q,
+    output reg [7:0]  dcd_sym,
+    output reg [7:0]  dcd_tag
+);
+
+    localparam [3:0] IDLE = 4'd15;
+
+    // Four radix-8 row pairs with inverted sign bits add 4 (2^17 + 2^19).
+    localparam [25:0] ROW_OFFSET = 26'd2621440;
+
+    // map an index to its level, zero unless joined
+    function [4:0] level;
+        input       joined;
+        input [3:0] index;
+        begin
+            level = joined ? {~index[3], index[2:0], 1'b1} : 5'd0;
+        end
+    endfunction
+
+    // slice bits 25:15 of S = 256 (y + 1024) + 127 - A
+    function [3:0] slice;
+        input [10:0] upper;
+        begin
+            if (upper[10])
+                slice = 4'd0;
+            else if (|upper[9:4])
+                slice = 4'd15;
+            else
+                slice = upper[3:0];
+        end
+    endfunction
+
+    // form radix-8 rows of H x L for L odd or zero
+    // The rows are {upper [37:18], lower [17:0]}. Their inverted sign bits add
+    // 2^17 + 2^19, and the negation carry of the upper row is left out.
+    function [37:0] product_rows;
+        input [15:0] tap;
+        input [17:0] triple;
+        input [4:0]  level_bits;
+        reg   [17:0] lower;
+        reg   [16:0] upper;
+        begin
+            if (!level_bits[0])
+                lower = 18'd0;
+            else if (level_bits[1] ^ level_bits[2])
+                lower = triple;
+            else
+                lower = {{2{tap[15]}}, tap};
+            if (level_bits[2])
+                lower = ~lower;
+            case (level_bits[4:2])
+                3'b001, 3'b010, 3'b101, 3'b110: upper = {tap[15], tap};
+                3'b011, 3'b100: upper = {tap, 1'b0};
+                default: upper = 17'd0;
+            endcase
+            if (level_bits[4])
+                upper = ~upper;
+            product_rows = {~upper[16], upper[15:0], 2'b00, level_bits[2], ~lower[17], lower[16:0]};
+        end
+    endfunction
+
+    // compress three 26-bit operands
+    function [51:0] compress;
+        input [25:0] a;
+        input [25:0] b;
+        input [25:0] c;
+        reg   [24:0] majority;
+        begin
+            majority = (a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]);
+            compress = {majority, 1'b0, a ^ b ^ c};
+        end
+    endfunction
+
+    // compress three 23-bit rows
+    function [45:0] carry_save;
+        input [22:0] a;
+        input [22:0] b;
+        input [22:0] c;
+        reg   [21:0] majority;
+        begin
+            majority = (a[21:0] & b[21:0]) | (a[21:0] & c[21:0]) | (b[21:0] & c[21:0]);
+            carry_save = {majority, 1'b0, a ^ b ^ c};
+        end
+    endfunction
+
+    // reduce eight rows and a carry count
+    function [45:0] reduce_rows;
+        input [37:0] rows0;
+        input [37:0] rows1;
+        input [37:0] rows2;
+        input [37:0] rows3;
+        input [2:0]  negations;
+        reg   [45:0] level1a;
+        reg   [45:0] level1b;
+        reg   [45:0] level1c;
+        reg   [45:0] level2a;
+        reg   [45:0] level2b;
+        reg   [45:0] level3;
+        begin
+            level1a = carry_save({5'd0, rows0[17:0]}, {3'd0, rows0[37:18]}, {5'd0, rows1[17:0]});
+            level1b = carry_save({3'd0, rows1[37:18]}, {5'd0, rows2[17:0]}, {3'd0, rows2[37:18]});
+            level1c = carry_save({5'd0, rows3[17:0]}, {3'd0, rows3[37:18]}, {17'd0, negations, 3'd0});
+            level2a = carry_save(level1a[22:0], level1a[45:23], level1b[22:0]);
+            level2b = carry_save(level1b[45:23], level1c[22:0], level1c[45:23]);
+            level3 = carry_save(level2a[22:0], level2a[45:23], level2b[22:0]);
+            reduce_rows = carry_save(level3[22:0], level3[45:23], level2b[45:23]);
+        end
+    endfunction
+
+    function [11:0] saturate12;
+        input [18:0] value;
+        begin
+            if (value[18] && !(&value[17:11]))
+                saturate12 = 12'h800;
+            else if (!value[18] && (|value[17:11]))
+                saturate12 = 12'h7ff;
+            else
+                saturate12 = value[11:0];
+        end
+    endfunction
+
+    // form the error T - 128 index - 64 from T = c + 1024
+    function [11:0] residual;
+        input [18:0] value;
+        begin
+            if (!value[18] && !(|value[17:11]))
+                residual = {{6{~value[6]}}, value[5:0]};
+            else if (value[18]) begin
+                if (!(&value[17:11]) || value[10:6] == 5'd0)
+                    residual = 12'h800;
+                else
+                    residual = {value[11:6] - 6'd1, value[5:0]};
+            end else begin
+                if ((|value[17:12]) || (&value[11:6]))
+                    residual = 12'h7ff;
+                else
+                    residual = {1'b0, value[10:6] + 5'd1, value[5:0]};
+            end
+        end
+    endfunction
+
+    // add an increment to a tap
+    function [15:0] step_tap;
+        input [15:0] tap;
+        input [16:0] step;
+        reg   [17:0] sum;
+        begin
+            sum = {{2{tap[15]}}, tap} + {step[16], step};
+            if (sum[17] && !(&sum[16:15]))
+                step_tap = 16'h8000;
+            else if (!sum[17] && (|sum[16:15]))
+                step_tap = 16'h7fff;
+            else
+                step_tap = sum[15:0];
+        end
+    endfunction
+
+    // map interferer slots to links
+    wire [44:0] sample_slots;
+    wire [44:0] first_slots;
+    wire [44:0] final_slots;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : g_slot
+            localparam integer LINK = slot < LANE ? slot : slot + 1;
+            assign sample_slots[9*slot+8:9*slot] = sym_d0[9*LINK+8:9*LINK];
+            assign first_slots[9*slot+8:9*slot] = first_decisions[9*LINK+8:9*LINK];
+            assign final_slots[9*slot+8:9*slot] = final_decisions[9*LINK+8:9*LINK];
+        end
+    endgenerate
+
+    // slot timing registers
+    reg        read_stage1;
+    reg        read_stage2;
+    reg [3:0]  cycle;
+    reg        tail;
+    reg        enabled_read;
+    reg        previous_enabled;
+
+    wire active = cycle != IDLE;
+    wire cycle0 = cycle == 4'd0;
+    wire cycle1 = cycle == 4'd1;
+    wire cycle3 = cycle == 4'd3;
+    wire cycle4 = cycle == 4'd4;
+    wire cycle5 = cycle == 4'd5;
+    wire cycle6 = cycle == 4'd6;
+    wire cycle7 = cycle == 4'd7;
+    wire cycle8 = cycle == 4'd8;
+    wire cycle9 = cycle == 4'd9;
+    wire cycle10 = cycle == 4'd10;
+    wire cycle11 = cycle == 4'd11;
+    wire cycle12 = cycle == 4'd12;
+
+    // History is kept only while the lane stays enabled from one read to the next.
+    wire keep = enabled_read && previous_enabled;
+
+    // symbol registers
+    reg        own_joined;
+    reg [7:0]  tag;
+    reg [44:0] d0_slots;
+    reg [44:0] d1_slots;
+    reg [44:0] d_slots;
+    reg [44:0] d_older_slots;
+    reg        d_valid;
+    reg        d_older_valid;
+    reg        d_oldest_valid;
+    reg [63:0] word0;
+    reg [63:0] word4;
+    reg [31:0] tap40;
+    reg [22:0] product_sum_i;
+    reg [22:0] product_carry_i;
+    reg [22:0] product_sum_q;
+    reg [22:0] product_carry_q;
+    reg [25:0] sum_x_i;
+    reg [25:0] sum_x_q;
+    reg [25:0] sum_b_i;
+    reg [25:0] sum_b_q;
+
+    // LMS registers
+    reg [63:0] lms_word;
+    reg        flag_new;
+    reg        flag_old;
+    reg        cancel_current;
+
+    // tap port registers
+    reg        sram_enable;
+    reg        sram_write;
+    reg [1:0]  sram_mask;
+    reg [5:0]  sram_address;
+    reg [63:0] sram_data;
+    reg [63:0] capture;
+    reg [2:0]  access_stage;
+
+    wire [63:0] sram_read_data;
+
+    // gate the datapath and tap clocks
+    wire datapath_clock;
+    wire tap_clock;
+
+    wire busy = read_stage1 || read_stage2 || active || tail || enabled_read || first_decision[8] || final_decision[8] || flag_new || flag_old;
+    wire datapath_enable = link_active || busy;
+    wire tap_enable = datapath_enable || tap_request || (|access_stage);
+
+    xic_clock_gate u_datapath_gate (
+        .clk(clk),
+        .enable(datapath_enable),
+        .test_enable(scan_en),
+        .gated_clk(datapath_clock)
+    );
+
+    xic_clock_gate u_tap_gate (
+        .clk(clk),
+        .enable(tap_enable),
+        .test_enable(scan_en),
+        .gated_clk(tap_clock)
+    );
+
+    // select the multiply operands
+    reg [31:0] tap_a;
+    reg [31:0] tap_b;
+    reg [8:0]  decision_a;
+    reg [8:0]  decision_b;
+
+    wire [8:0] d0_4_negated = {d0_slots[44], ~d0_slots[43:36]};
+
+    // The crossbar capture carries only wire, so a history that starts at
+    // zero is applied here, by clearing the joined bits.
+    wire [44:0] d_mask = {5{d_valid, 8'hff}};
+    wire [44:0] d_older_mask = {5{d_older_valid, 8'hff}};
+    wire [44:0] d_history = d_slots & d_mask;
+    wire [44:0] d_older_history = d_older_slots & d_older_mask;
+
+    always @(*) begin
+        tap_a = capture[31:0];
+        tap_b = capture[63:32];
+        decision_a = 9'd0;
+        decision_b = 9'd0;
+        case (cycle)
+            4'd0: begin
+                decision_a = d0_slots[8:0];
+                decision_b = d0_slots[17:9];
+            end
+            4'd1: begin
+                decision_a = d_history[17:9];
+                decision_b = d_history[26:18];
+            end
+            4'd2: begin
+                decision_a = d_history[35:27];
+                decision_b = d_history[44:36];
+            end
+            4'd3: begin
+                decision_a = d0_slots[44:36];
+                decision_b = d_history[8:0];
+            end
+            4'd4: begin
+                decision_a = d0_slots[26:18];
+                decision_b = d0_slots[35:27];
+            end
+            4'd5: begin
+                decision_a = d_history[8:0];
+                decision_b = d_history[17:9];
+            end
+            4'd6: begin
+                decision_a = d_history[26:18];
+                decision_b = d_history[35:27];
+            end
+            4'd7: begin
+                decision_a = d_history[44:36];
+                decision_b = d_older_history[8:0];
+            end
+            4'd8: begin
+                tap_a = word0[31:0];
+                tap_b = word0[63:32];
+                decision_a = d1_slots[8:0];
+                decision_b = d1_slots[17:9];
+            end
+            4'd9: begin
+                tap_a = word4[31:0];
+                tap_b = word4[63:32];
+                decision_a = d1_slots[26:18];
+                decision_b = d1_slots[35:27];
+            end
+            4'd10: begin
+                tap_a = tap40;
+                tap_b = tap40;
+                decision_a = d1_slots[44:36];
+                decision_b = d0_4_negated;
+            end
+            4'd11: begin
+                decision_a = d_older_history[17:9];
+                decision_b = d_older_history[26:18];
+            end
+            4'd12: begin
+                decision_a = d_older_history[35:27];
+                decision_b = d_older_history[44:36];
+            end
+            default: begin
+                decision_a = 9'd0;
+                decision_b = 9'd0;
+            end
+        endcase
+    end
+
+    // multiply two taps per cycle
+    wire [15:0] tap_a_re = tap_a[31:16];
+    wire [15:0] tap_a_im = tap_a[15:0];
+    wire [15:0] tap_b_re = tap_b[31:16];
+    wire [15:0] tap_b_im = tap_b[15:0];
+    wire [17:0] triple_a_re = {{2{tap_a_re[15]}}, tap_a_re} + {tap_a_re[15], tap_a_re, 1'b0};
+    wire [17:0] triple_a_im = {{2{tap_a_im[15]}}, tap_a_im} + {tap_a_im[15], tap_a_im, 1'b0};
+    wire [17:0] triple_b_re = {{2{tap_b_re[15]}}, tap_b_re} + {tap_b_re[15], tap_b_re, 1'b0};
+    wire [17:0] triple_b_im = {{2{tap_b_im[15]}}, tap_b_im} + {tap_b_im[15], tap_b_im, 1'b0};
+
+    // The level of the inverted index is -Li, so Hi (-Li) needs no negation.
+    wire [4:0] level_a_re = level(decision_a[8], decision_a[7:4]);
+    wire [4:0] level_a_im = level(decision_a[8], decision_a[3:0]);
+    wire [4:0] minus_a_im = level(decision_a[8], ~decision_a[3:0]);
+    wire [4:0] level_b_re = level(decision_b[8], decision_b[7:4]);
+    wire [4:0] level_b_im = level(decision_b[8], decision_b[3:0]);
+    wire [4:0] minus_b_im = level(decision_b[8], ~decision_b[3:0]);
+
+    wire [37:0] rows_i0 = product_rows(tap_a_re, triple_a_re, level_a_re);
+    wire [37:0] rows_i1 = product_rows(tap_a_im, triple_a_im, minus_a_im);
+    wire [37:0] rows_i2 = product_rows(tap_b_re, triple_b_re, level_b_re);
+    wire [37:0] rows_i3 = product_rows(tap_b_im, triple_b_im, minus_b_im);
+    wire [37:0] rows_q0 = product_rows(tap_a_re, triple_a_re, level_a_im);
+    wire [37:0] rows_q1 = product_rows(tap_a_im, triple_a_im, level_a_re);
+    wire [37:0] rows_q2 = product_rows(tap_b_re, triple_b_re, level_b_im);
+    wire [37:0] rows_q3 = product_rows(tap_b_im, triple_b_im, level_b_re);
+
+    // count the upper-row negations
+    wire [2:0] upper_negations_i = {2'b00, level_a_re[4]} + {2'b00, minus_a_im[4]} + {2'b00, level_b_re[4]} + {2'b00, minus_b_im[4]};
+    wire [2:0] upper_negations_q = {2'b00, level_a_im[4]} + {2'b00, level_a_re[4]} + {2'b00, level_b_im[4]} + {2'b00, level_b_re[4]};
+
+    wire [45:0] carry_save_i = reduce_rows(rows_i0, rows_i1, rows_i2, rows_i3, upper_negations_i);
+    wire [45:0] carry_save_q = reduce_rows(rows_q0, rows_q1, rows_q2, rows_q3, upper_negations_q);
+
+    // The product pair is held in carry-save form, its value is
+    // sum + carry - ROW_OFFSET, and the sums below resolve it.
+    wire [25:0] sum_part_i = {3'd0, product_sum_i};
+    wire [25:0] carry_part_i = {3'd0, product_carry_i};
+    wire [25:0] sum_part_q = {3'd0, product_sum_q};
+    wire [25:0] carry_part_q = {3'd0, product_carry_q};
+
+    // put the sample in offset form
+    wire [25:0] offset_i = {{6{sym_i[11]}}, sym_i, 8'h7f} + 26'd262144;
+    wire [25:0] offset_q = {{6{sym_q[11]}}, sym_q, 8'h7f} + 26'd262144;
+
+    // accumulate X: k = 1 to 3 and h(4,0) d0, then iteration 2
+    wire update_x = cycle1 || (cycle >= 4'd2 && cycle <= 4'd4) || (cycle >= 4'd9 && cycle <= 4'd11);
+    wire [25:0] x_base_i = cycle1 ? offset_i : sum_x_i;
+    wire [25:0] x_base_q = cycle1 ? offset_q : sum_x_q;
+    wire [25:0] x_first_i = cycle1 ? ~(keep ? sum_b_i : 26'd0) : ~sum_part_i;
+    wire [25:0] x_first_q = cycle1 ? ~(keep ? sum_b_q : 26'd0) : ~sum_part_q;
+    wire [25:0] x_second_i = cycle1 ? 26'd0 : ~carry_part_i;
+    wire [25:0] x_second_q = cycle1 ? 26'd0 : ~carry_part_q;
+    wire [25:0] x_constant = cycle1 ? 26'd1 : ROW_OFFSET + 26'd2;
+    wire [51:0] x_stage1_i = compress(x_base_i, x_first_i, x_second_i);
+    wire [51:0] x_stage1_q = compress(x_base_q, x_first_q, x_second_q);
+    wire [51:0] x_stage2_i = compress(x_stage1_i[25:0], x_stage1_i[51:26], x_constant);
+    wire [51:0] x_stage2_q = compress(x_stage1_q[25:0], x_stage1_q[51:26], x_constant);
+    wire [25:0] x_next_i = x_stage2_i[25:0] + x_stage2_i[51:26];
+    wire [25:0] x_next_q = x_stage2_q[25:0] + x_stage2_q[51:26];
+
+    // accumulate B: word 0, iteration 1, then the next symbol's k = 2 and 3
+    wire update_b = tail || cycle1 || cycle5 || cycle6 || cycle7 || cycle8 || cycle12;
+    wire restart_b = cycle1 || cycle6;
+    wire [25:0] b_first_i = cycle5 ? sum_x_i : (restart_b ? 26'd0 : sum_b_i);
+    wire [25:0] b_first_q = cycle5 ? sum_x_q : (restart_b ? 26'd0 : sum_b_q);
+    wire [25:0] b_second_i = cycle5 ? ~sum_b_i : 26'd0;
+    wire [25:0] b_second_q = cycle5 ? ~sum_b_q : 26'd0;
+    wire [25:0] b_third_i = cycle5 ? ~sum_part_i : sum_part_i;
+    wire [25:0] b_third_q = cycle5 ? ~sum_part_q : sum_part_q;
+    wire [25:0] b_fourth_i = cycle5 ? ~carry_part_i : carry_part_i;
+    wire [25:0] b_fourth_q = cycle5 ? ~carry_part_q : carry_part_q;
+    wire [25:0] b_constant = cycle5 ? ROW_OFFSET + 26'd3 : 26'd0 - ROW_OFFSET;
+    wire [51:0] b_stage1_i = compress(b_first_i, b_second_i, b_third_i);
+    wire [51:0] b_stage1_q = compress(b_first_q, b_second_q, b_third_q);
+    wire [51:0] b_stage2_i = compress(b_stage1_i[25:0], b_stage1_i[51:26], b_fourth_i);
+    wire [51:0] b_stage2_q = compress(b_stage1_q[25:0], b_stage1_q[51:26], b_fourth_q);
+    wire [51:0] b_stage3_i = compress(b_stage2_i[25:0], b_stage2_i[51:26], b_constant);
+    wire [51:0] b_stage3_q = compress(b_stage2_q[25:0], b_stage2_q[51:26], b_constant);
+    wire [25:0] b_next_i = b_stage3_i[25:0] + b_stage3_i[51:26];
+    wire [25:0] b_next_q = b_stage3_q[25:0] + b_stage3_q[51:26];
+
+    // slice and saturate the results
+    wire [3:0]  first_index_i = slice(sum_b_i[25:15]);
+    wire [3:0]  first_index_q = slice(sum_b_q[25:15]);
+    wire [3:0]  final_index_i = slice(sum_x_i[25:15]);
+    wire [3:0]  final_index_q = slice(sum_x_q[25:15]);
+    wire [18:0] shifted_i = {sum_x_i[25], sum_x_i[25:8]};
+    wire [18:0] shifted_q = {sum_x_q[25], sum_x_q[25:8]};
+    wire [18:0] cancelled_i = shifted_i - 19'd1024;
+    wire [18:0] cancelled_q = shifted_q - 19'd1024;
+
+    // schedule the LMS words
+    wire [3:0] old_word = update_word == 4'd0 ? 4'd9 : update_word - 4'd1;
+    wire [3:0] current_word = update_word == 4'd9 ? 4'd0 : update_word + 4'd1;
+    wire new_middle = update_word >= 4'd5 && update_word <= 4'd7;
+    wire old_middle = old_word >= 4'd5 && old_word <= 4'd7;
+    wire use_stored = (cycle11 && update_word == 4'd4) || (cycle7 && update_word != 4'd7);
+    wire [63:0] lms_source = use_stored ? lms_word : capture;
+    wire [63:0] lms_result = {
+        step_tap(lms_source[63:48], delta[67:51]),
+        step_tap(lms_source[47:32], delta[50:34]),
+        step_tap(lms_source[31:16], delta[33:17]),
+        step_tap(lms_source[15:0], delta[16:0])
+    };
+
+    // schedule the tap port
+    // Port cycles 12 to 14 are free unless the next slot has started; an
+    // access there in port cycle 13 or 14 is later than the end of the slot,
+    // so it also cancels the update of the symbol in progress.
+    wire slot_start = read_start && datapath_enable;
+    wire slot_read = slot_start || read_stage1 || read_stage2 || (active && cycle <= 4'd4) || cycle8 || cycle9;
+    wire lms_write_early = cycle5 && flag_old && !old_middle;
+    wire lms_write_late = cycle7 && flag_new && new_middle;
+    wire port_free = !slot_start && !read_stage1 && !read_stage2 && (!active || cycle >= 4'd10);
+    wire access_go = tap_request && access_stage == 3'd0 && (cycle6 || port_free);
+    wire cancel = access_go && tap_write;
+
+    reg [3:0] read_address;
+
+    always @(*) begin
+        if (slot_start)
+            read_address = 4'd0;
+        else if (read_stage1)
+            read_address = 4'd1;
+        else if (read_stage2)
+            read_address = 4'd2;
+        else if (cycle8)
+            read_address = 4'd8;
+        else if (cycle9)
+            read_address = 4'd9;
+        else
+            read_address = cycle + 4'd3;
+    end
+
+    always @(posedge tap_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sram_enable <= 1'b0;
+            sram_write <= 1'b0;
+            sram_mask <= 2'b00;
+            sram_address <= 6'd0;
+            sram_data <= 64'd0;
+            capture <= 64'd0;
+            access_stage <= 3'd0;
+        end else begin
+            capture <= sram_read_data;
+            access_stage <= {access_stage[1:0], access_go};
+            sram_enable <= slot_read || lms_write_early || lms_write_late || access_go;
+            if (slot_read) begin
+                sram_write <= 1'b0;
+                sram_address <= {2'b00, read_address};
+            end else if (lms_write_early) begin
+                sram_write <= 1'b1;
+                sram_mask <= 2'b11;
+                sram_address <= {2'b00, old_word};
+                sram_data <= lms_word;
+            end else if (lms_write_late) begin
+                sram_write <= 1'b1;
+                sram_mask <= 2'b11;
+                sram_address <= {2'b00, update_word};
+                sram_data <= lms_result;
+            end else if (access_go) begin
+                sram_write <= tap_write;
+                sram_mask <= tap_upper ? 2'b10 : 2'b01;
+                sram_address <= {2'b00, tap_word};
+                sram_data <= {tap_wdata, tap_wdata};
+            end else begin
+                sram_write <= 1'b0;
+            end
+        end
+    end
+
+    assign tap_done = access_stage[2];
+    assign tap_rdata = tap_upper ? capture[63:32] : capture[31:0];
+
+    xic_sram_64x64 u_taps (
+        .clk(tap_clock),
+        .enable(sram_enable),
+        .write(sram_write),
+        .write_mask(sram_mask),
+        .address(sram_address),
+        .write_data(sram_data),
+        .read_data(sram_read_data)
+    );
+
+    // count the slot cycles
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            cycle <= IDLE;
+            tail <= 1'b0;
+            enabled_read <= 1'b0;
+            previous_enabled <= 1'b0;
+        end else begin
+            read_stage1 <= read_start;
+            read_stage2 <= read_stage1;
+            tail <= cycle12;
+            if (read_stage2)
+                cycle <= 4'd0;
+            else if (cycle12 || !active)
+                cycle <= IDLE;
+            else
+                cycle <= cycle + 4'd1;
+            if (read_start) begin
+                enabled_read <= link_active;
+                previous_enabled <= enabled_read;
+            end else begin
+                enabled_read <= enabled_read && link_active;
+            end
+        end
+    end
+
+    // capture the decisions and the aligned read
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            own_joined <= 1'b0;
+            tag <= 8'd0;
+            d0_slots <= 45'd0;
+            d1_slots <= 45'd0;
+            d_slots <= 45'd0;
+            d_older_slots <= 45'd0;
+            d_valid <= 1'b0;
+            d_older_valid <= 1'b0;
+            d_oldest_valid <= 1'b0;
+        end else begin
+            if (read_stage2) begin
+                own_joined <= sym_joined;
+                tag <= sym_tag;
+                d0_slots <= sample_slots;
+            end
+            if (cycle7)
+                d1_slots <= first_slots;
+            if (cycle0) begin
+                d_slots <= final_slots;
+                d_older_slots <= d_slots;
+                d_valid <= keep;
+                d_older_valid <= keep && d_valid;
+                d_oldest_valid <= keep && d_older_valid;
+            end
+        end
+    end
+
+    // hold k = 0 taps for iteration 2
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            word0 <= 64'd0;
+            word4 <= 64'd0;
+            tap40 <= 32'd0;
+        end else begin
+            if (cycle0)
+                word0 <= capture;
+            if (cycle3)
+                tap40 <= capture[31:0];
+            if (cycle4)
+                word4 <= capture;
+        end
+    end
+
+    // register products and sums
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            product_sum_i <= 23'd0;
+            product_carry_i <= 23'd0;
+            product_sum_q <= 23'd0;
+            product_carry_q <= 23'd0;
+            sum_x_i <= 26'd0;
+            sum_x_q <= 26'd0;
+            sum_b_i <= 26'd0;
+            sum_b_q <= 26'd0;
+        end else begin
+            product_sum_i <= carry_save_i[22:0];
+            product_carry_i <= carry_save_i[45:23];
+            product_sum_q <= carry_save_q[22:0];
+            product_carry_q <= carry_save_q[45:23];
+            if (update_x) begin
+                sum_x_i <= x_next_i;
+                sum_x_q <= x_next_q;
+            end
+            if (update_b) begin
+                sum_b_i <= b_next_i;
+                sum_b_q <= b_next_q;
+            end
+        end
+    end
+
+    // send the iteration 1 decision
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n)
+            first_decision <= 9'd0;
+        else if (cycle6)
+            first_decision <= {own_joined, first_index_i, first_index_q};
+    end
+
+    // load the final decision, output and error
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            final_decision <= 9'd0;
+            dcd_valid <= 1'b0;
+            dcd_i <= 12'd0;
+            dcd_q <= 12'd0;
+            dcd_sym <= 8'd0;
+            dcd_tag <= 8'd0;
+            error_i <= 12'd0;
+            error_q <= 12'd0;
+            error_history <= 3'd0;
+        end else begin
+            dcd_valid <= cycle12 && own_joined;
+            if (cycle12) begin
+                final_decision <= {own_joined, final_index_i, final_index_q};
+                error_i <= residual(shifted_i);
+                error_q <= residual(shifted_q);
+                error_history <= {d_oldest_valid, d_older_valid, d_valid};
+            end
+            if (cycle12 && own_joined) begin
+                dcd_i <= saturate12(cancelled_i);
+                dcd_q <= saturate12(cancelled_q);
+                dcd_sym <= {final_index_i, final_index_q};
+                dcd_tag <= tag;
+            end
+        end
+    end
+
+    // update LMS words and pending flags
+    // Each update takes its old word from a remodulation read: words 0 to 3
+    // from the slot of their write, word 4 from word4 of the slot before,
+    // words 5 to 7 and 8, 9 from the slot after their symbol. lms_word holds
+    // the new word until its port cycle, because a register-port access may
+    // use sram_data in between.
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            lms_word <= 64'd0;
+            flag_new <= 1'b0;
+            flag_old <= 1'b0;
+            cancel_current <= 1'b0;
+        end else begin
+            if (active && old_word <= 4'd3 && cycle == old_word)
+                lms_word <= lms_result;
+            else if (active && new_middle && cycle == update_word)
+                lms_word <= capture;
+            else if (cycle10 && update_word == 4'd4)
+                lms_word <= word4;
+            else if (cycle11 && (update_word == 4'd4 || update_word == 4'd8))
+                lms_word <= lms_result;
+            else if (cycle12 && update_word == 4'd9)
+                lms_word <= lms_result;
+
+            if (cycle12) begin
+                flag_old <= flag_new && !(cancel && tap_word == update_word);
+                flag_new <= own_joined && adapt_enable && !cancel_current && !(cancel && tap_word == current_word);
+                cancel_current <= 1'b0;
+            end else begin
+                if (cycle11 && cancel && tap_word == current_word)
+                    cancel_current <= 1'b1;
+                if (lms_write_early || (cancel && tap_word == old_word))
+                    flag_old <= 1'b0;
+                if (lms_write_late || (cancel && tap_word == update_word))
+                    flag_new <= 1'b0;
+            end
+        end
+    end
+
+    // check the schedule
+    reg [14:0] read_history;
+
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n)
+            read_history <= 15'd0;
+        else
+            read_history <= {read_history[13:0], read_start};
+    end
+
+    always @(posedge datapath_clock) begin
+        if (rst_n) begin
+            // the next read waits for cycle 12, so d(n-1) is loaded before it crosses
+            assert (!(read_stage2 && active && !cycle12));
+            // the output register loads 16 cycles after the read's address edge
+            assert (cycle12 == read_history[14]);
+        end
+    end
+
+endmodule
