@@ -1,0 +1,77 @@
+# Mokpo-XIC flow through placement
+
+XIC_FLOW_BUILD ?= build/flow
+XIC_DESIGN_JSON ?= design.json
+XIC_THREADS ?= 6
+OPENROAD ?= openroad
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+xic_flow_build := $(abspath $(XIC_FLOW_BUILD))
+xic_sources := $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(XIC_DESIGN_JSON))
+xic_constraints := $(wildcard constraints/*.sdc) constraints/xic_common.tcl
+xic_synth_odb := $(xic_flow_build)/results/ihp-sg13g2/xic/base/1_synth.odb
+
+# Lines of a stage's log that show its progress
+xic_progress = ^(\[ERROR|Error|reading|writing|die|scan|rows|Metal5|unconnected|placed|soft|dmd|dcd|u_|slow|fast|slot|Design area)
+
+# Run a stage when the hash of its inputs differs from the last run
+# $(1) stage name, $(2) command, $(3) input files
+define xic_stage
+	@mkdir -p $(xic_flow_build)/logs
+	@stamp=$(xic_flow_build)/$(1).sha256; \
+	sum=$$( { echo "$(XIC_THREADS) $(2)"; for input in $(3); do echo $$input; cat $$input; done; } | sha256sum | cut -c1-64 ); \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "$(1): running, log in $(xic_flow_build)/logs/$(1).log"; \
+	    start=$$(date +%s); \
+	    set -o pipefail; \
+	    if ! $(2) 2>&1 | tee $(xic_flow_build)/logs/$(1).log | { grep --line-buffered -E '$(xic_progress)' || true; }; then \
+	        echo "$(1): FAILED"; exit 1; \
+	    fi; \
+	    if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(xic_flow_build)/logs/$(1).log; then \
+	        echo "$(1): FAILED, a constraint matches nothing"; exit 1; \
+	    fi; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	    echo $$sum > $$stamp; \
+	fi
+endef
+
+xic_openroad = $(FLOW_OPENROAD) -exit
+xic_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	XIC_FLOW_BUILD=$(xic_flow_build) XIC_DESIGN_JSON=$(abspath $(XIC_DESIGN_JSON)) NUM_CORES=$(XIC_THREADS)
+
+.PHONY: synth floorplan scan macros pins pdn blockages place flow
+
+# Used by the checks that read the placed design
+FLOW_OPENROAD = XIC_FLOW_BUILD=$(xic_flow_build) XIC_THREADS=$(XIC_THREADS) $(OPENROAD) -no_init -no_splash -threads $(XIC_THREADS)
+PLACED_ODB = $(XIC_FLOW_BUILD)/3_place.odb
+
+synth:
+	$(call xic_stage,1_synth,bash -c '$(xic_orfs) clean_synth >/dev/null && $(xic_orfs) synth',$(xic_sources) flow/config.mk)
+
+floorplan: synth
+	$(call xic_stage,2_floorplan,$(xic_openroad) flow/floorplan.tcl,$(xic_synth_odb) flow/common.tcl flow/floorplan.tcl)
+
+scan: floorplan
+	$(call xic_stage,2_scan,$(xic_openroad) flow/scan.tcl,$(xic_flow_build)/2_floorplan.odb flow/common.tcl flow/scan.tcl)
+
+macros: scan
+	$(call xic_stage,2_macros,$(xic_openroad) flow/macros.tcl,$(xic_flow_build)/2_scan.odb flow/common.tcl flow/macros.tcl)
+
+pins: macros
+	$(call xic_stage,2_pins,$(xic_openroad) flow/pins.tcl,$(xic_flow_build)/2_macros.odb flow/common.tcl flow/pins.tcl)
+
+pdn: pins
+	$(call xic_stage,2_pdn,$(xic_openroad) flow/pdn.tcl,$(xic_flow_build)/2_pins.odb flow/common.tcl flow/pdn.tcl)
+
+blockages: pdn
+	$(call xic_stage,2_blockages,$(xic_openroad) flow/blockages.tcl,$(xic_flow_build)/2_pdn.odb flow/common.tcl flow/blockages.tcl)
+
+place: blockages
+	$(call xic_stage,3_place,$(xic_openroad) flow/place.tcl,$(xic_flow_build)/2_blockages.odb flow/common.tcl flow/place.tcl $(xic_constraints))
+	$(call xic_stage,3_place_image,$(PYTHON_EXE) flow/image.py $(xic_flow_build)/3_place.def $(xic_flow_build)/3_place.png,$(xic_flow_build)/3_place.def flow/image.py)
+
+flow: place

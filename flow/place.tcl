@@ -1,0 +1,194 @@
+# Mokpo-XIC placement
+
+source [file join [file dirname [info script]] common.tcl]
+xic_read 2_blockages.odb
+
+set block [ord::get_db_block]
+set reports $flow_build/reports
+file mkdir $reports
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal $signal_layers
+
+# Place globally
+global_placement -density $place_density -timing_driven
+
+# Stitch eight scan chains
+set_dft_config -max_chains 8 -clock_mixing clock_mix -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
+execute_dft_plan
+
+# Move each synchronizer's first stage next to its second stage
+# A first stage must feed its second stage and nothing else, and no chain
+# may end on it, so it is taken out of its place in the chain and put back
+# right before the second stage, whose scan input it then drives.
+set moved 0
+foreach first [$block getInsts] {
+    if {![string match {*first_stage*} [$first getName]] || [$first findITerm SCD] eq "NULL"} continue
+    set first_out [[$first findITerm Q] getNet]
+    set second {}
+    foreach load [$first_out getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} {
+            set second [$load getInst]
+        }
+    }
+    if {$second eq {}} {
+        error "[$first getName] drives no second stage"
+    }
+    set second_scan [$second findITerm SCD]
+    if {[$second_scan getNet] eq $first_out} continue
+
+    # Close the gap that the first stage leaves
+    set before [[$first findITerm SCD] getNet]
+    foreach load [$first_out getITerms] {
+        if {[[$load getMTerm] getName] eq "SCD"} {
+            $load disconnect
+            $load connect $before
+        }
+    }
+    foreach port [$first_out getBTerms] {
+        $port disconnect
+        $port connect $before
+    }
+
+    # Put the first stage before the second
+    set feed [$second_scan getNet]
+    [$first findITerm SCD] disconnect
+    [$first findITerm SCD] connect $feed
+    $second_scan disconnect
+    $second_scan connect $first_out
+    incr moved
+}
+puts "scan: moved $moved synchronizer first stages next to their second stages"
+
+# Check the chain ends
+set chains 0
+foreach term [$block getBTerms] {
+    if {![string match {scan_out*} [$term getName]]} continue
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "[$term getName] has no driver"
+    }
+    set last [[$driver getInst] getName]
+    if {[string match {*first_stage*} $last]} {
+        error "[$term getName] ends on the synchronizer stage $last"
+    }
+    puts "[$term getName] ends on $last"
+    incr chains
+}
+puts "scan chains: $chains"
+
+# Check the constraints
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $reports/3_check_setup.rpt
+set file [open $reports/3_check_setup.rpt]
+set findings [read $file]
+close $file
+if {[string trim $findings] ne ""} {
+    puts $findings
+    error "check_setup reports unconstrained or unclocked paths"
+}
+
+# Buffer the ports
+# buffer_ports skips inputs under case analysis, so the two test pins get
+# their buffers one by one.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $port] getNet] getName] \
+        -buffer_name ${port}_buffer
+}
+
+# Repair slew, capacitance and fanout
+# The resizer leaves nets under case analysis alone, so the scan enable and
+# test mode nets, which reach every flip-flop, are freed for the repair and
+# held again for the reports.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Check the supply of every placed cell
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+puts "unconnected supply pins: $unconnected"
+if {$unconnected} {
+    error "$unconnected supply pins have no net"
+}
+
+xic_write 3_place
+write_def $flow_build/3_place.def
+
+# Report timing at both corners
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set summary [format "%s: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+        [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    puts $summary
+    set report $reports/3_place_$corner.rpt
+    set file [open $report w]
+    puts $file $summary
+    close $file
+    report_checks -path_delay max -group_path_count 20 -scenes $corner -format end >> $report
+    report_checks -path_delay max -group_path_count 5 -scenes $corner -fields {fanout capacitance slew} >> $report
+    report_checks -path_delay min -group_path_count 5 -scenes $corner >> $report
+}
+report_design_area
+
+# Report the slot cycles that the final drop lengthens
+# Cycle 6 slices the iteration 1 sum into the decision register, and
+# cycle 7 carries that decision across the crossbar into every lane's d1
+# register.
+set sums {}
+set first_decisions {}
+set d1_registers {}
+foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    if {[string match {u_lane*.sum_b_*} $name]} {
+        lappend sums $register
+    } elseif {[string match {*first_decision*} $name]} {
+        lappend first_decisions $register
+    } elseif {[string match {u_lane*.d1_slots*} $name]} {
+        lappend d1_registers $register
+    }
+}
+set report $reports/3_place_slot_cycles.rpt
+if {[llength $sums] && [llength $first_decisions] && [llength $d1_registers]} {
+    report_checks -path_delay max -scenes slow -from $sums -to $first_decisions -fields {fanout} > $report
+    report_checks -path_delay max -scenes slow -from $first_decisions -to $d1_registers -fields {fanout} >> $report
+    set cycle6 [get_property [lindex [find_timing_paths -path_delay max -scenes slow -from $sums -to $first_decisions] 0] slack]
+    set cycle7 [get_property [lindex [find_timing_paths -path_delay max -scenes slow -from $first_decisions -to $d1_registers] 0] slack]
+    puts [format "slot cycle 6 slack %.3f ns, slot cycle 7 slack %.3f ns at the slow corner" $cycle6 $cycle7]
+} else {
+    puts "slot cycles 6 and 7: registers not found"
+}
+
+# List the worst register paths with their logic depth
+set report $reports/3_place_worst_paths.rpt
+set file [open $report w]
+foreach corner {slow fast} {
+    puts $file "$corner corner, clk_core setup"
+    foreach path [find_timing_paths -path_delay max -path_group clk_core -group_path_count 20 -unique_paths_to_endpoint -scenes $corner] {
+        set depth 0
+        foreach point [get_property $path points] {
+            if {[get_property [get_property $point pin] direction] eq "output"} {
+                incr depth
+            }
+        }
+        puts $file [format "%8.3f  %-48s %-48s %3d" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [expr {$depth - 1}]]
+    }
+}
+close $file
