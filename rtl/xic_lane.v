@@ -42,8 +42,6 @@ module xic_lane #(
     output reg [7:0]  dcd_tag
 );
 
-    localparam [3:0] IDLE = 4'd15;
-
     // Four radix-8 row pairs with inverted sign bits add 4 (2^17 + 2^19).
     localparam [25:0] ROW_OFFSET = 26'd2621440;
 
@@ -212,24 +210,27 @@ module xic_lane #(
     // slot timing registers
     reg        read_stage1;
     reg        read_stage2;
-    reg [3:0]  cycle;
+    reg [12:0] in_cycle;
     reg        tail;
     reg        enabled_read;
     reg        previous_enabled;
 
-    wire active = cycle != IDLE;
-    wire cycle0 = cycle == 4'd0;
-    wire cycle1 = cycle == 4'd1;
-    wire cycle3 = cycle == 4'd3;
-    wire cycle4 = cycle == 4'd4;
-    wire cycle5 = cycle == 4'd5;
-    wire cycle6 = cycle == 4'd6;
-    wire cycle7 = cycle == 4'd7;
-    wire cycle8 = cycle == 4'd8;
-    wire cycle9 = cycle == 4'd9;
-    wire cycle10 = cycle == 4'd10;
-    wire cycle11 = cycle == 4'd11;
-    wire cycle12 = cycle == 4'd12;
+    // one-hot slot cycle of the next clock
+    wire [12:0] next_cycle = {in_cycle[11:0] & {12{!read_stage2}}, read_stage2};
+
+    wire active = |in_cycle;
+    wire cycle0 = in_cycle[0];
+    wire cycle1 = in_cycle[1];
+    wire cycle3 = in_cycle[3];
+    wire cycle4 = in_cycle[4];
+    wire cycle5 = in_cycle[5];
+    wire cycle6 = in_cycle[6];
+    wire cycle7 = in_cycle[7];
+    wire cycle8 = in_cycle[8];
+    wire cycle9 = in_cycle[9];
+    wire cycle10 = in_cycle[10];
+    wire cycle11 = in_cycle[11];
+    wire cycle12 = in_cycle[12];
 
     // History is kept only while the lane stays enabled from one read to the next.
     wire keep = enabled_read && previous_enabled;
@@ -296,10 +297,16 @@ module xic_lane #(
     );
 
     // select the multiply operands
-    reg [31:0] tap_a;
-    reg [31:0] tap_b;
-    reg [8:0]  decision_a;
-    reg [8:0]  decision_b;
+    // The decisions that cross in cycles -1, 0 and 7 are used straight from
+    // their capture registers. Every other operand is loaded a cycle early.
+    reg        pick_d0;
+    reg        pick_history;
+    reg        pick_d1;
+    reg        tap_held;
+    reg [8:0]  operand_a;
+    reg [8:0]  operand_b;
+    reg [8:0]  operand_a_next;
+    reg [8:0]  operand_b_next;
 
     wire [8:0] d0_4_negated = {d0_slots[44], ~d0_slots[43:36]};
 
@@ -311,75 +318,75 @@ module xic_lane #(
     wire [44:0] d_older_history = d_older_slots & d_older_mask;
 
     always @(*) begin
-        tap_a = capture[31:0];
-        tap_b = capture[63:32];
-        decision_a = 9'd0;
-        decision_b = 9'd0;
-        case (cycle)
-            4'd0: begin
-                decision_a = d0_slots[8:0];
-                decision_b = d0_slots[17:9];
-            end
-            4'd1: begin
-                decision_a = d_history[17:9];
-                decision_b = d_history[26:18];
-            end
-            4'd2: begin
-                decision_a = d_history[35:27];
-                decision_b = d_history[44:36];
-            end
-            4'd3: begin
-                decision_a = d0_slots[44:36];
-                decision_b = d_history[8:0];
-            end
-            4'd4: begin
-                decision_a = d0_slots[26:18];
-                decision_b = d0_slots[35:27];
-            end
-            4'd5: begin
-                decision_a = d_history[8:0];
-                decision_b = d_history[17:9];
-            end
-            4'd6: begin
-                decision_a = d_history[26:18];
-                decision_b = d_history[35:27];
-            end
-            4'd7: begin
-                decision_a = d_history[44:36];
-                decision_b = d_older_history[8:0];
-            end
-            4'd8: begin
-                tap_a = word0[31:0];
-                tap_b = word0[63:32];
-                decision_a = d1_slots[8:0];
-                decision_b = d1_slots[17:9];
-            end
-            4'd9: begin
-                tap_a = word4[31:0];
-                tap_b = word4[63:32];
-                decision_a = d1_slots[26:18];
-                decision_b = d1_slots[35:27];
-            end
-            4'd10: begin
-                tap_a = tap40;
-                tap_b = tap40;
-                decision_a = d1_slots[44:36];
-                decision_b = d0_4_negated;
-            end
-            4'd11: begin
-                decision_a = d_older_history[17:9];
-                decision_b = d_older_history[26:18];
-            end
-            4'd12: begin
-                decision_a = d_older_history[35:27];
-                decision_b = d_older_history[44:36];
-            end
-            default: begin
-                decision_a = 9'd0;
-                decision_b = 9'd0;
-            end
-        endcase
+        operand_a_next = 9'd0;
+        operand_b_next = 9'd0;
+        if (next_cycle[2]) begin
+            operand_a_next = d_history[35:27];
+            operand_b_next = d_history[44:36];
+        end
+        if (next_cycle[3]) begin
+            operand_a_next = d0_slots[44:36];
+            operand_b_next = d_history[8:0];
+        end
+        if (next_cycle[4]) begin
+            operand_a_next = d0_slots[26:18];
+            operand_b_next = d0_slots[35:27];
+        end
+        if (next_cycle[5]) begin
+            operand_a_next = d_history[8:0];
+            operand_b_next = d_history[17:9];
+        end
+        if (next_cycle[6]) begin
+            operand_a_next = d_history[26:18];
+            operand_b_next = d_history[35:27];
+        end
+        if (next_cycle[7]) begin
+            operand_a_next = d_history[44:36];
+            operand_b_next = d_older_history[8:0];
+        end
+        if (next_cycle[9]) begin
+            operand_a_next = d1_slots[26:18];
+            operand_b_next = d1_slots[35:27];
+        end
+        if (next_cycle[10]) begin
+            operand_a_next = d1_slots[44:36];
+            operand_b_next = d0_4_negated;
+        end
+        if (next_cycle[11]) begin
+            operand_a_next = d_older_history[17:9];
+            operand_b_next = d_older_history[26:18];
+        end
+        if (next_cycle[12]) begin
+            operand_a_next = d_older_history[35:27];
+            operand_b_next = d_older_history[44:36];
+        end
     end
+
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_d0 <= 1'b0;
+            pick_history <= 1'b0;
+            pick_d1 <= 1'b0;
+            tap_held <= 1'b0;
+            operand_a <= 9'd0;
+            operand_b <= 9'd0;
+        end else begin
+            pick_d0 <= next_cycle[0];
+            pick_history <= next_cycle[1];
+            pick_d1 <= next_cycle[8];
+            tap_held <= next_cycle[8] || next_cycle[9] || next_cycle[10];
+            operand_a <= operand_a_next;
+            operand_b <= operand_b_next;
+        end
+    end
+
+    // The operand registers are zero in the cycles that pick a capture.
+    wire [8:0] decision_a = ({9{pick_d0}} & d0_slots[8:0]) | ({9{pick_history}} & d_history[17:9]) | ({9{pick_d1}} & d1_slots[8:0]) | operand_a;
+    wire [8:0] decision_b = ({9{pick_d0}} & d0_slots[17:9]) | ({9{pick_history}} & d_history[26:18]) | ({9{pick_d1}} & d1_slots[17:9]) | operand_b;
+
+    // word0 steps through the held k = 0 taps of cycles 8 to 10
+    wire [31:0] tap_a = tap_held ? word0[31:0] : capture[31:0];
+    wire [31:0] tap_b = tap_held ? word0[63:32] : capture[63:32];
 
     // multiply two taps per cycle
     wire [15:0] tap_a_re = tap_a[31:16];
@@ -422,19 +429,41 @@ module xic_lane #(
     wire [25:0] sum_part_q = {3'd0, product_sum_q};
     wire [25:0] carry_part_q = {3'd0, product_carry_q};
 
+    // load the accumulator controls a cycle early
+    reg x_start;
+    reg update_x;
+    reg b_combine;
+    reg b_restart;
+    reg update_b;
+
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            x_start <= 1'b0;
+            update_x <= 1'b0;
+            b_combine <= 1'b0;
+            b_restart <= 1'b0;
+            update_b <= 1'b0;
+        end else begin
+            x_start <= next_cycle[1];
+            update_x <= (|next_cycle[4:1]) || (|next_cycle[11:9]);
+            b_combine <= next_cycle[5];
+            b_restart <= next_cycle[1] || next_cycle[6];
+            update_b <= cycle12 || next_cycle[1] || (|next_cycle[8:5]) || next_cycle[12];
+        end
+    end
+
     // put the sample in offset form
     wire [25:0] offset_i = {{6{sym_i[11]}}, sym_i, 8'h7f} + 26'd262144;
     wire [25:0] offset_q = {{6{sym_q[11]}}, sym_q, 8'h7f} + 26'd262144;
 
     // accumulate X: k = 1 to 3 and h(4,0) d0, then iteration 2
-    wire update_x = cycle1 || (cycle >= 4'd2 && cycle <= 4'd4) || (cycle >= 4'd9 && cycle <= 4'd11);
-    wire [25:0] x_base_i = cycle1 ? offset_i : sum_x_i;
-    wire [25:0] x_base_q = cycle1 ? offset_q : sum_x_q;
-    wire [25:0] x_first_i = cycle1 ? ~(keep ? sum_b_i : 26'd0) : ~sum_part_i;
-    wire [25:0] x_first_q = cycle1 ? ~(keep ? sum_b_q : 26'd0) : ~sum_part_q;
-    wire [25:0] x_second_i = cycle1 ? 26'd0 : ~carry_part_i;
-    wire [25:0] x_second_q = cycle1 ? 26'd0 : ~carry_part_q;
-    wire [25:0] x_constant = cycle1 ? 26'd1 : ROW_OFFSET + 26'd2;
+    wire [25:0] x_base_i = x_start ? offset_i : sum_x_i;
+    wire [25:0] x_base_q = x_start ? offset_q : sum_x_q;
+    wire [25:0] x_first_i = x_start ? ~(keep ? sum_b_i : 26'd0) : ~sum_part_i;
+    wire [25:0] x_first_q = x_start ? ~(keep ? sum_b_q : 26'd0) : ~sum_part_q;
+    wire [25:0] x_second_i = x_start ? 26'd0 : ~carry_part_i;
+    wire [25:0] x_second_q = x_start ? 26'd0 : ~carry_part_q;
+    wire [25:0] x_constant = x_start ? 26'd1 : ROW_OFFSET + 26'd2;
     wire [51:0] x_stage1_i = compress(x_base_i, x_first_i, x_second_i);
     wire [51:0] x_stage1_q = compress(x_base_q, x_first_q, x_second_q);
     wire [51:0] x_stage2_i = compress(x_stage1_i[25:0], x_stage1_i[51:26], x_constant);
@@ -443,17 +472,15 @@ module xic_lane #(
     wire [25:0] x_next_q = x_stage2_q[25:0] + x_stage2_q[51:26];
 
     // accumulate B: word 0, iteration 1, then the next symbol's k = 2 and 3
-    wire update_b = tail || cycle1 || cycle5 || cycle6 || cycle7 || cycle8 || cycle12;
-    wire restart_b = cycle1 || cycle6;
-    wire [25:0] b_first_i = cycle5 ? sum_x_i : (restart_b ? 26'd0 : sum_b_i);
-    wire [25:0] b_first_q = cycle5 ? sum_x_q : (restart_b ? 26'd0 : sum_b_q);
-    wire [25:0] b_second_i = cycle5 ? ~sum_b_i : 26'd0;
-    wire [25:0] b_second_q = cycle5 ? ~sum_b_q : 26'd0;
-    wire [25:0] b_third_i = cycle5 ? ~sum_part_i : sum_part_i;
-    wire [25:0] b_third_q = cycle5 ? ~sum_part_q : sum_part_q;
-    wire [25:0] b_fourth_i = cycle5 ? ~carry_part_i : carry_part_i;
-    wire [25:0] b_fourth_q = cycle5 ? ~carry_part_q : carry_part_q;
-    wire [25:0] b_constant = cycle5 ? ROW_OFFSET + 26'd3 : 26'd0 - ROW_OFFSET;
+    wire [25:0] b_first_i = b_combine ? sum_x_i : (b_restart ? 26'd0 : sum_b_i);
+    wire [25:0] b_first_q = b_combine ? sum_x_q : (b_restart ? 26'd0 : sum_b_q);
+    wire [25:0] b_second_i = b_combine ? ~sum_b_i : 26'd0;
+    wire [25:0] b_second_q = b_combine ? ~sum_b_q : 26'd0;
+    wire [25:0] b_third_i = b_combine ? ~sum_part_i : sum_part_i;
+    wire [25:0] b_third_q = b_combine ? ~sum_part_q : sum_part_q;
+    wire [25:0] b_fourth_i = b_combine ? ~carry_part_i : carry_part_i;
+    wire [25:0] b_fourth_q = b_combine ? ~carry_part_q : carry_part_q;
+    wire [25:0] b_constant = b_combine ? ROW_OFFSET + 26'd3 : 26'd0 - ROW_OFFSET;
     wire [51:0] b_stage1_i = compress(b_first_i, b_second_i, b_third_i);
     wire [51:0] b_stage1_q = compress(b_first_q, b_second_q, b_third_q);
     wire [51:0] b_stage2_i = compress(b_stage1_i[25:0], b_stage1_i[51:26], b_fourth_i);
@@ -478,7 +505,17 @@ module xic_lane #(
     wire [3:0] current_word = update_word == 4'd9 ? 4'd0 : update_word + 4'd1;
     wire new_middle = update_word >= 4'd5 && update_word <= 4'd7;
     wire old_middle = old_word >= 4'd5 && old_word <= 4'd7;
-    wire use_stored = (cycle11 && update_word == 4'd4) || (cycle7 && update_word != 4'd7);
+
+    // update_word holds through the slot, so the source is chosen a cycle early
+    reg use_stored;
+
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n)
+            use_stored <= 1'b0;
+        else
+            use_stored <= (next_cycle[11] && update_word == 4'd4) || (next_cycle[7] && update_word != 4'd7);
+    end
+
     wire [63:0] lms_source = use_stored ? lms_word : capture;
     wire [63:0] lms_result = {
         step_tap(lms_source[63:48], delta[67:51]),
@@ -492,10 +529,10 @@ module xic_lane #(
     // access there in port cycle 13 or 14 is later than the end of the slot,
     // so it also cancels the update of the symbol in progress.
     wire slot_start = read_start && datapath_enable;
-    wire slot_read = slot_start || read_stage1 || read_stage2 || (active && cycle <= 4'd4) || cycle8 || cycle9;
+    wire slot_read = slot_start || read_stage1 || read_stage2 || (|in_cycle[4:0]) || cycle8 || cycle9;
     wire lms_write_early = cycle5 && flag_old && !old_middle;
     wire lms_write_late = cycle7 && flag_new && new_middle;
-    wire port_free = !slot_start && !read_stage1 && !read_stage2 && (!active || cycle >= 4'd10);
+    wire port_free = !slot_start && !read_stage1 && !read_stage2 && !(|in_cycle[9:0]);
     wire access_go = tap_request && access_stage == 3'd0 && (cycle6 || port_free);
     wire cancel = access_go && tap_write;
 
@@ -512,8 +549,16 @@ module xic_lane #(
             read_address = 4'd8;
         else if (cycle9)
             read_address = 4'd9;
+        else if (cycle0)
+            read_address = 4'd3;
+        else if (cycle1)
+            read_address = 4'd4;
+        else if (in_cycle[2])
+            read_address = 4'd5;
+        else if (cycle3)
+            read_address = 4'd6;
         else
-            read_address = cycle + 4'd3;
+            read_address = 4'd7;
     end
 
     always @(posedge tap_clock or negedge rst_n) begin
@@ -571,7 +616,7 @@ module xic_lane #(
         if (!rst_n) begin
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
-            cycle <= IDLE;
+            in_cycle <= 13'd0;
             tail <= 1'b0;
             enabled_read <= 1'b0;
             previous_enabled <= 1'b0;
@@ -579,12 +624,7 @@ module xic_lane #(
             read_stage1 <= read_start;
             read_stage2 <= read_stage1;
             tail <= cycle12;
-            if (read_stage2)
-                cycle <= 4'd0;
-            else if (cycle12 || !active)
-                cycle <= IDLE;
-            else
-                cycle <= cycle + 4'd1;
+            in_cycle <= next_cycle;
             if (read_start) begin
                 enabled_read <= link_active;
                 previous_enabled <= enabled_read;
@@ -633,6 +673,10 @@ module xic_lane #(
         end else begin
             if (cycle0)
                 word0 <= capture;
+            if (cycle8)
+                word0 <= word4;
+            if (cycle9)
+                word0 <= {tap40, tap40};
             if (cycle3)
                 tap40 <= capture[31:0];
             if (cycle4)
@@ -717,9 +761,9 @@ module xic_lane #(
             flag_old <= 1'b0;
             cancel_current <= 1'b0;
         end else begin
-            if (active && old_word <= 4'd3 && cycle == old_word)
+            if (old_word <= 4'd3 && in_cycle[old_word])
                 lms_word <= lms_result;
-            else if (active && new_middle && cycle == update_word)
+            else if (new_middle && in_cycle[update_word])
                 lms_word <= capture;
             else if (cycle10 && update_word == 4'd4)
                 lms_word <= word4;

@@ -65,8 +65,10 @@ module xic_lms (
         end
     endfunction
 
-    // multiply two pairs into {row 2 carries, carry, sum}
-    function [35:0] product_pair;
+    // multiply two pairs into {row 2 carry count, carry, sum}
+    // The carry-save pair keeps 18 bits, so that the rounding constant can
+    // be added before the shift without overflow.
+    function [37:0] product_pair;
         input [11:0] first;
         input [4:0]  second;
         input [11:0] third;
@@ -84,29 +86,29 @@ module xic_lms (
             level1b = carry_save({6'd0, rows_b[11:0]}, {3'd0, rows_b[26:12]}, {2'd0, rows_b[42:27]});
             level2 = carry_save(level1a[17:0], level1a[35:18], level1b[17:0]);
             level3 = carry_save(level2[17:0], level2[35:18], level1b[35:18]);
-            product_pair = {rows_b[43], rows_a[43], level3[34:18], level3[16:0]};
+            product_pair = {rows_a[43] & rows_b[43], rows_a[43] ^ rows_b[43], level3};
         end
     endfunction
 
-    // resolve a carry-save pair
-    function [16:0] resolve;
-        input [35:0] pair;
-        begin
-            resolve = pair[16:0] + pair[33:17] + {12'd0, pair[34], 4'd0} + {12'd0, pair[35], 4'd0} - ROW_OFFSET;
-        end
-    endfunction
-
-    // round (P + 2^(mu-1)) >>> mu as P >>> mu plus the last bit shifted out
+    // add the bias to a carry-save pair and shift out the step
+    // The bias is 2^(mu-1) - ROW_OFFSET, so the sum is P + 2^(mu-1).
     function [16:0] round_step;
-        input signed [16:0] product;
-        input        [3:0]  shift;
-        reg   signed [16:0] shifted;
+        input [37:0] pair;
+        input [17:0] bias;
+        input [3:0]  shift;
+        reg          [35:0] level1;
+        reg          [35:0] level2;
+        reg          [17:0] total;
+        reg   signed [16:0] halved;
         begin
-            shifted = product >>> shift;
+            level1 = carry_save(pair[17:0], pair[35:18], bias);
+            level2 = carry_save(level1[17:0], level1[35:18], {12'd0, pair[37:36], 4'd0});
+            total = level2[17:0] + level2[35:18];
+            halved = total[17:1];
             if (shift == 4'd0)
-                round_step = shifted;
+                round_step = total[16:0];
             else
-                round_step = shifted + {16'd0, product[{1'b0, shift} - 5'd1]};
+                round_step = halved >>> (shift - 4'd1);
         end
     endfunction
 
@@ -274,7 +276,7 @@ module xic_lms (
 
     // fetch the operands of the next lane
     reg        fetch_valid;
-    reg [2:0]  fetch_lane;
+    reg [5:0]  fetch_select;
     reg [3:0]  fetch_shift;
     reg [1:0]  fetch_delay_a;
     reg [1:0]  fetch_delay_b;
@@ -284,7 +286,7 @@ module xic_lms (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_valid <= 1'b0;
-            fetch_lane <= 3'd0;
+            fetch_select <= 6'd0;
             fetch_shift <= 4'd0;
             fetch_delay_a <= 2'd0;
             fetch_delay_b <= 2'd0;
@@ -292,7 +294,7 @@ module xic_lms (
             decision_b <= 9'd0;
         end else begin
             fetch_valid <= fetch_go;
-            fetch_lane <= lane;
+            fetch_select <= 6'd1 << lane;
             fetch_shift <= fetch_shifts[4*lane +: 4];
             fetch_delay_a <= delay_a;
             fetch_delay_b <= delay_b;
@@ -301,11 +303,22 @@ module xic_lms (
         end
     end
 
-    wire [23:0] error_bits = errors[24*fetch_lane +: 24];
+    // select the lane's error and history with the one-hot lane
+    reg [23:0] error_bits;
+    reg [2:0]  lane_history;
+    integer    index;
+
+    always @(*) begin
+        error_bits = 24'd0;
+        lane_history = 3'd0;
+        for (index = 0; index < 6; index = index + 1) begin
+            error_bits = error_bits | ({24{fetch_select[index]}} & errors[24*index +: 24]);
+            lane_history = lane_history | ({3{fetch_select[index]}} & histories[3*index +: 3]);
+        end
+    end
 
     // The LMS uses the lane's own history, which starts at zero when the
     // lane is enabled, so the lane marks which delays of its symbol count.
-    wire [2:0] lane_history = histories[3*fetch_lane +: 3];
     wire       joined_a = decision_a[8] && (fetch_delay_a == 2'd0 || lane_history[fetch_delay_a - 2'd1]);
     wire       joined_b = decision_b[8] && (fetch_delay_b == 2'd0 || lane_history[fetch_delay_b - 2'd1]);
 
@@ -319,32 +332,39 @@ module xic_lms (
     wire [4:0]  level_b_im = level(joined_b, decision_b[3:0]);
     wire [4:0]  minus_b_im = level(joined_b, ~decision_b[3:0]);
 
-    wire [35:0] product_a_re = product_pair(error_re, level_a_re, error_im, level_a_im);
-    wire [35:0] product_a_im = product_pair(error_im, level_a_re, error_re, minus_a_im);
-    wire [35:0] product_b_re = product_pair(error_re, level_b_re, error_im, level_b_im);
-    wire [35:0] product_b_im = product_pair(error_im, level_b_re, error_re, minus_b_im);
+    wire [37:0] product_a_re = product_pair(error_re, level_a_re, error_im, level_a_im);
+    wire [37:0] product_a_im = product_pair(error_im, level_a_re, error_re, minus_a_im);
+    wire [37:0] product_b_re = product_pair(error_re, level_b_re, error_im, level_b_im);
+    wire [37:0] product_b_im = product_pair(error_im, level_b_re, error_re, minus_b_im);
+
+    // form the rounding bias of the step shift
+    wire [17:0] round_bit = fetch_shift == 4'd0 ? 18'd0 : 18'd1 << (fetch_shift - 4'd1);
+    wire [17:0] bias = round_bit - {1'b0, ROW_OFFSET};
 
     reg        held_valid;
-    reg [2:0]  held_lane;
+    reg [5:0]  held_select;
     reg [3:0]  held_shift;
-    reg [35:0] held_a_re;
-    reg [35:0] held_a_im;
-    reg [35:0] held_b_re;
-    reg [35:0] held_b_im;
+    reg [17:0] held_bias;
+    reg [37:0] held_a_re;
+    reg [37:0] held_a_im;
+    reg [37:0] held_b_re;
+    reg [37:0] held_b_im;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 1'b0;
-            held_lane <= 3'd0;
+            held_select <= 6'd0;
             held_shift <= 4'd0;
-            held_a_re <= 36'd0;
-            held_a_im <= 36'd0;
-            held_b_re <= 36'd0;
-            held_b_im <= 36'd0;
+            held_bias <= 18'd0;
+            held_a_re <= 38'd0;
+            held_a_im <= 38'd0;
+            held_b_re <= 38'd0;
+            held_b_im <= 38'd0;
         end else begin
             held_valid <= fetch_valid;
-            held_lane <= fetch_lane;
+            held_select <= fetch_select;
             held_shift <= fetch_shift;
+            held_bias <= bias;
             held_a_re <= product_a_re;
             held_a_im <= product_a_im;
             held_b_re <= product_b_re;
@@ -354,23 +374,21 @@ module xic_lms (
 
     // round the increments, one lane per cycle
     wire [67:0] increment = {
-        round_step(resolve(held_b_re), held_shift),
-        round_step(resolve(held_b_im), held_shift),
-        round_step(resolve(held_a_re), held_shift),
-        round_step(resolve(held_a_im), held_shift)
+        round_step(held_b_re, held_bias, held_shift),
+        round_step(held_b_im, held_bias, held_shift),
+        round_step(held_a_re, held_bias, held_shift),
+        round_step(held_a_im, held_bias, held_shift)
     };
 
     genvar l;
     generate
         for (l = 0; l < 6; l = l + 1) begin : g_lane
-            localparam [2:0] INDEX = l;
-
             reg [67:0] lane_delta;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     lane_delta <= 68'd0;
-                else if (held_valid && held_lane == INDEX)
+                else if (held_valid && held_select[l])
                     lane_delta <= increment;
             end
 
