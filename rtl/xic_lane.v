@@ -42,17 +42,8 @@ module xic_lane #(
     output reg [7:0]  dcd_tag
 );
 
-    // Four radix-8 row pairs with inverted sign bits add 4 (2^17 + 2^19).
-    localparam [25:0] ROW_OFFSET = 26'd2621440;
-
-    // map an index to its level, zero unless joined
-    function [4:0] level;
-        input       joined;
-        input [3:0] index;
-        begin
-            level = joined ? {~index[3], index[2:0], 1'b1} : 5'd0;
-        end
-    endfunction
+    // Four Booth row triples with inverted sign bits add 4 (2^15 + 2^18 + 2^19).
+    localparam [25:0] ROW_OFFSET = 26'd3276800;
 
     // slice bits 25:15 of S = 256 (y + 1024) + 127 - A
     function [3:0] slice;
@@ -67,32 +58,59 @@ module xic_lane #(
         end
     endfunction
 
-    // form radix-8 rows of H x L for L odd or zero
-    // The rows are {upper [37:18], lower [17:0]}. Their inverted sign bits add
-    // 2^17 + 2^19, and the negation carry of the upper row is left out.
-    function [37:0] product_rows;
-        input [15:0] tap;
-        input [17:0] triple;
-        input [4:0]  level_bits;
-        reg   [17:0] lower;
-        reg   [16:0] upper;
+    // recode an index into Booth selects of its level
+    // The digits of L = 2x - 15 are 1 - 2 x0, x1 + x0 - 2 x2 and x3 + x2 - 1
+    // at weights 1, 4 and 16. Each digit has one select per signed multiple.
+    function [7:0] booth_selects;
+        input       joined;
+        input [3:0] index;
         begin
-            if (!level_bits[0])
-                lower = 18'd0;
-            else if (level_bits[1] ^ level_bits[2])
-                lower = triple;
-            else
-                lower = {{2{tap[15]}}, tap};
-            if (level_bits[2])
-                lower = ~lower;
-            case (level_bits[4:2])
-                3'b001, 3'b010, 3'b101, 3'b110: upper = {tap[15], tap};
-                3'b011, 3'b100: upper = {tap, 1'b0};
-                default: upper = 17'd0;
-            endcase
-            if (level_bits[4])
-                upper = ~upper;
-            product_rows = {~upper[16], upper[15:0], 2'b00, level_bits[2], ~lower[17], lower[16:0]};
+            booth_selects[0] = joined && !index[0];
+            booth_selects[1] = joined && index[0];
+            booth_selects[2] = joined && !index[2] && (index[1] ^ index[0]);
+            booth_selects[3] = joined && index[2] && (index[1] ^ index[0]);
+            booth_selects[4] = joined && !index[2] && index[1] && index[0];
+            booth_selects[5] = joined && index[2] && !index[1] && !index[0];
+            booth_selects[6] = joined && index[3] && index[2];
+            booth_selects[7] = joined && !index[3] && !index[2];
+        end
+    endfunction
+
+    // recode both axes of a decision
+    function [15:0] recode;
+        input [8:0] decision;
+        begin
+            recode = {booth_selects(decision[8], decision[7:4]), booth_selects(decision[8], decision[3:0])};
+        end
+    endfunction
+
+    // negate a level by swapping its selects
+    function [7:0] negate;
+        input [7:0] selects;
+        begin
+            negate = {selects[6], selects[7], selects[4], selects[5], selects[2], selects[3], selects[0], selects[1]};
+        end
+    endfunction
+
+    // form the three Booth rows of H x L
+    // Each row has its sign bit inverted. The negation bits of digits 0 and 1
+    // sit in free low bits of the rows above them, and those of digit 2 are
+    // counted apart.
+    function [68:0] product_rows;
+        input [15:0] tap;
+        input [7:0]  selects;
+        reg   [15:0] low;
+        reg   [16:0] middle;
+        reg   [15:0] high;
+        reg   [16:0] single;
+        reg   [16:0] double;
+        begin
+            single = {tap[15], tap};
+            double = {tap, 1'b0};
+            low = ({16{selects[0]}} & tap) | ({16{selects[1]}} & ~tap);
+            middle = ({17{selects[2]}} & single) | ({17{selects[3]}} & ~single) | ({17{selects[4]}} & double) | ({17{selects[5]}} & ~double);
+            high = ({16{selects[6]}} & tap) | ({16{selects[7]}} & ~tap);
+            product_rows = {3'd0, ~high[15], high[14:0], 1'b0, selects[3] || selects[5], 2'b00, 4'd0, ~middle[16], middle[15:0], 1'b0, selects[1], 7'd0, ~low[15], low[14:0]};
         end
     endfunction
 
@@ -120,27 +138,35 @@ module xic_lane #(
         end
     endfunction
 
-    // reduce eight rows and a carry count
+    // reduce twelve rows and a negation count
     function [45:0] reduce_rows;
-        input [37:0] rows0;
-        input [37:0] rows1;
-        input [37:0] rows2;
-        input [37:0] rows3;
+        input [68:0] rows0;
+        input [68:0] rows1;
+        input [68:0] rows2;
+        input [68:0] rows3;
         input [2:0]  negations;
         reg   [45:0] level1a;
         reg   [45:0] level1b;
         reg   [45:0] level1c;
+        reg   [45:0] level1d;
         reg   [45:0] level2a;
         reg   [45:0] level2b;
-        reg   [45:0] level3;
+        reg   [45:0] level2c;
+        reg   [45:0] level3a;
+        reg   [45:0] level3b;
+        reg   [45:0] level4;
         begin
-            level1a = carry_save({5'd0, rows0[17:0]}, {3'd0, rows0[37:18]}, {5'd0, rows1[17:0]});
-            level1b = carry_save({3'd0, rows1[37:18]}, {5'd0, rows2[17:0]}, {3'd0, rows2[37:18]});
-            level1c = carry_save({5'd0, rows3[17:0]}, {3'd0, rows3[37:18]}, {17'd0, negations, 3'd0});
-            level2a = carry_save(level1a[22:0], level1a[45:23], level1b[22:0]);
-            level2b = carry_save(level1b[45:23], level1c[22:0], level1c[45:23]);
-            level3 = carry_save(level2a[22:0], level2a[45:23], level2b[22:0]);
-            reduce_rows = carry_save(level3[22:0], level3[45:23], level2b[45:23]);
+            level1a = carry_save(rows0[22:0], rows0[45:23], rows0[68:46]);
+            level1b = carry_save(rows1[22:0], rows1[45:23], rows1[68:46]);
+            level1c = carry_save(rows2[22:0], rows2[45:23], rows2[68:46]);
+            level1d = carry_save(rows3[22:0], rows3[45:23], rows3[68:46]);
+            level2a = carry_save(level1a[22:0], level1a[45:23], {16'd0, negations, 4'd0});
+            level2b = carry_save(level1b[22:0], level1b[45:23], level1c[22:0]);
+            level2c = carry_save(level1c[45:23], level1d[22:0], level1d[45:23]);
+            level3a = carry_save(level2a[22:0], level2a[45:23], level2b[22:0]);
+            level3b = carry_save(level2b[45:23], level2c[22:0], level2c[45:23]);
+            level4 = carry_save(level3a[22:0], level3a[45:23], level3b[22:0]);
+            reduce_rows = carry_save(level4[22:0], level4[45:23], level3b[45:23]);
         end
     endfunction
 
@@ -299,12 +325,10 @@ module xic_lane #(
     // select the multiply operands
     // The decisions that cross in cycles -1, 0 and 7 are used straight from
     // their capture registers. Every other operand is loaded a cycle early.
-    reg        pick_d0;
-    reg        pick_history;
-    reg        pick_d1;
     reg        tap_held;
-    reg [8:0]  operand_a;
-    reg [8:0]  operand_b;
+    reg        history_pick;
+    reg [15:0] operand_a;
+    reg [15:0] operand_b;
     reg [8:0]  operand_a_next;
     reg [8:0]  operand_b_next;
 
@@ -364,25 +388,24 @@ module xic_lane #(
 
     always @(posedge datapath_clock or negedge rst_n) begin
         if (!rst_n) begin
-            pick_d0 <= 1'b0;
-            pick_history <= 1'b0;
-            pick_d1 <= 1'b0;
             tap_held <= 1'b0;
-            operand_a <= 9'd0;
-            operand_b <= 9'd0;
+            history_pick <= 1'b0;
+            operand_a <= 16'd0;
+            operand_b <= 16'd0;
         end else begin
-            pick_d0 <= next_cycle[0];
-            pick_history <= next_cycle[1];
-            pick_d1 <= next_cycle[8];
             tap_held <= next_cycle[8] || next_cycle[9] || next_cycle[10];
-            operand_a <= operand_a_next;
-            operand_b <= operand_b_next;
+            history_pick <= next_cycle[1] && keep;
+            operand_a <= recode(operand_a_next);
+            operand_b <= recode(operand_b_next);
         end
     end
 
-    // The operand registers are zero in the cycles that pick a capture.
-    wire [8:0] decision_a = ({9{pick_d0}} & d0_slots[8:0]) | ({9{pick_history}} & d_history[17:9]) | ({9{pick_d1}} & d1_slots[8:0]) | operand_a;
-    wire [8:0] decision_b = ({9{pick_d0}} & d0_slots[17:9]) | ({9{pick_history}} & d_history[26:18]) | ({9{pick_d1}} & d1_slots[17:9]) | operand_b;
+    // Recode each capture with its joined bit gated by the cycle, so that the
+    // pick adds only an OR after the recoding. The operand registers are zero
+    // in those cycles. history_pick is cycle 1 with the history mask applied,
+    // and it is kept apart from in_cycle to spare the pick the fan-out of cycle 1.
+    wire [15:0] selects_a = recode({cycle0 && d0_slots[8], d0_slots[7:0]}) | recode({history_pick && d_slots[17], d_slots[16:9]}) | recode({cycle8 && d1_slots[8], d1_slots[7:0]}) | operand_a;
+    wire [15:0] selects_b = recode({cycle0 && d0_slots[17], d0_slots[16:9]}) | recode({history_pick && d_slots[26], d_slots[25:18]}) | recode({cycle8 && d1_slots[17], d1_slots[16:9]}) | operand_b;
 
     // word0 steps through the held k = 0 taps of cycles 8 to 10
     wire [31:0] tap_a = tap_held ? word0[31:0] : capture[31:0];
@@ -393,31 +416,26 @@ module xic_lane #(
     wire [15:0] tap_a_im = tap_a[15:0];
     wire [15:0] tap_b_re = tap_b[31:16];
     wire [15:0] tap_b_im = tap_b[15:0];
-    wire [17:0] triple_a_re = {{2{tap_a_re[15]}}, tap_a_re} + {tap_a_re[15], tap_a_re, 1'b0};
-    wire [17:0] triple_a_im = {{2{tap_a_im[15]}}, tap_a_im} + {tap_a_im[15], tap_a_im, 1'b0};
-    wire [17:0] triple_b_re = {{2{tap_b_re[15]}}, tap_b_re} + {tap_b_re[15], tap_b_re, 1'b0};
-    wire [17:0] triple_b_im = {{2{tap_b_im[15]}}, tap_b_im} + {tap_b_im[15], tap_b_im, 1'b0};
+    // split the selects by axis
+    wire [7:0] selects_a_re = selects_a[15:8];
+    wire [7:0] selects_a_im = selects_a[7:0];
+    wire [7:0] minus_a_im = negate(selects_a_im);
+    wire [7:0] selects_b_re = selects_b[15:8];
+    wire [7:0] selects_b_im = selects_b[7:0];
+    wire [7:0] minus_b_im = negate(selects_b_im);
 
-    // The level of the inverted index is -Li, so Hi (-Li) needs no negation.
-    wire [4:0] level_a_re = level(decision_a[8], decision_a[7:4]);
-    wire [4:0] level_a_im = level(decision_a[8], decision_a[3:0]);
-    wire [4:0] minus_a_im = level(decision_a[8], ~decision_a[3:0]);
-    wire [4:0] level_b_re = level(decision_b[8], decision_b[7:4]);
-    wire [4:0] level_b_im = level(decision_b[8], decision_b[3:0]);
-    wire [4:0] minus_b_im = level(decision_b[8], ~decision_b[3:0]);
+    wire [68:0] rows_i0 = product_rows(tap_a_re, selects_a_re);
+    wire [68:0] rows_i1 = product_rows(tap_a_im, minus_a_im);
+    wire [68:0] rows_i2 = product_rows(tap_b_re, selects_b_re);
+    wire [68:0] rows_i3 = product_rows(tap_b_im, minus_b_im);
+    wire [68:0] rows_q0 = product_rows(tap_a_re, selects_a_im);
+    wire [68:0] rows_q1 = product_rows(tap_a_im, selects_a_re);
+    wire [68:0] rows_q2 = product_rows(tap_b_re, selects_b_im);
+    wire [68:0] rows_q3 = product_rows(tap_b_im, selects_b_re);
 
-    wire [37:0] rows_i0 = product_rows(tap_a_re, triple_a_re, level_a_re);
-    wire [37:0] rows_i1 = product_rows(tap_a_im, triple_a_im, minus_a_im);
-    wire [37:0] rows_i2 = product_rows(tap_b_re, triple_b_re, level_b_re);
-    wire [37:0] rows_i3 = product_rows(tap_b_im, triple_b_im, minus_b_im);
-    wire [37:0] rows_q0 = product_rows(tap_a_re, triple_a_re, level_a_im);
-    wire [37:0] rows_q1 = product_rows(tap_a_im, triple_a_im, level_a_re);
-    wire [37:0] rows_q2 = product_rows(tap_b_re, triple_b_re, level_b_im);
-    wire [37:0] rows_q3 = product_rows(tap_b_im, triple_b_im, level_b_re);
-
-    // count the upper-row negations
-    wire [2:0] upper_negations_i = {2'b00, level_a_re[4]} + {2'b00, minus_a_im[4]} + {2'b00, level_b_re[4]} + {2'b00, minus_b_im[4]};
-    wire [2:0] upper_negations_q = {2'b00, level_a_im[4]} + {2'b00, level_a_re[4]} + {2'b00, level_b_im[4]} + {2'b00, level_b_re[4]};
+    // count the digit 2 negations
+    wire [2:0] upper_negations_i = {2'b00, selects_a_re[7]} + {2'b00, minus_a_im[7]} + {2'b00, selects_b_re[7]} + {2'b00, minus_b_im[7]};
+    wire [2:0] upper_negations_q = {2'b00, selects_a_im[7]} + {2'b00, selects_a_re[7]} + {2'b00, selects_b_im[7]} + {2'b00, selects_b_re[7]};
 
     wire [45:0] carry_save_i = reduce_rows(rows_i0, rows_i1, rows_i2, rows_i3, upper_negations_i);
     wire [45:0] carry_save_q = reduce_rows(rows_q0, rows_q1, rows_q2, rows_q3, upper_negations_q);
@@ -430,23 +448,17 @@ module xic_lane #(
     wire [25:0] carry_part_q = {3'd0, product_carry_q};
 
     // load the accumulator controls a cycle early
-    reg x_start;
     reg update_x;
-    reg b_combine;
     reg b_restart;
     reg update_b;
 
     always @(posedge datapath_clock or negedge rst_n) begin
         if (!rst_n) begin
-            x_start <= 1'b0;
             update_x <= 1'b0;
-            b_combine <= 1'b0;
             b_restart <= 1'b0;
             update_b <= 1'b0;
         end else begin
-            x_start <= next_cycle[1];
             update_x <= (|next_cycle[4:1]) || (|next_cycle[11:9]);
-            b_combine <= next_cycle[5];
             b_restart <= next_cycle[1] || next_cycle[6];
             update_b <= cycle12 || next_cycle[1] || (|next_cycle[8:5]) || next_cycle[12];
         end
@@ -457,13 +469,13 @@ module xic_lane #(
     wire [25:0] offset_q = {{6{sym_q[11]}}, sym_q, 8'h7f} + 26'd262144;
 
     // accumulate X: k = 1 to 3 and h(4,0) d0, then iteration 2
-    wire [25:0] x_base_i = x_start ? offset_i : sum_x_i;
-    wire [25:0] x_base_q = x_start ? offset_q : sum_x_q;
-    wire [25:0] x_first_i = x_start ? ~(keep ? sum_b_i : 26'd0) : ~sum_part_i;
-    wire [25:0] x_first_q = x_start ? ~(keep ? sum_b_q : 26'd0) : ~sum_part_q;
-    wire [25:0] x_second_i = x_start ? 26'd0 : ~carry_part_i;
-    wire [25:0] x_second_q = x_start ? 26'd0 : ~carry_part_q;
-    wire [25:0] x_constant = x_start ? 26'd1 : ROW_OFFSET + 26'd2;
+    wire [25:0] x_base_i = cycle1 ? offset_i : sum_x_i;
+    wire [25:0] x_base_q = cycle1 ? offset_q : sum_x_q;
+    wire [25:0] x_first_i = cycle1 ? ~(keep ? sum_b_i : 26'd0) : ~sum_part_i;
+    wire [25:0] x_first_q = cycle1 ? ~(keep ? sum_b_q : 26'd0) : ~sum_part_q;
+    wire [25:0] x_second_i = cycle1 ? 26'd0 : ~carry_part_i;
+    wire [25:0] x_second_q = cycle1 ? 26'd0 : ~carry_part_q;
+    wire [25:0] x_constant = cycle1 ? 26'd1 : ROW_OFFSET + 26'd2;
     wire [51:0] x_stage1_i = compress(x_base_i, x_first_i, x_second_i);
     wire [51:0] x_stage1_q = compress(x_base_q, x_first_q, x_second_q);
     wire [51:0] x_stage2_i = compress(x_stage1_i[25:0], x_stage1_i[51:26], x_constant);
@@ -472,15 +484,15 @@ module xic_lane #(
     wire [25:0] x_next_q = x_stage2_q[25:0] + x_stage2_q[51:26];
 
     // accumulate B: word 0, iteration 1, then the next symbol's k = 2 and 3
-    wire [25:0] b_first_i = b_combine ? sum_x_i : (b_restart ? 26'd0 : sum_b_i);
-    wire [25:0] b_first_q = b_combine ? sum_x_q : (b_restart ? 26'd0 : sum_b_q);
-    wire [25:0] b_second_i = b_combine ? ~sum_b_i : 26'd0;
-    wire [25:0] b_second_q = b_combine ? ~sum_b_q : 26'd0;
-    wire [25:0] b_third_i = b_combine ? ~sum_part_i : sum_part_i;
-    wire [25:0] b_third_q = b_combine ? ~sum_part_q : sum_part_q;
-    wire [25:0] b_fourth_i = b_combine ? ~carry_part_i : carry_part_i;
-    wire [25:0] b_fourth_q = b_combine ? ~carry_part_q : carry_part_q;
-    wire [25:0] b_constant = b_combine ? ROW_OFFSET + 26'd3 : 26'd0 - ROW_OFFSET;
+    wire [25:0] b_first_i = cycle5 ? sum_x_i : (b_restart ? 26'd0 : sum_b_i);
+    wire [25:0] b_first_q = cycle5 ? sum_x_q : (b_restart ? 26'd0 : sum_b_q);
+    wire [25:0] b_second_i = cycle5 ? ~sum_b_i : 26'd0;
+    wire [25:0] b_second_q = cycle5 ? ~sum_b_q : 26'd0;
+    wire [25:0] b_third_i = cycle5 ? ~sum_part_i : sum_part_i;
+    wire [25:0] b_third_q = cycle5 ? ~sum_part_q : sum_part_q;
+    wire [25:0] b_fourth_i = cycle5 ? ~carry_part_i : carry_part_i;
+    wire [25:0] b_fourth_q = cycle5 ? ~carry_part_q : carry_part_q;
+    wire [25:0] b_constant = cycle5 ? ROW_OFFSET + 26'd3 : 26'd0 - ROW_OFFSET;
     wire [51:0] b_stage1_i = compress(b_first_i, b_second_i, b_third_i);
     wire [51:0] b_stage1_q = compress(b_first_q, b_second_q, b_third_q);
     wire [51:0] b_stage2_i = compress(b_stage1_i[25:0], b_stage1_i[51:26], b_fourth_i);
@@ -533,8 +545,14 @@ module xic_lane #(
     wire lms_write_early = cycle5 && flag_old && !old_middle;
     wire lms_write_late = cycle7 && flag_new && new_middle;
     wire port_free = !slot_start && !read_stage1 && !read_stage2 && !(|in_cycle[9:0]);
-    wire access_go = tap_request && access_stage == 3'd0 && (cycle6 || port_free);
-    wire cancel = access_go && tap_write;
+    reg        access_request;
+    reg        access_write;
+    reg [3:0]  access_word;
+    reg        access_upper;
+    reg [31:0] access_data;
+
+    wire access_go = access_request && access_stage == 3'd0 && (cycle6 || port_free);
+    wire cancel = access_go && access_write;
 
     reg [3:0] read_address;
 
@@ -588,18 +606,38 @@ module xic_lane #(
                 sram_address <= {2'b00, update_word};
                 sram_data <= lms_result;
             end else if (access_go) begin
-                sram_write <= tap_write;
-                sram_mask <= tap_upper ? 2'b10 : 2'b01;
-                sram_address <= {2'b00, tap_word};
-                sram_data <= {tap_wdata, tap_wdata};
+                sram_write <= access_write;
+                sram_mask <= access_upper ? 2'b10 : 2'b01;
+                sram_address <= {2'b00, access_word};
+                sram_data <= {access_data, access_data};
             end else begin
                 sram_write <= 1'b0;
             end
         end
     end
 
+    // Copy the register-port request into the lane first, because the
+    // register block can sit across the die. The copy drops in the cycle of
+    // tap_done, so that the request still held by the register block then
+    // does not start the access again.
+    always @(posedge tap_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            access_request <= 1'b0;
+            access_write <= 1'b0;
+            access_word <= 4'd0;
+            access_upper <= 1'b0;
+            access_data <= 32'd0;
+        end else begin
+            access_request <= tap_request && !access_stage[2];
+            access_write <= tap_write;
+            access_word <= tap_word;
+            access_upper <= tap_upper;
+            access_data <= tap_wdata;
+        end
+    end
+
     assign tap_done = access_stage[2];
-    assign tap_rdata = tap_upper ? capture[63:32] : capture[31:0];
+    assign tap_rdata = access_upper ? capture[63:32] : capture[31:0];
 
     xic_sram_64x64 u_taps (
         .clk(tap_clock),
@@ -773,15 +811,15 @@ module xic_lane #(
                 lms_word <= lms_result;
 
             if (cycle12) begin
-                flag_old <= flag_new && !(cancel && tap_word == update_word);
-                flag_new <= own_joined && adapt_enable && !cancel_current && !(cancel && tap_word == current_word);
+                flag_old <= flag_new && !(cancel && access_word == update_word);
+                flag_new <= own_joined && adapt_enable && !cancel_current && !(cancel && access_word == current_word);
                 cancel_current <= 1'b0;
             end else begin
-                if (cycle11 && cancel && tap_word == current_word)
+                if (cycle11 && cancel && access_word == current_word)
                     cancel_current <= 1'b1;
-                if (lms_write_early || (cancel && tap_word == old_word))
+                if (lms_write_early || (cancel && access_word == old_word))
                     flag_old <= 1'b0;
-                if (lms_write_late || (cancel && tap_word == update_word))
+                if (lms_write_late || (cancel && access_word == update_word))
                     flag_new <= 1'b0;
             end
         end
