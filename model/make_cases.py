@@ -471,6 +471,13 @@ def frame_start(frame):
     return frame * model.FRAME
 
 
+def add_sample(case, link, g, t):
+    # Reuse the channel data for symbols past its length, since only the tag
+    # follows the symbol number
+    i, q = case.channel.sample(link, g % case.channel.i.shape[1])
+    case.arrivals.append((t, link, i & 0xFFF, q & 0xFFF, symbol_tag(g), g))
+
+
 # cases
 
 def case_workload():
@@ -530,8 +537,10 @@ def case_lms():
         (480, ("partner",)), (560, ("written",)), (640, ("adapt", 0x3F)),
         (720, ("write", 0, "late")), (800, ("partner",)), (880, ("step", 0x00555555)),
         (960, ("write", 2, "newest")), (1040, ("written",)), (1120, ("written",)),
+        (1180, ("write", 3, "other")), (1240, ("kept",)),
     ]
-    wanted = {"newest": range(5), "older": (1, 2, 3, 4, 5, 9, 0), "early": (5, 6, 7), "late": (8, 9)}
+    wanted = {"newest": range(5), "older": (1, 2, 3, 4, 5, 9, 0), "early": (5, 6, 7), "late": (8, 9),
+              "other": (1, 2, 3, 4, 5, 9, 0)}
     pauses = []
     for offset, action in plan:
         g = joined + offset
@@ -561,6 +570,18 @@ def case_lms():
         elif action[0] == "written":
             lane, tap, partner = written.pop(0)
             case.read(model.tap_address(lane, *tap), anchor=anchor, window=(0, 1))
+        elif action[0] == "kept":
+            case.read(model.tap_address(*kept), anchor=anchor, window=(0, 1))
+        elif action[2] == "other":
+            # Write a word with no update in flight, which must leave the
+            # pending update of the symbol before the pause in place
+            lane = action[1]
+            word = (n + 5) % model.WORDS
+            tap = model.WORD_MAP[word][0]
+            true = case.channel.taps[lane][tap]
+            case.write(model.tap_address(lane, *tap), model.tap_pack((true[0] + 200, true[1] - 150)), anchor=anchor)
+            kept = (lane,) + model.WORD_MAP[(n - 1) % model.WORDS][0]
+            case.note(cycle, "tap l%d w%d" % (lane, word))
         else:
             lane, rule = action[1], action[2]
             word = (n - 1) % model.WORDS if rule == "older" else n % model.WORDS
@@ -667,19 +688,77 @@ def case_skew():
     case.cursor = third + 13 * (420 + 260) + 200
     case.write(model.LINK_ENABLE, 0)
 
-    # Two links ten symbols apart around a frame boundary
+    # Links 0 and 3 trail link 1 by ten symbols around a frame boundary
     second = case.cursor + 13 * 30
-    link_a, link_b = 1, 3
-    for link, now, phase in ((link_a, 2 * model.FRAME + 5, 6), (link_b, 1 * model.FRAME + 251, 0)):
+    boundary = ((1, 2 * model.FRAME + 5, 6), (3, 1 * model.FRAME + 251, 0), (0, 1 * model.FRAME + 251, 3))
+    for link, now, phase in boundary:
         for g in range(now - 40, now + 380):
-            i, q = case.channel.sample(link, g)
-            t = second + model.SLOT_CYCLES * (g - now) + phase
-            case.arrivals.append((t, link, i & 0xFFF, q & 0xFFF, symbol_tag(g), g))
+            add_sample(case, link, g, second + model.SLOT_CYCLES * (g - now) + phase)
     case.cursor = second + 3
-    case.write(model.LINK_ENABLE, (1 << link_a) | (1 << link_b), at=second + 3)
+    case.write(model.LINK_ENABLE, 0x0B, at=second + 3)
     case.note(second, "frame boundary")
-    case.end = second + 13 * 380
-    case.build()
+
+    # Link 4 in frame 33 starts ahead of link 5 in frame 32
+    case.cursor = second + 13 * 380 + 400
+    case.write(model.LINK_ENABLE, 0)
+    fourth = case.cursor + 13 * 30
+    # Drop one symbol on both links, which ends the run with a read that joins
+    # no link and keeps the history of the next start clear
+    dropped = 33 * model.FRAME + 30
+    for link, now, phase in ((4, 32 * model.FRAME + 5, 2), (5, 31 * model.FRAME + 251, 9)):
+        for g in range(now - 40, now + 300):
+            if g != dropped:
+                add_sample(case, link, g, fourth + model.SLOT_CYCLES * (g - now) + phase)
+    case.cursor = fourth + 3
+    case.write(model.LINK_ENABLE, 0x30, at=fourth + 3)
+    case.note(fourth, "frames 32 and 33")
+
+    # Every link in turn is the slowest while the others take each phase
+    # before it, so that writes meet the aligned reads in every buffer
+    case.cursor = fourth + 13 * 300 + 400
+    case.write(model.LINK_ENABLE, 0)
+    sweep = case.cursor + 200
+    case.write(model.LINK_ENABLE, 0x3F, at=sweep)
+    case.note(sweep, "phase sweep")
+    segments = [(STANDARD_PHASES, 10, 0, 0)]
+    for slowest in range(model.LINKS):
+        for step in range(model.SLOT_CYCLES):
+            phases = [12 if link == slowest else (step + 2 * (link - slowest)) % 13 for link in range(model.LINKS)]
+            segments.append((phases, 2, 20, 0))
+
+    # Let link 5 run on through a pause to lead by three symbols, then
+    # disable it in the next pause while it holds those words
+    final_phases = segments[-1][0]
+    segments.append((final_phases, 14, 45, 3))
+    segments.append((final_phases, 110, 49, 3))
+    base = sweep + 60
+    g = 40 * model.FRAME - 4
+    pauses = []
+    for phases, count, pause, lead in segments:
+        pauses.append(base - 1)
+        base += pause
+        for offset in range(count):
+            for link in range(model.LINKS):
+                shift = lead if link == 5 else 0
+                add_sample(case, link, g, base + model.SLOT_CYCLES * (offset - shift) + phases[link])
+            g += 1
+        base += model.SLOT_CYCLES * count
+    stop = base - 1
+    case.note(pauses[-2], "link 5 leads")
+    disable = pauses[-1]
+    case.write(model.LINK_ENABLE, 0x1F, anchor=disable + 14)
+    case.note(disable, "disable 5")
+    case.cursor = disable + 13 * 20
+    case.write(model.LINK_ENABLE, 0x3F)
+    case.note(case.cursor, "enable 5")
+    case.cursor = stop - 13 * 10
+    for link in range(model.LINKS):
+        case.read(model.ALIGN_STATUS + link)
+    case.read(model.LINK_STATE)
+    case.end = stop + 60
+    block = case.build()
+    case.summary.append("events %s" % [(t, text) for t, text in block.log
+                                       if "start" in text or "join" in text or "able" in text])
     return case
 
 
@@ -791,7 +870,8 @@ def case_enable():
     case.timeline.origin = origin
     case.note(FIRST_ACCESS, "configure")
     case.note(origin, "traffic")
-    last = frame_start(frame + 4) + 60
+    last = frame_start(frame + 5) + 40
+    dropped = frame_start(frame + 4) + 120
     case.timeline.pause(case.timeline.time(frame_start(frame) + 15) + 12)
     pause_one = case.timeline.time(frame_start(frame) + 40)
     case.timeline.pause(pause_one)
@@ -802,7 +882,7 @@ def case_enable():
     pause_three = case.timeline.time(frame_start(frame + 2) + 120)
     case.timeline.pause(pause_three)
     for link in range(6):
-        case.stream(link, first, last, phase=STANDARD_PHASES[link])
+        case.stream(link, first, last, phase=STANDARD_PHASES[link], skip={dropped})
 
     # Disable link 2 in a pause, then rewrite and read its taps
     case.write(model.LINK_ENABLE, 0x3B, anchor=pause_one + 14)
@@ -841,9 +921,20 @@ def case_enable():
     case.note(case.cursor, "enable all")
     case.write(model.LINK_ENABLE, 0x3F)
     case.write(model.ADAPT_ENABLE, 0x0B)
-    case.cursor = case.timeline.time(last - 20)
+    case.cursor = case.timeline.time(frame_start(frame + 4) + 40)
     case.read(model.LINK_STATE)
     case.read(model.LINK_ENABLE)
+
+    # Drop one symbol on every link, so that no link is in run, then disable
+    # and enable link 2 at once and let it join at the next start. Its history
+    # of the symbols before the drop must not be used.
+    case.cursor = case.timeline.time(dropped) + 300
+    case.note(case.cursor, "restart 2")
+    case.write(model.LINK_ENABLE, 0x3B)
+    case.read(model.LINK_STATE)
+    case.write(model.LINK_ENABLE, 0x3F)
+    case.cursor = case.timeline.time(last - 20)
+    case.read(model.LINK_STATE)
     case.end = case.timeline.time(last) + 60
     block = case.build()
     case.summary.append("events %s" % [(t, text) for t, text in block.log if "able" in text or "join" in text])
