@@ -8,11 +8,16 @@ set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 set_thread_count $::env(XIC_THREADS)
 
 # Outline
-# The core is 6,750 sites by 214 rows, 3,240.00 by 808.92 um.
+# Sized from the synthesized base netlist of 7,761 flip-flops, measured
+# after buffer removal and scan replacement and before the scan data inputs
+# are tied. It holds 1,095,571 um2 of standard cells and 599,866 um2 of SRAM.
+# At 51% that needs a core of 3,324,386 um2, which at 4:1 is 911.6 um tall.
+# That rounds to 241 rows (910.98 um), and 7,603 sites (3,649.44 um) bring
+# the core back to 51.0%.
 set site_width 0.48
 set row_height 3.78
-set core_sites 6750
-set core_rows 214
+set core_sites 7603
+set core_rows 241
 set core_margin_x 11.52
 set core_margin_y 11.34
 set core_width [expr {$core_sites * $site_width}]
@@ -62,6 +67,16 @@ proc xic_macros {master} {
         }
     }
     return $found
+}
+
+# Input channel west of each alignment SRAM
+# Each SRAM sits at the east end of its sixth of the width, one keep-out
+# short of the next sixth, and the rest of the sixth is its input channel.
+proc xic_input_channel {} {
+    global core_width macro_halo
+    set master [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {$core_width / 6.0 - double([$master getWidth]) / $dbu - $macro_halo}]
 }
 
 # Take the link or lane number from a macro's hierarchical name

@@ -36,7 +36,8 @@ if {[llength $buffers] != 6} {
     error "expected 6 alignment SRAMs, found [llength $buffers]"
 }
 set sixth [expr {$core_width / 6.0}]
-set input_channel 120.0
+set input_channel [xic_input_channel]
+puts [format "alignment SRAMs: input channels of %.2f um" $input_channel]
 foreach inst $buffers {
     set link [xic_link $inst {u_align([0-5])}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]

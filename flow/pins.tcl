@@ -77,7 +77,7 @@ proc place_row {edge names centre tracks} {
 # Demodulator inputs
 # Each link's pins sit above the input channel west of its alignment SRAM.
 set sixth [expr {$core_width / 6.0}]
-set channel_centre [expr {(120.0 - $macro_halo) / 2.0}]
+set channel_centre [expr {([xic_input_channel] - $macro_halo) / 2.0}]
 for {set link 0} {$link < 6} {incr link} {
     set centre [expr {$core_x1 + $link * $sixth + $channel_centre}]
     set count [place_row north [list dmd${link}_valid dmd${link}_i dmd${link}_q dmd${link}_tag] $centre 6]

@@ -35,3 +35,26 @@ reason = "scan flip-flops and chains are added by the physical flow after synthe
 
 [power]
 workload = "test=workload"
+
+# boundary drive and load in every mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the test modes keep the functional port budgets
+[[timing.port]]
+name = "dmd*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "dcd*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
