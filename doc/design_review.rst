@@ -32,7 +32,7 @@ Findings of the first review
        in flight (specification, Final error and LMS, Tap memory schedule).
      - test=lms (bit-exact against the model, tap writes to the adapting
        lane)
-     - open
+     - passes (bench, commit 8ad46a4)
    * - O2
      - With words {h(s,0), h(s,1)} the loop needs 14 cycles (9.5 Msymbol/s).
      - serious
@@ -40,7 +40,7 @@ Findings of the first review
        decodes through it.
      - test=workload (FIGURE cycles_per_symbol), recursion assertion in
        xic_lane
-     - open
+     - passes, 13.00 cycles per symbol (bench, commit 8ad46a4)
    * - O3
      - The k = 2, 3 sum of symbol n+1 and the sample y(n+1) overwrite state
        still needed for symbol n.
@@ -48,7 +48,7 @@ Findings of the first review
      - A held k = 1..3 sum or iteration 2 formed from the iteration 1 sum,
        both exact, and y(n) and tag(n) held to cycle 12.
      - test=workload (bit-exact)
-     - open
+     - passes (bench, commit 8ad46a4)
    * - O4
      - With three units the tap port has no free cycle.
      - minor
@@ -66,7 +66,7 @@ Findings of the first review
        position 1 (see second review, case 1).
      - test=skew (leads 0, 255, 256 and staggered starts), test=overflow
        (lead 257)
-     - open
+     - passes (bench, commit 8ad46a4), start at lead 256 open
    * - E2
      - A stale word in the buffer looks fresh after a dropped or repeated
        tag.
@@ -74,7 +74,7 @@ Findings of the first review
      - The stored tag is checked against the read position, the error is
        counted and the link restarts.
      - test=tags
-     - open
+     - passes (bench, commit 8ad46a4)
    * - E3
      - A toggle handshake repeats or loses an access when one domain is
        reset.
@@ -82,7 +82,7 @@ Findings of the first review
      - Level handshake, the core copies address and data, a core-ready
        flag, reads without side effects, a minimum reset length of 80 ns.
      - test=reset_core, test=reset_cfg, test=reset_min
-     - open
+     - passes (bench, commit 8ad46a4)
    * - E4
      - Gating a lane freezes its decisions and output valid, and a tap
        write to a disabled lane steps it.
@@ -91,13 +91,13 @@ Findings of the first review
        valid and decisions, a separate tap clock gate, an enabled lane
        starts cleared.
      - test=enable
-     - open
+     - passes (bench, commit 8ad46a4)
    * - E5
      - An asynchronous core reset can corrupt the tap word being written.
      - minor
      - Taps are undefined after a core reset and are loaded again.
      - test=reset_core (taps reloaded, outputs checked)
-     - open
+     - passes (bench, commit 8ad46a4)
    * - B1
      - A buffered trunk from the west edge gives 0.63 ns of skew or more.
      - serious
@@ -123,7 +123,7 @@ Findings of the first review
      - 6.2 ns on one branch and 5.5 ns across branches, the reserve held
        against those figures.
      - placed timing of the cycle 6 and cycle 7 paths
-     - open
+     - 3.98 ns (cycle 6) and 3.13 ns (cycle 7) at placement, run measured outline 3
    * - B4
      - SRAM input hold binds at the slow corner (0.85 to 0.91 ns).
      - minor
@@ -136,13 +136,13 @@ Findings of the first review
      - minor
      - Bands of about 280 um.
      - floorplan check (scripts/check_floorplan.tcl)
-     - open
+     - floorplan check passes, strips of 118.8, 331, 132.4 and 329 um, run measured outline 3
    * - B6
      - The crossbar can be 3.8 mm long.
      - minor
      - Restated as 3.8 mm, about 1.8 ns of wire.
      - crossbar paths in the placed timing report
-     - open
+     - cycle 7 crossbar path lane 0 to lane 5 at +3.13 ns, run measured outline 3
 
 Findings of the second review
 -----------------------------
@@ -167,7 +167,7 @@ Findings of the second review
        together join at the latest frame that any of them captured, and a
        link behind the read position joins at the next frame.
      - test=skew
-     - open
+     - passes (bench, commit 8ad46a4)
    * - S2
      - A link that is enabled but silent holds the common read at tag 0,
        and the other links overflow. An overwritten word has the same tag as
@@ -177,7 +177,7 @@ Findings of the second review
        with no word and no recent sample is dropped and counted, and
        overflow is detected by the stored count.
      - test=silent
-     - open
+     - passes (bench, commit 8ad46a4)
    * - S3
      - A core reset drops cfg_ack while cfg_req is still high, the request
        is repeated, and its acknowledge is taken for the next request.
@@ -186,7 +186,7 @@ Findings of the second review
        reset, the clk_cfg side lowers its request level when it sees the
        acknowledge, and only an unacknowledged request is repeated.
      - test=reset_core
-     - open
+     - passes (bench, commit 8ad46a4)
 
 Findings during the specification
 ---------------------------------
@@ -209,7 +209,7 @@ Findings during the specification
      - Words 5 to 7 are written in port cycle 9, which the schedule leaves
        free.
      - test=lms
-     - open
+     - passes (bench, commit 8ad46a4)
    * - R2
      - With reads on a fixed 13-cycle grid, a link that leads by 256
        symbols can store 258 samples, depending on its phase, so the limit
@@ -218,4 +218,15 @@ Findings during the specification
      - A read is made at the first cycle that the rules allow, so a lead
        of L stores at most L + 1 samples, and the limit is 257.
      - test=skew, test=overflow
+     - passes (bench, commit 8ad46a4), start at lead 256 open
+   * - R3
+     - At the start, a link that leads by exactly 256 symbols in phase
+       overflows before the slowest link has delivered its frame-number
+       sample, so the start never came (a start-up livelock).
+     - serious
+     - The start is also made once a link in wait stores 257 words. The
+       slowest links then stay out while the lead stays at 256, which is
+       still short of the requirement and stays open. Joining a link from
+       lag on its tag 0 alone would remove the extra word.
+     - test=skew (lead-256 start leaves the slowest link out)
      - open

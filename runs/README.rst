@@ -1,0 +1,83 @@
+Mokpo-XIC runs
+==============
+
+Each row is one run of the flow or of synthesis on the base revision. Slack
+and hold are at the slow corner (1.08 V, 125 C) with ideal clocks and
+estimated wire parasitics after placement, in ns. Overflow is the total
+global-route overflow of a separate global-route estimate on that placement.
+A dash means the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - trial synthesis
+     - before 8ad46a4
+     - Yosys synthesis, ABC speed script
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 129,238 cells, 68,000 of them buffers
+   * - first placement, non-timing-driven
+     - before 8ad46a4
+     - placement on the estimated outline
+     - -11.2
+     - -
+     - -
+     - -
+     - -
+     - 66% utilization
+   * - first placement, timing-driven
+     - 8ad46a4 with the first lane fixes
+     - placement on the estimated outline
+     - -1.375
+     - -474.9
+     - -0.639
+     - 109
+     - -
+     - 70.6% utilization
+   * - measured outline 1
+     - 2ef519d
+     - placement on the measured outline
+     - -1.929
+     - -481.2
+     - -0.680
+     - -
+     - -
+     - 58.0% utilization
+   * - measured outline 2
+     - 2ef519d with Booth recoding in progress
+     - placement
+     - -1.955
+     - -171.6
+     - -0.703
+     - 0
+     - -
+     - 56.2% utilization
+   * - measured outline 3
+     - 7d56364
+     - placement
+     - -0.941
+     - -32.73
+     - -0.701
+     - 0
+     - -
+     - 57.4% utilization, 1.83 mm2 of cells and SRAM
+
+Records
+-------
+
+* trial_synthesis.rst: cell count and the choice of MACS
+* first_placement.rst: the first placements on the estimated outline
+* measured_outline.rst: the outline from the measured netlist and the last
+  two RTL timing fixes
