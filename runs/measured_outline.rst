@@ -44,9 +44,15 @@ third run gave:
 The worst path of run 3 runs from ``u_lms.held_bias[2]`` to
 ``u_lms.g_lane[4].lane_delta[36]``: about 5.3 ns of logic and one wire of
 about 2.6 ns, because the increment registers of the six lanes are spread
-along the die. It misses the trial target of -0.38 ns and stays open. Its
-fix is a register of the increment at each lane, which the LMS schedule must
-make room for.
+along the die. It misses the trial target of -0.38 ns and stays open. A
+register between the engine and the lanes' increment registers was tried
+and dropped: the engine serves one lane per cycle from cycle -1, the first
+cycle in which E(n) is in a register, and the lanes use the increments of
+words 5 to 7 in cycle 7, so the lane served last has no spare cycle (the
+lms and workload runs failed on lane 5 from symbol 8). The remaining ways
+are to serve the lane nearest the engine last and register the others, to
+serve two lanes per cycle for words 5 to 7, or to use those increments one
+cycle later in the lane.
 
 The cycle 6 path (``u_lane5.sum_b_q[20]`` to ``first_decision[1]``) and the
 cycle 7 crossbar path (``u_lane0.first_decision[3]`` to
