@@ -115,7 +115,7 @@ Findings of the first review
        every clk_core sink, SRAM clock pins included.
      - cell count at the first synthesis (run records), skew script (not
        yet built)
-     - open
+     - open: 76,225 logic cells at synthesis (run trial synthesis), skew script not yet built
    * - B3
      - The per-cycle budget had no room for register overhead, so the
        1.5 ns reserve on cycles 6 and 7 was not there.
