@@ -864,7 +864,7 @@ def case_silent():
 def case_enable():
     frame = 6
     first = frame_start(frame) - 8
-    case = Case("enable", 17, frame_start(frame + 6), origin=0, first_symbol=first)
+    case = Case("enable", 17, frame_start(frame + 7), origin=0, first_symbol=first)
     case.configure(range(6), case.channel.taps, adapt=0x0B, steps=0x00666666, links=0x3F)
     origin = case.cursor + 40
     case.timeline.origin = origin
@@ -881,8 +881,10 @@ def case_enable():
     case.timeline.pause(pause_quiet)
     pause_three = case.timeline.time(frame_start(frame + 2) + 120)
     case.timeline.pause(pause_three)
+    alone = frame_start(frame + 6) + 40
+    silence = (case.timeline.time(frame_start(frame + 5) + 41), case.timeline.time(frame_start(frame + 5) + 51))
     for link in range(6):
-        case.stream(link, first, last, phase=STANDARD_PHASES[link], skip={dropped})
+        case.stream(link, first, alone, phase=STANDARD_PHASES[link], skip={dropped}, silent=[silence])
 
     # Disable link 2 in a pause, then rewrite and read its taps
     case.write(model.LINK_ENABLE, 0x3B, anchor=pause_one + 14)
@@ -933,11 +935,41 @@ def case_enable():
     case.write(model.LINK_ENABLE, 0x3B)
     case.read(model.LINK_STATE)
     case.write(model.LINK_ENABLE, 0x3F)
+
+    # Stop adaptation while nothing is read, so that no update is left for
+    # a lane that is disabled later. The RTL samples the adaptation enable
+    # at the end of a slot, so a write in a pause can still reach the symbol
+    # before it.
+    case.write(model.ADAPT_ENABLE, 0x00)
     case.cursor = case.timeline.time(last - 20)
     case.read(model.LINK_STATE)
-    case.end = case.timeline.time(last) + 60
+
+    # Silence every link so that all of them drop without a read, then
+    # disable them and enable link 2 alone with adaptation on. A disable in
+    # run would take effect at a read, which leaves no decision behind. Link
+    # 2 joins at the next start as the first symbol after its enable, so the
+    # LMS update of that symbol must take d(n-1) of every k = 1 tap as zero
+    # although the decision memory still holds it.
+    case.cursor = silence[0] + 100
+    case.note(case.cursor, "link 2 alone")
+    case.write(model.LINK_ENABLE, 0x00)
+    case.write(model.ADAPT_ENABLE, 0x04)
+    case.write(model.LINK_ENABLE, 0x04)
+    case.cursor = case.timeline.time(frame_start(frame + 6) + 20)
+    for slot in range(model.SLOTS):
+        case.read(model.tap_address(2, slot, 1))
+    case.read(model.LINK_STATE)
+    case.end = case.timeline.time(alone) + 60
     block = case.build()
+
+    # Check that lane 2 joins right after its enable in a word with k = 1 taps
+    cleared = block.lane_clear[2][0]
+    joined = min(record["n"] for record in block.outputs if record["link"] == 2 and record["n"] >= cleared)
+    word = joined % model.WORDS
+    if joined != cleared or not block.decisions.get(joined - 1) or not any(k == 1 for slot, k in model.WORD_MAP[word]):
+        raise ValueError("enable: lane 2 joins at symbol %d, enabled at %d, word %d" % (joined, cleared, word))
     case.summary.append("events %s" % [(t, text) for t, text in block.log if "able" in text or "join" in text])
+    case.summary.append("link 2 alone joins at symbol %d, tap word %d" % (joined, word))
     return case
 
 

@@ -21,7 +21,7 @@ are not done yet.
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
 | bench runs | all pass | 11 of 11 | `signoff run --only bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (one draw) | `signoff run --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (one draw) | `signoff run --only mutants` |
 | clk_core setup, slow corner, placed | trial target -0.38 ns, sign-off 0 | -0.941 ns, not met | measured outline 3 |
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.98 and 3.13 ns | measured outline 3 |
 | utilization | 51% at the outline | 51.0% at the outline, 57.4% placed | measured outline 3 |
