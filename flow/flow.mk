@@ -2,7 +2,7 @@
 
 XIC_FLOW_BUILD ?= build/flow
 XIC_DESIGN_JSON ?= design.json
-XIC_THREADS ?= 6
+XIC_THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON ?= python3
 PYTHON_EXE ?= python3
