@@ -14,9 +14,9 @@ include flow/flow.mk
 cases:
 	$(PYTHON) model/make_cases.py
 
-# Run the bench, coverage-free checks and mutants
+# Run the bench with coverage and mutants
 function:
-	signoff run signoff/xic.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/xic.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Hold the placed design's constraints to the limits
 early: place

@@ -3,10 +3,13 @@ include = "signoff/xic.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/xic/base/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/xic/base/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -58,3 +61,35 @@ name = "cfg_*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# register port handshake levels and the core's ready flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cfg_req_level", "u_regs.core_ack_level", "u_regs.core_ready"]
+reason = "handshake levels, each sampled by a two-stage synchronizer in the receiving domain"
+
+# request fields held under the request level
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.cfg_hold_we", "u_cfg_port.cfg_hold_addr", "u_cfg_port.cfg_hold_wdata"]
+reason = "held in clk_cfg from before cfg_req_level rises until the core acknowledges, and copied by the core only after the synchronized request level"
+
+# read data held under the acknowledge level
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "held in clk_core from before core_ack_level rises until the request falls, and captured in clk_cfg only on the synchronized acknowledge"
+
+# functional resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"
+
+# test-mode resets
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin directly and holds both resets released through shift and capture"
