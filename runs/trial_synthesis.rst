@@ -29,5 +29,12 @@ The count is about twice the estimate of 31,000. The library has no full-adder
 cell, so every adder bit costs about four cells, and each lane holds two
 complex multipliers (about 2,360 cells), two 26-bit accumulators (about
 2,000) and 838 flip-flops. MACS = 2 is the smaller of the two accepted
-settings and the nearer to 31,000, so it was chosen. MACS = 3 was not built,
-so its count was not measured.
+settings and the nearer to 31,000, so it was chosen.
+
+MACS = 3 was not built, because it needs its own 11-cycle slot schedule and
+tap port rules, and it can only be larger. Its count is therefore an estimate
+from the module figures above, not a measurement: a third unit adds one
+complex multiplier (about 1,180 cells) and one accumulator pair (about
+1,000) to each lane, about 13,000 cells in all, which gives about 71,000
+cells with the plain ABC script and about 93,000 logic cells with the flow's
+script, scaled by the ratio of the two MACS = 2 counts.
