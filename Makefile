@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/scan_shift/scan_shift.mk
 
 # Regenerate the testbench cases from the model
 cases:

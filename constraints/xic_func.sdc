@@ -46,3 +46,16 @@ set_max_delay 7.52 -ignore_clock_latency -from $held_read_data -to [get_clocks c
 # The handshake holds these values across the capturing edges, so a hold
 # check against the other clock means nothing.
 set_false_path -hold -from [concat $acknowledge_levels $held_read_data] -to [get_clocks clk_cfg]
+
+# Scan paths between the clocks
+# Chain 5 starts on clk_cfg flip-flops and passes to clk_core through the
+# lockup latch. These paths shift only in test, where one tester source
+# drives both clocks, and scan_en holds them still here, so they get the
+# crossing bound of the register port and no hold check.
+set lockup [get_cells -quiet scan_lockup]
+set_max_delay 7.52 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
+if {[llength $lockup]} {
+    set_max_delay 7.52 -ignore_clock_latency -from $lockup -to [get_clocks clk_core]
+    set_false_path -hold -from $lockup -to [get_clocks clk_core]
+}

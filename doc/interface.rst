@@ -121,7 +121,7 @@ In the table, l runs from 0 to 5. Every output is driven from a register.
      - out
      - clk_core
      - west
-     - scan chain outputs, low until scan is inserted
+     - scan chain outputs
 
 The north pins are in the order dmd0 to dmd5 from west to east, and the south
 pins dcd0 to dcd5 alike.

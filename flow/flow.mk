@@ -71,7 +71,7 @@ blockages: pdn
 	$(call xic_stage,2_blockages,$(xic_openroad) flow/blockages.tcl,$(xic_flow_build)/2_pdn.odb flow/common.tcl flow/blockages.tcl)
 
 place: blockages
-	$(call xic_stage,3_place,$(xic_openroad) flow/place.tcl,$(xic_flow_build)/2_blockages.odb flow/common.tcl flow/place.tcl $(xic_constraints))
+	$(call xic_stage,3_place,$(xic_openroad) flow/place.tcl,$(xic_flow_build)/2_blockages.odb flow/common.tcl flow/place.tcl flow/scan_chains.tcl $(xic_constraints))
 	$(call xic_stage,3_place_image,$(PYTHON_EXE) flow/image.py $(xic_flow_build)/3_place.def $(xic_flow_build)/3_place.png,$(xic_flow_build)/3_place.def flow/image.py)
 
 flow: place

@@ -12,6 +12,12 @@ set_routing_layers -signal $signal_layers
 # Place globally
 global_placement -density $place_density -timing_driven
 
+# Stitch the scan chains
+# The constraints are read again, because the lockup latch that they name
+# exists only from here on.
+source [file join [file dirname [info script]] scan_chains.tcl]
+read_sdc $constraints_dir/xic_func.sdc
+
 # Check the constraints
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $reports/3_check_setup.rpt
 set file [open $reports/3_check_setup.rpt]

@@ -24,26 +24,17 @@ if {$plain > 0} {
     error "$plain flip-flops have no scan twin"
 }
 
-# Connect the scan enables and tie the scan data low
-# scan_replace leaves both pins open. The chains are not stitched in this
-# revision, because the stock stitching mixes clk_cfg and clk_core flip-flops
-# without a lockup latch, so every scan data input gets its own tie cell
-# until the chains are built.
+# Connect the scan enables
+# The scan data inputs stay open here and are stitched into chains after
+# global placement, when the flip-flops have their places.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set tie_master [[ord::get_db] findMaster sg13g2_tielo]
-set tie [odb::dbInst_create $block $tie_master scan_data_tie]
-set scan_data [odb::dbNet_create $block scan_data_low]
-[$tie findITerm L_LO] connect $scan_data
-set tied 0
+set enabled 0
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
     [$inst findITerm SCE] connect $scan_enable
-    [$inst findITerm SCD] connect $scan_data
-    incr tied
+    incr enabled
 }
-set library [get_name [get_property [lindex [get_lib_cells */sg13g2_tielo] 0] library]]
-repair_tie_fanout -separation 0 $library/sg13g2_tielo/L_LO
-puts "scan: $tied scan enables on scan_en, scan data tied low, chains not stitched"
+puts "scan: $enabled scan enables on scan_en"
 
 xic_write 2_scan

@@ -29,7 +29,7 @@ sdc = ["constraints/xic_shift.sdc"]
 name = "capture"
 sdc = ["constraints/xic_capture.sdc"]
 
-# scan ports exist in the RTL with scan_out tied low until scan is stitched
+# scan ports stand in the RTL, and the flow stitches the chains to them
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -93,3 +93,17 @@ scheme = "other"
 modes = ["shift", "capture"]
 from = ["rst_core_n", "rst_cfg_n"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin directly and holds both resets released through shift and capture"
+
+# scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch holds scan data for half a cycle where chain 5 passes from clk_cfg to clk_core flip-flops"
+
+# own checks seen to fail
+[[fault]]
+name = "scan_data_swap"
+build = "openroad -no_init -no_splash -exit tests/faults/scan_swap.tcl"
+command = "make scan-shift"
+says = "scan shift: FAIL"
+needs = ["build/flow/results/6_final.odb"]
