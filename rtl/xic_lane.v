@@ -304,7 +304,10 @@ module xic_lane #(
     wire datapath_clock;
     wire tap_clock;
 
-    wire busy = read_stage1 || read_stage2 || active || tail || enabled_read || first_decision[8] || final_decision[8] || flag_new || flag_old;
+    // Outside a slot both decision registers hold own_joined of the last
+    // symbol, so own_joined stands in for their joined bits here. It keeps
+    // the crossbar load of those registers out of the tap port's paths.
+    wire busy = read_stage1 || read_stage2 || active || tail || enabled_read || own_joined || flag_new || flag_old;
     wire datapath_enable = link_active || busy;
     wire tap_enable = datapath_enable || tap_request || (|access_stage);
 
@@ -542,8 +545,36 @@ module xic_lane #(
     // so it also cancels the update of the symbol in progress.
     wire slot_start = read_start && datapath_enable;
     wire slot_read = slot_start || read_stage1 || read_stage2 || (|in_cycle[4:0]) || cycle8 || cycle9;
-    wire lms_write_early = cycle5 && flag_old && !old_middle;
-    wire lms_write_late = cycle7 && flag_new && new_middle;
+
+    // decode the LMS write cycles and word a cycle early
+    // update_word comes from across the die, so only registers follow it
+    // into the port controls. These are clocked by the tap clock, which runs
+    // whenever the datapath clock runs.
+    reg        early_slot;
+    reg        late_slot;
+    reg        data_from_word;
+    reg        data_from_result;
+    reg [3:0]  write_word;
+
+    always @(posedge tap_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            early_slot <= 1'b0;
+            late_slot <= 1'b0;
+            data_from_word <= 1'b0;
+            data_from_result <= 1'b0;
+            write_word <= 4'd0;
+        end else begin
+            early_slot <= next_cycle[5] && !old_middle;
+            late_slot <= next_cycle[7] && new_middle;
+            data_from_word <= next_cycle[5];
+            data_from_result <= next_cycle[7];
+            write_word <= next_cycle[5] ? old_word : update_word;
+        end
+    end
+
+    wire lms_write_early = early_slot && flag_old;
+    wire lms_write_late = late_slot && flag_new;
+
     wire port_free = !slot_start && !read_stage1 && !read_stage2 && !(|in_cycle[9:0]);
     reg        access_request;
     reg        access_write;
@@ -595,24 +626,29 @@ module xic_lane #(
             if (slot_read) begin
                 sram_write <= 1'b0;
                 sram_address <= {2'b00, read_address};
-            end else if (lms_write_early) begin
+            end else if (lms_write_early || lms_write_late) begin
                 sram_write <= 1'b1;
                 sram_mask <= 2'b11;
-                sram_address <= {2'b00, old_word};
-                sram_data <= lms_word;
-            end else if (lms_write_late) begin
-                sram_write <= 1'b1;
-                sram_mask <= 2'b11;
-                sram_address <= {2'b00, update_word};
-                sram_data <= lms_result;
+                sram_address <= {2'b00, write_word};
             end else if (access_go) begin
                 sram_write <= access_write;
                 sram_mask <= access_upper ? 2'b10 : 2'b01;
                 sram_address <= {2'b00, access_word};
-                sram_data <= {access_data, access_data};
             end else begin
                 sram_write <= 1'b0;
             end
+
+            // The write data matters only under sram_write, so it is loaded
+            // in every cycle and selected by the slot cycle alone. The LMS
+            // writes fall only in cycles 5 and 7, and no access is made there.
+            // This keeps read_start and update_word, which cross the die, out
+            // of the 64-bit select.
+            if (data_from_result)
+                sram_data <= lms_result;
+            else if (data_from_word)
+                sram_data <= lms_word;
+            else
+                sram_data <= {access_data, access_data};
         end
     end
 
@@ -786,6 +822,30 @@ module xic_lane #(
         end
     end
 
+    // choose the source of lms_word a cycle early
+    // update_word advances at the end of cycle 12, so the selects for cycle
+    // 0 are formed there from the coming word. A lane that did not run the
+    // slot before has no pending update, so its cycle 0 select is not used.
+    wire [3:0] coming_word = cycle12 ? current_word : update_word;
+    wire [3:0] coming_old_word = cycle12 ? update_word : old_word;
+    wire coming_middle = coming_word >= 4'd5 && coming_word <= 4'd7;
+
+    reg take_result;
+    reg take_capture;
+    reg take_word4;
+
+    always @(posedge datapath_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            take_result <= 1'b0;
+            take_capture <= 1'b0;
+            take_word4 <= 1'b0;
+        end else begin
+            take_result <= (coming_old_word <= 4'd3 && next_cycle[coming_old_word]) || (next_cycle[11] && (coming_word == 4'd4 || coming_word == 4'd8)) || (next_cycle[12] && coming_word == 4'd9);
+            take_capture <= coming_middle && next_cycle[coming_word];
+            take_word4 <= next_cycle[10] && coming_word == 4'd4;
+        end
+    end
+
     // update LMS words and pending flags
     // Each update takes its old word from a remodulation read: words 0 to 3
     // from the slot of their write, word 4 from word4 of the slot before,
@@ -799,16 +859,12 @@ module xic_lane #(
             flag_old <= 1'b0;
             cancel_current <= 1'b0;
         end else begin
-            if (old_word <= 4'd3 && in_cycle[old_word])
+            if (take_result)
                 lms_word <= lms_result;
-            else if (new_middle && in_cycle[update_word])
+            else if (take_capture)
                 lms_word <= capture;
-            else if (cycle10 && update_word == 4'd4)
+            else if (take_word4)
                 lms_word <= word4;
-            else if (cycle11 && (update_word == 4'd4 || update_word == 4'd8))
-                lms_word <= lms_result;
-            else if (cycle12 && update_word == 4'd9)
-                lms_word <= lms_result;
 
             if (cycle12) begin
                 flag_old <= flag_new && !(cancel && access_word == update_word);

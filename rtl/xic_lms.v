@@ -14,6 +14,12 @@ module xic_lms (
 
     localparam [3:0] IDLE = 4'd15;
 
+    // The lane served last for words 5 to 7 has no spare cycle before its
+    // lane uses the increment, so it is the lane beside the engine and takes
+    // the increment straight. The others take it one cycle later through
+    // carried_delta, which gives their long wire a cycle of its own.
+    localparam integer DIRECT_LANE = 3;
+
     // Two radix-4 row triples with inverted sign bits add 2 (2^11 + 2^14 + 2^15).
     localparam [16:0] ROW_OFFSET = 17'd102400;
 
@@ -54,6 +60,19 @@ module xic_lms (
         end
     endfunction
 
+    // order the lanes with the direct lane last
+    function [2:0] served_lane;
+        input [2:0] step;
+        begin
+            case (step)
+                3'd3: served_lane = 3'd4;
+                3'd4: served_lane = 3'd5;
+                3'd5: served_lane = DIRECT_LANE;
+                default: served_lane = step;
+            endcase
+        end
+    endfunction
+
     function [35:0] carry_save;
         input [17:0] a;
         input [17:0] b;
@@ -90,6 +109,35 @@ module xic_lms (
         end
     endfunction
 
+    // add two words with a Kogge-Stone carry tree
+    // The rounding cycle also carries the wire to the direct lane, so its
+    // adder is written out as a log-depth carry tree.
+    function [17:0] prefix_add;
+        input [17:0] a;
+        input [17:0] b;
+        reg   [17:0] carry_generate;
+        reg   [17:0] carry_propagate;
+        reg   [17:0] next_generate;
+        reg   [17:0] next_propagate;
+        integer      span;
+        integer      position;
+        begin
+            carry_generate = a & b;
+            carry_propagate = a ^ b;
+            for (span = 1; span < 18; span = span * 2) begin
+                next_generate = carry_generate;
+                next_propagate = carry_propagate;
+                for (position = span; position < 18; position = position + 1) begin
+                    next_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - span]);
+                    next_propagate[position] = carry_propagate[position] & carry_propagate[position - span];
+                end
+                carry_generate = next_generate;
+                carry_propagate = next_propagate;
+            end
+            prefix_add = a ^ b ^ {carry_generate[16:0], 1'b0};
+        end
+    endfunction
+
     // add the bias to a carry-save pair and shift out the step
     // The bias is 2^(mu-1) - ROW_OFFSET, so the sum is P + 2^(mu-1).
     function [16:0] round_step;
@@ -103,7 +151,7 @@ module xic_lms (
         begin
             level1 = carry_save(pair[17:0], pair[35:18], bias);
             level2 = carry_save(level1[17:0], level1[35:18], {12'd0, pair[37:36], 4'd0});
-            total = level2[17:0] + level2[35:18];
+            total = prefix_add(level2[17:0], level2[35:18]);
             halved = total[17:1];
             if (shift == 4'd0)
                 round_step = total[16:0];
@@ -159,93 +207,103 @@ module xic_lms (
         end
     end
 
+    // look up the taps of the next slot's word
     // When slots are back to back, the next slot's first lane is fetched in
-    // cycle 12, before update_word has advanced, so the word is taken ahead.
+    // cycle 12, before update_word has advanced. The last fetch of a slot is
+    // in cycle 8, so the lookup of the word after update_word is registered
+    // there and serves every fetch of the next slot.
     wire [3:0] next_word = update_word == 4'd9 ? 4'd0 : update_word + 4'd1;
-    wire [3:0] engine_word = (sym_valid && cycle == 4'd12) ? next_word : update_word;
 
-    // Words 5 to 7 are written in port cycle 9, so their lanes are fetched
-    // from cycle -1; the rest from cycle 3, which keeps the previous
-    // symbol's increments of words 0 to 3 until the lanes have used them.
-    wire early = engine_word >= 4'd5 && engine_word <= 4'd7;
-    wire [2:0] fetch_step = sym_valid ? 3'd0 : (early ? cycle[2:0] + 3'd1 : cycle[2:0] - 3'd3);
-    wire [2:0] lane = fetch_step;
-    wire fetch_go = early ? (sym_valid || (active && cycle <= 4'd4)) : (active && cycle >= 4'd3 && cycle <= 4'd8);
-
-    // Before the capture at the end of cycle 0 the history has not shifted,
-    // so delay k sits one row lower.
-    wire before_shift = sym_valid || cycle == 4'd0;
-
-    // look up the taps of the word
+    reg       early;
     reg [2:0] slot_a;
     reg [1:0] delay_a;
     reg [2:0] slot_b;
     reg [1:0] delay_b;
 
-    always @(*) begin
-        case (engine_word)
-            4'd0: begin
-                slot_a = 3'd0;
-                delay_a = 2'd0;
-                slot_b = 3'd1;
-                delay_b = 2'd0;
-            end
-            4'd1: begin
-                slot_a = 3'd1;
-                delay_a = 2'd1;
-                slot_b = 3'd2;
-                delay_b = 2'd1;
-            end
-            4'd2: begin
-                slot_a = 3'd3;
-                delay_a = 2'd1;
-                slot_b = 3'd4;
-                delay_b = 2'd1;
-            end
-            4'd3: begin
-                slot_a = 3'd4;
-                delay_a = 2'd0;
-                slot_b = 3'd0;
-                delay_b = 2'd1;
-            end
-            4'd4: begin
-                slot_a = 3'd2;
-                delay_a = 2'd0;
-                slot_b = 3'd3;
-                delay_b = 2'd0;
-            end
-            4'd5: begin
-                slot_a = 3'd0;
-                delay_a = 2'd2;
-                slot_b = 3'd1;
-                delay_b = 2'd2;
-            end
-            4'd6: begin
-                slot_a = 3'd2;
-                delay_a = 2'd2;
-                slot_b = 3'd3;
-                delay_b = 2'd2;
-            end
-            4'd7: begin
-                slot_a = 3'd4;
-                delay_a = 2'd2;
-                slot_b = 3'd0;
-                delay_b = 2'd3;
-            end
-            4'd8: begin
-                slot_a = 3'd1;
-                delay_a = 2'd3;
-                slot_b = 3'd2;
-                delay_b = 2'd3;
-            end
-            default: begin
-                slot_a = 3'd3;
-                delay_a = 2'd3;
-                slot_b = 3'd4;
-                delay_b = 2'd3;
-            end
-        endcase
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            early <= 1'b0;
+            slot_a <= 3'd3;
+            delay_a <= 2'd3;
+            slot_b <= 3'd4;
+            delay_b <= 2'd3;
+        end else if (cycle == 4'd8) begin
+            early <= next_word >= 4'd5 && next_word <= 4'd7;
+            case (next_word)
+                4'd0: begin
+                    slot_a <= 3'd0;
+                    delay_a <= 2'd0;
+                    slot_b <= 3'd1;
+                    delay_b <= 2'd0;
+                end
+                4'd1: begin
+                    slot_a <= 3'd1;
+                    delay_a <= 2'd1;
+                    slot_b <= 3'd2;
+                    delay_b <= 2'd1;
+                end
+                4'd2: begin
+                    slot_a <= 3'd3;
+                    delay_a <= 2'd1;
+                    slot_b <= 3'd4;
+                    delay_b <= 2'd1;
+                end
+                4'd3: begin
+                    slot_a <= 3'd4;
+                    delay_a <= 2'd0;
+                    slot_b <= 3'd0;
+                    delay_b <= 2'd1;
+                end
+                4'd4: begin
+                    slot_a <= 3'd2;
+                    delay_a <= 2'd0;
+                    slot_b <= 3'd3;
+                    delay_b <= 2'd0;
+                end
+                4'd5: begin
+                    slot_a <= 3'd0;
+                    delay_a <= 2'd2;
+                    slot_b <= 3'd1;
+                    delay_b <= 2'd2;
+                end
+                4'd6: begin
+                    slot_a <= 3'd2;
+                    delay_a <= 2'd2;
+                    slot_b <= 3'd3;
+                    delay_b <= 2'd2;
+                end
+                4'd7: begin
+                    slot_a <= 3'd4;
+                    delay_a <= 2'd2;
+                    slot_b <= 3'd0;
+                    delay_b <= 2'd3;
+                end
+                4'd8: begin
+                    slot_a <= 3'd1;
+                    delay_a <= 2'd3;
+                    slot_b <= 3'd2;
+                    delay_b <= 2'd3;
+                end
+                default: begin
+                    slot_a <= 3'd3;
+                    delay_a <= 2'd3;
+                    slot_b <= 3'd4;
+                    delay_b <= 2'd3;
+                end
+            endcase
+        end
     end
+
+    // Words 5 to 7 are written in port cycle 9, so their lanes are fetched
+    // from cycle -1; the rest from cycle 3, which keeps the previous
+    // symbol's increments of words 0 to 3 until the lanes have used them.
+    wire [2:0] fetch_step = sym_valid ? 3'd0 : (early ? cycle[2:0] + 3'd1 : cycle[2:0] - 3'd3);
+    wire [2:0] lane = served_lane(fetch_step);
+    wire fetch_go = early ? (sym_valid || (active && cycle <= 4'd4)) : (active && cycle >= 4'd3 && cycle <= 4'd8);
+
+    // Before the capture at the end of cycle 0 the history has not shifted,
+    // so delay k sits one row lower.
+    wire before_shift = sym_valid || cycle == 4'd0;
 
     // find the interferer link of each tap
     wire [2:0] link_a = slot_a + {2'd0, slot_a >= lane};
@@ -294,7 +352,7 @@ module xic_lms (
             decision_b <= 9'd0;
         end else begin
             fetch_valid <= fetch_go;
-            fetch_select <= 6'd1 << lane;
+            fetch_select <= lane_select;
             fetch_shift <= fetch_shifts[4*lane +: 4];
             fetch_delay_a <= delay_a;
             fetch_delay_b <= delay_b;
@@ -303,19 +361,43 @@ module xic_lms (
         end
     end
 
-    // select the lane's error and history with the one-hot lane
-    reg [23:0] error_bits;
-    reg [2:0]  lane_history;
+    // pick the lane's error and history in the fetch
+    // The errors come from registers across the die, so they are picked a
+    // cycle ahead of the multiply. The fetch at sym_valid is the exception:
+    // lane 0 loads E(n) in that cycle, so its error is taken straight from
+    // the lane in the product cycle.
+    wire [5:0] lane_select = 6'd1 << lane;
+    reg [23:0] error_pick;
+    reg [2:0]  history_pick;
     integer    index;
 
     always @(*) begin
-        error_bits = 24'd0;
-        lane_history = 3'd0;
+        error_pick = 24'd0;
+        history_pick = 3'd0;
         for (index = 0; index < 6; index = index + 1) begin
-            error_bits = error_bits | ({24{fetch_select[index]}} & errors[24*index +: 24]);
-            lane_history = lane_history | ({3{fetch_select[index]}} & histories[3*index +: 3]);
+            error_pick = error_pick | ({24{lane_select[index]}} & errors[24*index +: 24]);
+            history_pick = history_pick | ({3{lane_select[index]}} & histories[3*index +: 3]);
         end
     end
+
+    reg        fetch_first;
+    reg [23:0] fetch_error;
+    reg [2:0]  fetch_history;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_first <= 1'b0;
+            fetch_error <= 24'd0;
+            fetch_history <= 3'd0;
+        end else begin
+            fetch_first <= sym_valid;
+            fetch_error <= error_pick;
+            fetch_history <= history_pick;
+        end
+    end
+
+    wire [23:0] error_bits = fetch_first ? errors[23:0] : fetch_error;
+    wire [2:0]  lane_history = fetch_first ? histories[2:0] : fetch_history;
 
     // The LMS uses the lane's own history, which starts at zero when the
     // lane is enabled, so the lane marks which delays of its symbol count.
@@ -380,16 +462,39 @@ module xic_lms (
         round_step(held_a_im, held_bias, held_shift)
     };
 
+    // carry the other lanes' increments a cycle toward their lanes
+    reg [5:0]  carried_select;
+    reg [67:0] carried_delta;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carried_select <= 6'd0;
+            carried_delta <= 68'd0;
+        end else begin
+            carried_select <= held_valid ? held_select : 6'd0;
+            carried_delta <= increment;
+        end
+    end
+
     genvar l;
     generate
         for (l = 0; l < 6; l = l + 1) begin : g_lane
             reg [67:0] lane_delta;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    lane_delta <= 68'd0;
-                else if (held_valid && held_select[l])
-                    lane_delta <= increment;
+            if (l == DIRECT_LANE) begin : g_direct
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        lane_delta <= 68'd0;
+                    else if (held_valid && held_select[l])
+                        lane_delta <= increment;
+                end
+            end else begin : g_carried
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        lane_delta <= 68'd0;
+                    else if (carried_select[l])
+                        lane_delta <= carried_delta;
+                end
             end
 
             assign deltas[68*l+67:68*l] = lane_delta;
