@@ -193,7 +193,18 @@ module xic_regs (
         endcase
     end
 
-    wire [31:0] tap_value = tap_rdata[32*tap_lane +: 32];
+    // pick the tap read data with the one-hot request
+    // The request bits are registers beside the select, while the address
+    // bits would reach all six lanes' read data across the die.
+    reg [31:0] tap_value;
+    integer    lane;
+
+    always @(*) begin
+        tap_value = 32'd0;
+        for (lane = 0; lane < 6; lane = lane + 1)
+            tap_value = tap_value | ({32{tap_request[lane]}} & tap_rdata[32*lane +: 32]);
+    end
+
     wire        tap_finished = |(tap_done & tap_request);
     wire        status_address = address >= 8'hc8 && address <= 8'hcd;
 
