@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include scripts/scan_shift/scan_shift.mk
+include scripts/checks.mk
 
 # Regenerate the testbench cases from the model
 cases:

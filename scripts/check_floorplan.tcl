@@ -30,30 +30,13 @@ proc um {value} {
 }
 
 # Utilization
-# The outline holds the scan netlist at 51%. Placement adds a tie cell on
-# every scan data input (about 1.8 points until the chains are stitched)
-# and 3 to 5 points of repair buffers, so the placed design must lie
-# between 50.5%, which allows for rounding the outline to whole rows and
-# sites, and 60%.
-set target 51.0
-set lowest 50.5
-set highest 60.0
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
-    [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), outline target %.0f%%, placed %.1f to %.1f%%" \
-        $utilization $core_area $cell_area $macro_area $target $lowest $highest]
+source [file join [file dirname [info script]] utilization.tcl]
+set area [xic_utilization $block]
+set utilization [dict get $area percent]
+result utilization [expr {$utilization >= $utilization_lowest && $utilization <= $utilization_highest}] \
+    [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), outline target %.0f%%, allowed %.1f to %.1f%%" \
+        $utilization [dict get $area core] [dict get $area cells] [dict get $area macros] \
+        $utilization_target $utilization_lowest $utilization_highest]
 
 # Macro count
 set buffers [xic_macros RM_IHPSG13_1P_256x32_c2_bm_bist]
