@@ -639,13 +639,15 @@ Floorplan
 
 The outline is four times as wide as it is tall. At 51% utilization the first
 estimate of 0.75 mm2 of standard cells after scan and 0.60 mm2 of SRAM gave a
-core of about 2.6 mm2, about 3,240 by 810 um. The synthesized base netlist
-is about twice the estimated size: after scan replacement it holds
-1,095,571 um2 of standard cells beside 599,866 um2 of SRAM. At 51% that needs
-3,324,386 um2 of core, which at 4:1 and on whole rows (3.78 um) and sites
-(0.48 um) gives 241 rows by 7,603 sites, a core of 3,649.44 by 910.98 um and
-a die of 3,672.48 by 933.66 um. The outline is fixed at RTL freeze from the
-netlist of that time by the same derivation.
+core of about 2.6 mm2, about 3,240 by 810 um. The outline was fixed at RTL
+freeze from the synthesized base netlist, which is about twice the estimated
+size. After buffer removal and scan replacement it holds 1,149,324 um2 of
+standard cells (8,495 flip-flops) beside 599,866 um2 of SRAM. At 51% that
+needs 3,429,785 um2 of core, which at 4:1 and on whole rows (3.78 um) and
+sites (0.48 um) gives 245 rows by 7,716 sites. The core is 3,703.68 by
+926.10 um and the die, with 11.52 um and 11.34 um margins, 3,726.72 by
+948.78 um. ``scripts/outline.tcl`` repeats this derivation from the flow's
+scan-replaced database.
 
 .. list-table::
    :header-rows: 1
@@ -657,22 +659,22 @@ netlist of that time by the same derivation.
      - 119 um
      - six 256x32 SRAMs (416.6 by 118.8 um) flush with the north edge, link l
        in the l-th sixth of the width, pins facing south, with the rest of
-       the sixth (about 180 um) as an input channel on its west side
+       the sixth (about 190 um) as an input channel on its west side
    * - upper band
-     - about 330 um
+     - about 325 um
      - lanes 0, 2 and 4, alignment logic and d0 slicers of all links
    * - spine
      - about 130 um plus halos
      - three back-to-back pairs of 64x64 SRAMs (784.5 by 64.4 um)
    * - lower band
-     - about 330 um
+     - about 325 um
      - lanes 1, 3 and 5, the LMS unit near the centre
 
 The width is divided into three pair columns. Column p holds lane 2p above
 the spine, lane 2p+1 below it, and the tap SRAM pair of those two lanes in the
 spine, each SRAM's pins facing its own lane (MX above the spine centre line,
 R0 below). The pairs are centred in their columns, which leaves channels of
-about 430 um between pairs and about 215 um at each end. Every vertical
+about 450 um between pairs and about 225 um at each end. Every vertical
 connection between the bands passes through these channels, which carry a
 partial placement blockage so that buffers, not logic, fill them. Metal5 is
 the only signal layer over an SRAM, and it runs horizontally.

@@ -8,16 +8,15 @@ set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 set_thread_count $::env(XIC_THREADS)
 
 # Outline
-# Sized from the synthesized base netlist of 7,761 flip-flops, measured
-# after buffer removal and scan replacement and before the scan data inputs
-# are tied. It holds 1,095,571 um2 of standard cells and 599,866 um2 of SRAM.
-# At 51% that needs a core of 3,324,386 um2, which at 4:1 is 911.6 um tall.
-# That rounds to 241 rows (910.98 um), and 7,603 sites (3,649.44 um) bring
-# the core back to 51.0%.
+# Fixed at RTL freeze from the synthesized base netlist of 8,495 flip-flops,
+# measured after buffer removal and scan replacement. It holds 1,149,324 um2
+# of standard cells and 599,866 um2 of SRAM. At 51% that needs a core of
+# 3,429,785 um2, which at 4:1 is 926.0 um tall. That rounds to 245 rows
+# (926.10 um), and 7,716 sites (3,703.68 um) bring the core back to 51.0%.
 set site_width 0.48
 set row_height 3.78
-set core_sites 7603
-set core_rows 241
+set core_sites 7716
+set core_rows 245
 set core_margin_x 11.52
 set core_margin_y 11.34
 set core_width [expr {$core_sites * $site_width}]
