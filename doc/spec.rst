@@ -587,14 +587,14 @@ Modes
      - 0
      - 40 ns
 
-Full scan uses eight balanced chains of 1,039 or 1,040 flip-flops, stitched
+Full scan uses eight balanced chains of 1,061 or 1,062 flip-flops, stitched
 by location after global placement. Each chain runs east through its own
 horizontal stripe of the core and back west, so that both ends are on the
-west edge. Chain 5 starts with the 82 clk_cfg flip-flops and continues into
-clk_core flip-flops through a lockup latch (scan_lockup, a low-transparent
-latch clocked by clk_cfg). No chain ends on the first stage of a
-synchronizer. The flow writes the chain order to reports/scan_chains.txt in
-its build folder.
+west edge. The chain whose stripe holds the 82 clk_cfg flip-flops starts
+with them and continues into clk_core flip-flops through a lockup latch
+(scan_lockup, a low-transparent latch clocked by clk_cfg). No chain ends on
+the first stage of a synchronizer. The flow writes the chain order to
+reports/scan_chains.txt in its build folder.
 
 Timing budgets
 --------------

@@ -98,7 +98,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "the lockup latch holds scan data for half a cycle where chain 5 passes from clk_cfg to clk_core flip-flops"
+reason = "the lockup latch holds scan data for half a cycle where a chain passes from clk_cfg to clk_core flip-flops"
 
 # own checks seen to fail
 [[fault]]
