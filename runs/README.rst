@@ -73,6 +73,42 @@ A dash means the figure was not measured in that run.
      - 0
      - -
      - 57.4% utilization, 1.83 mm2 of cells and SRAM
+   * - LMS timing 1
+     - rtl-timing run 1 (order and carried register)
+     - placement
+     - -1.146
+     - -91.81
+     - -0.745
+     - -
+     - -
+     - 57.2% utilization
+   * - LMS timing 2
+     - rtl-timing run 2
+     - placement
+     - -0.543
+     - -8.16
+     - -0.746
+     - -
+     - -
+     - 57.2% utilization
+   * - LMS timing 3
+     - 9c431ab
+     - placement
+     - -0.542
+     - -0.90
+     - -0.740
+     - -
+     - -
+     - 57.2% utilization, 76,633 logic cells
+   * - frozen outline
+     - 00cc6be (RTL freeze), stitched scan
+     - placement on the outline of the frozen netlist
+     - -0.896
+     - -19.63
+     - -0.703
+     - -
+     - -
+     - 54% utilization, 245 rows by 7,716 sites
 
 Records
 -------
@@ -81,3 +117,5 @@ Records
 * first_placement.rst: the first placements on the estimated outline
 * measured_outline.rst: the outline from the measured netlist and the last
   two RTL timing fixes
+* lms_timing.rst: the LMS increment and tap port paths, runs LMS timing 1
+  to 3

@@ -107,3 +107,49 @@ build = "openroad -no_init -no_splash -exit tests/faults/scan_swap.tcl"
 command = "make scan-shift"
 says = "scan shift: FAIL"
 needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
+name = "late_tap_sram_clock_skew"
+build = "XIC_FAULT_ODB=build/flow/results/6_final.odb XIC_FAULT_PINS='u_lane2.u_taps.u_sram A_CLK' openroad -no_init -no_splash -exit tests/faults/delay_pins.tcl"
+command = "make check-skew-fast XIC_SPEF_FAST="
+says = "FAIL  skew"
+needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
+name = "slow_slot_cycles"
+build = "XIC_FAULT_ODB=build/flow/results/6_final.odb XIC_FAULT_PINS='u_lane*.first_decision* D u_lane*.d1_slots* D' openroad -no_init -no_splash -exit tests/faults/delay_pins.tcl"
+command = "make check-slot-cycles XIC_SPEF_SLOW="
+says = "FAIL  cycle 6"
+needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
+name = "top_metal2_straps"
+build = "$PYTHON_EXE tests/faults/add_top_metal2.py build/flow/results/6_final.gds"
+command = "make check-top-metal2"
+says = "FAIL  TM2.bR gap"
+needs = ["build/flow/results/6_final.gds"]
+
+[[fault]]
+name = "tall_die"
+build = "XIC_FAULT_ODB=build/flow/results/6_final.odb openroad -no_init -no_splash -exit tests/faults/stretch_die.tcl"
+command = "make check-outline"
+says = "FAIL  die"
+needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
+name = "lowered_alignment_sram"
+build = "XIC_FAULT_ODB=build/flow/results/6_final.odb openroad -no_init -no_splash -exit tests/faults/move_macro.tcl"
+command = "make check-floorplan-final"
+says = "FAIL  macro_band"
+needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/xcheck_ack_reset.patch"
+command = "make xcheck-rtl"
+says = "FAIL cfg_ack unknown"
+
+[[fault]]
+name = "unreset_step_shift"
+build = "python3 tests/faults/unreset_registers.py build/flow/results/ihp-sg13g2/xic/base/1_2_yosys.v u_regs.step_shift"
+command = "make xcheck-netlist"
+says = "FAIL read data unknown"
