@@ -28,6 +28,16 @@ early: place
 check-floorplan: place
 	$(FLOW_OPENROAD) -exit scripts/check_floorplan.tcl
 
+# Rebuild every result from the checkout and sign it off
+# The command's SPEF feeds the own timing checks, so they run after it.
+signoff: views
+	@failed=0; \
+	signoff run signoff/xic.toml -j $(SIGNOFF_CORES) --out build/signoff/xic || failed=$$((failed+1)); \
+	$(MAKE) --no-print-directory scan-shift || failed=$$((failed+1)); \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed+1)); \
+	echo "signoff: $$failed of 3 parts failed"; \
+	test $$failed -eq 0
+
 # Continuous integration
 ci:
 	@passed=0; failed=0; \

@@ -85,3 +85,100 @@ proc xic_link {inst pattern} {
     }
     return $link
 }
+
+# Clock tree, routing and views
+
+# Cells that the repairs after placement must not use
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Hold margin of the repairs after the tree
+set hold_margin 0.05
+
+# Print and save the setup and hold summary of both corners
+proc xic_timing_summary {stage} {
+    global flow_build
+    set report $flow_build/reports/${stage}_timing.rpt
+    file mkdir [file dirname $report]
+    set file [open $report w]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set summary [format "%s: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+        puts $summary
+        puts $file $summary
+    }
+    close $file
+    foreach corner {slow fast} {
+        report_checks -path_delay max -group_path_count 5 -scenes $corner -fields {fanout capacitance slew} >> $report
+        report_checks -path_delay min -group_path_count 5 -scenes $corner -fields {fanout capacitance slew} >> $report
+    }
+}
+
+# Latency of the rising clock at every sink of one clock, by corner
+# Sinks are the clock pins of flip-flops, latches and SRAMs, so clock gates
+# count as part of the tree.
+proc xic_sink_latencies {clock} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] && $name eq $clock} {
+                dict set found $corner [sta::get_full_name $pin] [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Print and save the skew and insertion delay of clk_core over every sink,
+# and check that each SRAM is clocked no later than the registers driving it
+proc xic_clock_report {stage} {
+    global flow_build
+    set latencies [xic_sink_latencies clk_core]
+    if {![dict size $latencies]} {
+        error "clk_core reaches no sink with a propagated clock"
+    }
+    set report $flow_build/reports/${stage}_clock.rpt
+    set file [open $report w]
+    set late_srams 0
+    dict for {corner pins} $latencies {
+        set ranked [lsort -real -stride 2 -index 1 $pins]
+        lassign [lrange $ranked 0 1] first_pin first
+        lassign [lrange $ranked end-1 end] last_pin last
+        set summary [format "clk_core %s: %d sinks, insertion delay %.3f to %.3f ns, skew %.3f ns" \
+            $corner [dict size $pins] $first $last [expr {$last - $first}]]
+        puts $summary
+        puts $file $summary
+        puts $file "  earliest $first_pin"
+        puts $file "  latest   $last_pin"
+
+        foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+            set clock_pin [get_full_name $sram]/A_CLK
+            set inputs [get_pins -of_objects $sram -filter "direction == input"]
+            set earliest_driver ""
+            foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+                set name [get_full_name $start]
+                if {[dict exists $pins $name] && $name ne $clock_pin} {
+                    set time [dict get $pins $name]
+                    if {$earliest_driver eq "" || $time < $earliest_driver} {
+                        set earliest_driver $time
+                    }
+                }
+            }
+            set time [dict get $pins $clock_pin]
+            set lead [expr {$earliest_driver eq "" ? 0.0 : $earliest_driver - $time}]
+            puts $file [format "  %-28s clock %.3f ns, earliest driver %.3f ns, lead %+.3f ns" \
+                [get_full_name $sram] $time $earliest_driver $lead]
+            if {$lead < 0} {
+                incr late_srams
+            }
+        }
+    }
+    close $file
+    puts "clk_core SRAMs clocked after a driving register: $late_srams"
+}

@@ -1,0 +1,51 @@
+# Mokpo-XIC hand-off views
+
+# Load one corner only
+# With both corners loaded, the timing model of the fast corner takes the
+# slow clock-to-output, so every corner is written in a session of its own.
+set corner $::env(XIC_VIEW_CORNER)
+set flow_build $::env(XIC_FLOW_BUILD)
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(XIC_THREADS)
+set libraries [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $libraries $corner] stdcell_library sram_corner
+read_liberty $platform_dir/lib/$stdcell_library.lib
+foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    read_liberty $sram_dir/lib/${master}_$sram_corner.lib
+}
+puts "reading results/6_final.odb for the $corner corner"
+read_db $flow_build/results/6_final.odb
+
+set views $flow_build/views
+file mkdir $views
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+puts "writing views/xic_$corner.spef"
+write_spef $views/xic_$corner.spef
+read_spef $views/xic_$corner.spef
+
+# Read the functional constraints with the routed tree
+set ::clock_tree_built 1
+read_sdc $constraints_dir/xic_func.sdc
+
+# Write the timing model
+# The input drive is taken off first, because the model would otherwise
+# count the boundary buffer into every arc, clock included.
+set_drive 0 [all_inputs]
+puts "writing views/xic_$corner.lib"
+write_timing_model -library_name xic_$corner -cell_name xic $views/xic_$corner.lib
+
+# Write the corner-free views once
+if {$corner eq "slow"} {
+    puts "writing views/xic.lef, views/xic.v and views/xic.sdc"
+    write_abstract_lef -bloat_occupied_layers $views/xic.lef
+    write_verilog $views/xic.v
+    write_sdc -no_timestamp $views/xic.sdc
+}
