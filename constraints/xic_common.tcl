@@ -66,3 +66,17 @@ set reset_inputs [get_ports {rst_core_n rst_cfg_n}]
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
 # A reset edge has no hold relation to either clock.
 set_false_path -hold -from $reset_inputs
+
+# Register port crossings
+set request_level [xic_registers {*cfg_req_level*}]
+set held_request [xic_registers {*cfg_hold_we* *cfg_hold_addr* *cfg_hold_wdata*}]
+set acknowledge_levels [xic_registers {*core_ack_level* *core_ready*}]
+set held_read_data [xic_registers {*core_rdata*}]
+# The levels enter two-stage synchronizers, and the handshake holds the
+# request fields and read data across the capturing edges, so a hold check
+# against the other clock means nothing. This holds in test too, where one
+# tester source drives both clocks but their trees differ by several ns, so
+# capture through these paths is not deterministic and scan patterns must
+# take the synchronizer and held registers as unknown after capture.
+set_false_path -hold -from [concat $request_level $held_request] -to [get_clocks clk_core]
+set_false_path -hold -from [concat $acknowledge_levels $held_read_data] -to [get_clocks clk_cfg]

@@ -22,34 +22,24 @@ if {![file exists $constraints_dir/xic_common.tcl]} {
 source $constraints_dir/xic_common.tcl
 
 # Register port, clk_cfg to clk_core
-set request_level [xic_registers {*cfg_req_level*}]
-set held_request [xic_registers {*cfg_hold_we* *cfg_hold_addr* *cfg_hold_wdata*}]
 # The request level enters a two-stage synchronizer, so one core period
 # bounds its wire and keeps the synchronizer's settling time.
 set_max_delay 7.52 -ignore_clock_latency -from $request_level -to [get_clocks clk_core]
 # Address, write flag and data are held while the request level is seen,
 # and are read at least two core cycles after they settle.
 set_max_delay 7.52 -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
-# The handshake holds these values across the capturing edges, so a hold
-# check against the other clock means nothing.
-set_false_path -hold -from [concat $request_level $held_request] -to [get_clocks clk_core]
 
 # Register port, clk_core to clk_cfg
-set acknowledge_levels [xic_registers {*core_ack_level* *core_ready*}]
-set held_read_data [xic_registers {*core_rdata*}]
 # The acknowledge level and the core-ready flag enter two-stage
 # synchronizers in clk_cfg.
 set_max_delay 7.52 -ignore_clock_latency -from $acknowledge_levels -to [get_clocks clk_cfg]
 # The read data are held while the acknowledge level is seen, two clk_cfg
 # cycles before they are registered.
 set_max_delay 7.52 -ignore_clock_latency -from $held_read_data -to [get_clocks clk_cfg]
-# The handshake holds these values across the capturing edges, so a hold
-# check against the other clock means nothing.
-set_false_path -hold -from [concat $acknowledge_levels $held_read_data] -to [get_clocks clk_cfg]
 
 # Scan paths between the clocks
-# Chain 5 starts on clk_cfg flip-flops and passes to clk_core through the
-# lockup latch. These paths shift only in test, where one tester source
+# One chain starts on the clk_cfg flip-flops and passes to clk_core through
+# the lockup latch. These paths shift only in test, where one tester source
 # drives both clocks, and scan_en holds them still here, so they get the
 # crossing bound of the register port and no hold check.
 set lockup [get_cells -quiet scan_lockup]
