@@ -104,33 +104,41 @@ Findings of the first review
      - clk_core carried unloaded to the die centre and distributed by a
        balanced H-tree, the skew limit split between trunk, subtrees and
        gated branches.
-     - clock tree run with the skew script over every clk_core sink (not
-       yet built)
-     - open
+     - clock tree run (flow/cts.tcl builds the trunk, arms and half-band
+       taps itself), the skew script over every clk_core sink
+       (make check-skew-slow, check-skew-fast)
+     - open: 0.564 ns slow and 0.387 ns fast after the tree, 0.791 ns slow
+       and 0.282 ns fast after extraction (run first full pass); lanes
+       placed across the spine lengthen the slow-corner branches
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
      - serious as raised, no change
      - The limit stays. Skew is measured by the project's own script over
        every clk_core sink, SRAM clock pins included.
-     - cell count at the first synthesis (run records), skew script (not
-       yet built)
-     - open: 76,225 logic cells at synthesis (run trial synthesis), skew script not yet built
+     - cell count at the first synthesis (run records), skew script
+       (make check-skew-slow, check-skew-fast)
+     - size check passes (sign-off, run first full pass); skew open as in B1
    * - B3
      - The per-cycle budget had no room for register overhead, so the
        1.5 ns reserve on cycles 6 and 7 was not there.
      - serious
      - 6.2 ns on one branch and 5.5 ns across branches, the reserve held
        against those figures.
-     - placed timing of the cycle 6 and cycle 7 paths
-     - 3.98 ns (cycle 6) and 3.13 ns (cycle 7) at placement, run measured outline 3
+     - placed timing of the cycle 6 and cycle 7 paths, and the slot cycle
+       script on the routed design (make check-slot-cycles)
+     - 4.14 ns (cycle 6) and 2.96 ns (cycle 7) at placement, run frozen
+       outline
    * - B4
      - SRAM input hold binds at the slow corner (0.85 to 0.91 ns).
      - minor
      - About one delay cell per driven SRAM input, up to 1,300, and each
        SRAM clocked no later than its drivers.
-     - hold at the slow and fast corners in sign-off timing (not yet run)
-     - open
+     - hold at the slow and fast corners in sign-off timing, and the SRAM
+       clock order script (make check-sram-order-slow, check-sram-order-fast)
+     - open: the flow's extracted report shows no SRAM clocked after a
+       driver, sign-off hold misses by 0.20 ns (slow) and 0.04 ns (fast) on
+       scan data paths (run first full pass)
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor
@@ -141,8 +149,8 @@ Findings of the first review
      - The crossbar can be 3.8 mm long.
      - minor
      - Restated as 3.8 mm, about 1.8 ns of wire.
-     - crossbar paths in the placed timing report
-     - cycle 7 crossbar path lane 0 to lane 5 at +3.13 ns, run measured outline 3
+     - crossbar paths in the placed timing report and the slot cycle script
+     - cycle 7 crossbar path at +2.96 ns at placement, run frozen outline
 
 Findings of the second review
 -----------------------------

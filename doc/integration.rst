@@ -31,12 +31,14 @@ Views
      - the scan-inserted netlist of the final layout
    * - SPEF
      - ``make views``
-     - extracted parasitics at the slow and fast corners
+     - extracted parasitics at the slow, typical and fast corners
    * - SDC
      - committed in constraints/
      - one file per mode (func, shift, capture)
 
-Until the first routed revision exists, only the constraints are available.
+The views of the first full pass are built but not signed off, so use them
+for floorplanning and early timing at the chip top only. The SPEF is written
+at each corner from the platform's single extraction model.
 
 Pins and abutment
 -----------------
@@ -60,6 +62,12 @@ functional mode. In shift and capture both must come from one tester source at
 insertion delay is given in the Liberty views. rst_core_n and rst_cfg_n may be
 asserted asynchronously and must be held for at least 80 ns. Drive test_mode
 and scan_en low in functional mode.
+
+In capture, the register port's synchronizers and held request and read
+data registers take values from the other clock's tree, whose insertion
+delay differs by several ns, so scan patterns must treat them as unknown
+after a capture pulse. The chain order is in reports/scan_chains.txt of the
+flow's build folder.
 
 Power
 -----

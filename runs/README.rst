@@ -109,6 +109,24 @@ A dash means the figure was not measured in that run.
      - -
      - -
      - 54% utilization, 245 rows by 7,716 sites
+   * - first route
+     - a7322b0 (measured outline 3, chains not stitched)
+     - detailed route, GDS
+     - -1.776
+     - -127.12
+     - +0.054
+     - 0
+     - 0
+     - skew 1.092 ns slow, 715,098 vias
+   * - first full pass
+     - 00cc6be (RTL freeze), b74daea flow
+     - detailed route, GDS, views, sign-off
+     - -2.911 (sign-off -3.87)
+     - -26.93
+     - -0.091 (sign-off -0.20)
+     - 0
+     - 0
+     - 56% utilization, skew 0.791 ns slow, 739,169 vias
 
 Records
 -------
@@ -119,3 +137,5 @@ Records
   two RTL timing fixes
 * lms_timing.rst: the LMS increment and tap port paths, runs LMS timing 1
   to 3
+* first_route.rst: the clock tree, routing and GDS, runs first route and
+  first full pass, with the sign-off misses

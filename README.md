@@ -8,44 +8,65 @@ adapted coupling taps, and hands the cancelled sample and final decision to
 six LDPC decoders. It is one flat block in IHP SG13G2 with twelve SRAM macros,
 clk_core at 133 MHz, in an outline four times as wide as it is tall.
 
-![Placed base revision](runs/place.png)
+![Routed base revision](runs/route.png)
 
-The block is **not signed off**. This is the trial netlist of the base
-revision: full-size RTL, reference model, bench and placement on the designed
-floorplan. The clock tree, routing, GDS and the sign-off command's full run
-are not done yet.
+The block is **not signed off**. The base revision has been taken once from
+the frozen RTL through scan, clock tree, routing and GDS, and the sign-off
+command has been run on it in every mode and corner. That first full pass
+misses timing, skew and the electrical limits. Every miss stands in
+signoff/pending with its figure, and the causes and next fixes are in the
+run records.
+
+## RTL freeze and outline
+
+The base RTL is frozen at commit 00cc6be. From then on an RTL change needs a
+reason from a report, a design review row or a failing test, and its commit
+message records it. The outline was fixed at that freeze from the
+scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
+and 4:1): a core of 3,703.68 by 926.10 um (245 rows by 7,716 sites) and a die
+of 3,726.72 by 948.78 um. The derivation is in the specification (Floorplan)
+and is repeated by `scripts/outline.tcl`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
-| bench runs | all pass | 11 of 11 | `signoff run --only bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (one draw) | `signoff run --only mutants` |
-| clk_core setup, slow corner, placed | trial target -0.38 ns, sign-off 0 | -0.941 ns, not met | measured outline 3 |
-| slot cycle 6 and 7 reserve | 1.5 ns | 3.98 and 3.13 ns | measured outline 3 |
-| utilization | 51% at the outline | 51.0% at the outline, 57.4% placed | measured outline 3 |
-| synthesized logic cells | at most 93,000 (1.5 x 62,000) | 76,225 plus 83,187 buffers | trial synthesis |
-| global-route overflow | 0 | 0 (estimate) | measured outline 3 |
-| hold, skew, IR drop, DRC, LVS, antennas | specification limits | not run | |
+| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 97.8% | `make function` on 00cc6be |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make function` on 00cc6be |
+| clk_core setup, slow corner | 0 ns after extraction | -3.87 ns, 384 endpoints | first full pass, sign-off |
+| hold, all modes and corners | 0 ns | -0.20 ns (slow), -0.04 ns (fast) | first full pass, sign-off |
+| clk_core skew, every sink | 0.6 ns | 0.791 ns slow, 0.282 ns fast (flow extraction) | first full pass |
+| slot cycle 6 and 7 reserve | 1.5 ns | 4.14 and 2.96 ns at placement | frozen outline |
+| placed setup, slow corner | trial target -0.38 ns | -0.896 ns (frozen outline), -0.542 ns (LMS timing 3) | frozen outline |
+| utilization | 51% at the outline | 51.0% at the outline, 56% routed | frozen outline, first full pass |
+| synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
+| global-route overflow | 0 | 0 | first full pass |
+| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router and flow check) | first full pass |
+| TopMetal2 shapes | none | none | first full pass, GDS stage |
+| slew, capacitance, fanout | kit limits | 137 slew, 81 capacitance, 1 fanout pins over | first full pass, sign-off |
+| IR drop, DRC, LVS | 3%, clean | see signoff/pending | first full pass, sign-off |
 
 The run names refer to runs/README.rst. The design is about twice the
-estimated 31,000 cells, so the outline was derived from the measured
-netlist (3,649.44 by 910.98 um of core). Scan flip-flops are in, but the
-chains are not stitched yet.
+estimated 31,000 cells, so the outline was derived from the measured netlist.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, synthesis through placement, early sign-off and the floorplan check |
-| `make function` | `signoff run` with lock, design, bench and mutants |
+| `make ci` | the test command: bench, coverage and mutants, synthesis through placement, early sign-off and the floorplan check |
+| `make function` | `signoff run` with lock, design, bench, coverage and mutants |
 | `make place` | synthesis and the project's floorplan, scan, macro, pin, grid, blockage and placement stages |
+| `make views` | the clock tree, global and detailed routing, the final database, GDS and the hand-off views |
+| `make signoff` | rebuilds everything, then runs the sign-off command, the scan shift simulation and the own checks |
+| `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
+| `make own-checks` | skew, SRAM clock order, slot cycle reserve, TopMetal2, outline, floorplan and four-state checks |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make cases` | regenerates tests/cases from the reference model |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`. Build output goes
-to build/, which may be a link to a cache folder.
+to build/, which may be a link to a cache folder. `make signoff` takes about
+three hours on eight threads.
 
 ## Tools
 
