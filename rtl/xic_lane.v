@@ -296,7 +296,8 @@ module xic_lane #(
     reg [5:0]  sram_address;
     reg [63:0] sram_data;
     reg [63:0] capture;
-    reg [2:0]  access_stage;
+    reg [3:0]  access_stage;
+    reg [31:0] read_held;
 
     wire [63:0] sram_read_data;
 
@@ -582,7 +583,7 @@ module xic_lane #(
     reg        access_upper;
     reg [31:0] access_data;
 
-    wire access_go = access_request && access_stage == 3'd0 && (cycle6 || port_free);
+    wire access_go = access_request && access_stage == 4'd0 && (cycle6 || port_free);
     wire cancel = access_go && access_write;
 
     reg [3:0] read_address;
@@ -618,10 +619,17 @@ module xic_lane #(
             sram_address <= 6'd0;
             sram_data <= 64'd0;
             capture <= 64'd0;
-            access_stage <= 3'd0;
+            access_stage <= 4'd0;
+            read_held <= 32'd0;
         end else begin
             capture <= sram_read_data;
-            access_stage <= {access_stage[1:0], access_go};
+            access_stage <= {access_stage[2:0], access_go};
+
+            // Hold the read half for the register block, which sits across
+            // the die, so that its path starts at a register of its own.
+            if (access_stage[2])
+                read_held <= access_upper ? capture[63:32] : capture[31:0];
+
             sram_enable <= slot_read || lms_write_early || lms_write_late || access_go;
             if (slot_read) begin
                 sram_write <= 1'b0;
@@ -664,7 +672,7 @@ module xic_lane #(
             access_upper <= 1'b0;
             access_data <= 32'd0;
         end else begin
-            access_request <= tap_request && !access_stage[2];
+            access_request <= tap_request && !access_stage[3];
             access_write <= tap_write;
             access_word <= tap_word;
             access_upper <= tap_upper;
@@ -672,8 +680,8 @@ module xic_lane #(
         end
     end
 
-    assign tap_done = access_stage[2];
-    assign tap_rdata = access_upper ? capture[63:32] : capture[31:0];
+    assign tap_done = access_stage[3];
+    assign tap_rdata = read_held;
 
     xic_sram_64x64 u_taps (
         .clk(tap_clock),
