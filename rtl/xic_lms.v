@@ -333,6 +333,7 @@ module xic_lms (
     wire [23:0] fetch_shifts = (sym_valid && cycle == 4'd12) ? step_shift : shift_held;
 
     // fetch the operands of the next lane
+    wire [5:0] lane_select = 6'd1 << lane;
     reg        fetch_valid;
     reg [5:0]  fetch_select;
     reg [3:0]  fetch_shift;
@@ -366,7 +367,6 @@ module xic_lms (
     // cycle ahead of the multiply. The fetch at sym_valid is the exception:
     // lane 0 loads E(n) in that cycle, so its error is taken straight from
     // the lane in the product cycle.
-    wire [5:0] lane_select = 6'd1 << lane;
     reg [23:0] error_pick;
     reg [2:0]  history_pick;
     integer    index;
