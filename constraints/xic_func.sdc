@@ -40,10 +40,12 @@ set_max_delay 7.52 -ignore_clock_latency -from $held_read_data -to [get_clocks c
 # Scan paths between the clocks
 # One chain starts on the clk_cfg flip-flops and passes to clk_core through
 # the lockup latch. These paths shift only in test, where one tester source
-# drives both clocks, and scan_en holds them still here, so they get the
-# crossing bound of the register port and no hold check.
+# drives both clocks and the shift constraints time them. Here scan_en holds
+# them still, so the scan input into clk_cfg is bounded by one clk_cfg
+# period, the lockup latch by the crossing bound of the register port, and
+# neither gets a hold check.
 set lockup [get_cells -quiet scan_lockup]
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
 if {[llength $lockup]} {
     set_max_delay 7.52 -ignore_clock_latency -from $lockup -to [get_clocks clk_core]

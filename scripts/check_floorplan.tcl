@@ -210,12 +210,15 @@ foreach term [$block getBTerms] {
         }
     }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
             lappend high [$net getName]
             break
         }
@@ -255,8 +258,8 @@ result top_metal2 [expr {$on_top == 0}] "$on_top shapes on TopMetal2"
 
 # Scan chains
 # Follow each chain from its scan_in to a scan_out. From each net, the next
-# element is the scan data pin reached through buffers alone, since only
-# the previous element of a chain drives a scan data pin.
+# element is the scan data pin reached through buffers and the lockup latch
+# alone, since only the previous element of a chain drives a scan data pin.
 proc next_in_chain {net} {
     set nets [list $net]
     for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -275,6 +278,11 @@ proc next_in_chain {net} {
                 }
                 if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                     set output [[$inst findITerm X] getNet]
+                    if {$output ne "NULL"} {
+                        lappend buffered $output
+                    }
+                } elseif {[[$inst getMaster] getName] eq "sg13g2_dllrq_1" && [[$load getMTerm] getName] eq "D"} {
+                    set output [[$inst findITerm Q] getNet]
                     if {$output ne "NULL"} {
                         lappend buffered $output
                     }
@@ -306,25 +314,7 @@ foreach name [lsort -dictionary [lmap term [$block getBTerms] {expr {[string mat
     }
     lappend lengths "$name $length to $reached"
 }
-# Count the scan data inputs that are still tied low
-set tied 0
-foreach inst [$block getInsts] {
-    set scan_data [$inst findITerm SCD]
-    if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} continue
-    set driver [[$scan_data getNet] getFirstOutput]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
-        incr tied
-    }
-}
-
-# Report unstitched chains as information
-# The chains are not stitched in this revision, so a design with every scan
-# data input tied low and no chain is reported, not held to the eight chains.
-if {$stitched == 0 && $tied > 0} {
-    puts [format "INFO  %-18s %s" scan_chains "chains not stitched in this revision, 0 of 8 chains, $tied scan data inputs tied low"]
-} else {
-    result scan_chains [expr {$stitched == 8}] "$stitched of 8 chains reach a scan_out: [join $lengths {, }]"
-}
+result scan_chains [expr {$stitched == 8}] "$stitched of 8 chains reach a scan_out: [join $lengths {, }]"
 
 puts "$failures checks failed"
 if {$failures} {
