@@ -45,7 +45,10 @@ and is repeated by `scripts/outline.tcl`.
 | routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router and flow check) | first full pass |
 | TopMetal2 shapes | none | none | first full pass, GDS stage |
 | slew, capacitance, fanout | kit limits | 137 slew, 81 capacitance, 1 fanout pins over | first full pass, sign-off |
-| IR drop, DRC, LVS | 3%, clean | see signoff/pending | first full pass, sign-off |
+| IR drop | 3% per rail | passes | first full pass, sign-off |
+| DRC, LVS | clean, no waiver | see signoff/pending | first full pass, sign-off |
+| scan chains | 8 balanced, shift through each | 8 chains of 1,061 or 1,062, shift passes | first full pass, `make scan-shift` |
+| four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist` |
 
 The run names refer to runs/README.rst. The design is about twice the
 estimated 31,000 cells, so the outline was derived from the measured netlist.
