@@ -127,6 +127,15 @@ A dash means the figure was not measured in that run.
      - 0
      - 0
      - 56% utilization, skew 0.791 ns slow, 739,169 vias
+   * - band regions
+     - 00cc6be, regions in global placement (trial, not in the flow)
+     - placement, wirelength-driven
+     - -8.607
+     - -3449.10
+     - -0.705
+     - -
+     - -
+     - no register outside its band
 
 Records
 -------
@@ -139,3 +148,5 @@ Records
   to 3
 * first_route.rst: the clock tree, routing and GDS, runs first route and
   first full pass, with the sign-off misses
+* band_regions.rst: holding each unit to its band in global placement, run
+  band regions
