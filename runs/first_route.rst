@@ -245,6 +245,35 @@ other misses are within 0.1 ns and are left to repair after routing.
 The scan_in miss is a functional-mode bound on a scan data path that
 scan_en holds unused.
 
+Sign-off
+--------
+
+``signoff run signoff/xic.toml`` on this database passed lock, design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, corners, clocks,
+constrained and exceptions. It failed:
+
+::
+
+    FAIL  slack   setup/func/slow_1p08V_125C: -3.8715 ns, u_lane3.access_upper to u_regs.core_rdata[5]; 384 of 18070 endpoints miss
+                  hold/func/slow_1p08V_125C: -0.20012 ns, u_lane2.access_data[25] to u_lane2.d0_slots[24]/SCD; 79 endpoints miss
+    FAIL  electrical  137 slew, 81 capacitance and 1 fanout pins over (clkbuf_0_clk_cfg/X drives 16)
+    FAIL  parasitics  1 of 94919 loaded nets have no or partial parasitics: _102484_
+    FAIL  sdc     scan_in and scan_out have no [[timing.port]] budget
+
+The hold misses are scan data paths, which got hold repair only at global
+route. The scan port budgets were added afterwards, and the early sign-off
+of the placed database then passed sdc. Of the design rule runs, front,
+back, wells and extra1 to extra5 ended with no marker. The flat front-end
+run, LVS and the faults had not finished when this record was written.
+
+The project's own checks on the same database: the scan shift passed on
+all eight chains (1,061 or 1,062 flip-flops, 150 s), TopMetal2, outline,
+utilization (56.3%) and the floorplan check passed, and the four-state
+simulation passed on the RTL and the netlist. The skew, SRAM clock order
+and slot cycle scripts stopped, because sign-off's SPEF leaves net
+_102484_ without parasitics.
+
 Not checked
 -----------
 
