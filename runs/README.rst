@@ -150,3 +150,5 @@ Records
   first full pass, with the sign-off misses
 * band_regions.rst: holding each unit to its band in global placement, run
   band regions
+* own_checks.rst: the project's own checks, each seen to fail on a damaged
+  input
