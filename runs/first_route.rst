@@ -251,7 +251,7 @@ Sign-off
 ``signoff run signoff/xic.toml`` on this database passed lock, design,
 bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, antenna, power, ir, corners, clocks,
-constrained and exceptions. It failed:
+constrained, exceptions, drc, lvs and goals. It failed:
 
 ::
 
@@ -263,9 +263,9 @@ constrained and exceptions. It failed:
 
 The hold misses are scan data paths, which got hold repair only at global
 route. The scan port budgets were added afterwards, and the early sign-off
-of the placed database then passed sdc. Of the design rule runs, front,
-back, wells and extra1 to extra5 ended with no marker. The flat front-end
-run, LVS and the faults had not finished when this record was written.
+of the placed database then passed sdc. DRC passed after 8,977 s (the SRAMs
+are the kit's black boxes and density was not checked), and LVS passed.
+The faults check had not finished when this record was written.
 
 The project's own checks on the same database: the scan shift passed on
 all eight chains (1,061 or 1,062 flip-flops, 150 s), TopMetal2, outline,

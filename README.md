@@ -46,7 +46,7 @@ and is repeated by `scripts/outline.tcl`.
 | TopMetal2 shapes | none | none | first full pass, GDS stage |
 | slew, capacitance, fanout | kit limits | 137 slew, 81 capacitance, 1 fanout pins over | first full pass, sign-off |
 | IR drop | 3% per rail | passes | first full pass, sign-off |
-| DRC, LVS | clean, no waiver | not judged yet: eight of the kit's rule runs ended with no marker, the flat front-end run and LVS had not finished when these results were recorded | first full pass, sign-off |
+| DRC, LVS | clean, no waiver | both pass (SRAMs as the kit's black boxes, density not checked) | first full pass, sign-off |
 | scan chains | 8 balanced, shift through each | 8 chains of 1,061 or 1,062, shift passes | first full pass, `make scan-shift` |
 | four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist` |
 
