@@ -128,7 +128,9 @@ Findings of the first review
      - placed timing of the cycle 6 and cycle 7 paths, and the slot cycle
        script on the routed design (make check-slot-cycles)
      - 4.14 ns (cycle 6) and 2.96 ns (cycle 7) at placement, run frozen
-       outline
+       outline; 3.98 and 2.45 ns on the routed database with estimated
+       parasitics (run first full pass), the script stops on sign-off's
+       SPEF
    * - B4
      - SRAM input hold binds at the slow corner (0.85 to 0.91 ns).
      - minor
@@ -150,7 +152,8 @@ Findings of the first review
      - minor
      - Restated as 3.8 mm, about 1.8 ns of wire.
      - crossbar paths in the placed timing report and the slot cycle script
-     - cycle 7 crossbar path at +2.96 ns at placement, run frozen outline
+     - cycle 7 crossbar path (lane 5 to lane 0) at +2.45 ns on the routed
+       database with estimated parasitics, run first full pass
 
 Findings of the second review
 -----------------------------
