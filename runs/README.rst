@@ -136,6 +136,15 @@ A dash means the figure was not measured in that run.
      - -
      - -
      - no register outside its band
+   * - band regions and repair
+     - 00cc6be, regions, repair_timing, chains removed (trial, not in the flow)
+     - placement, separate scripts
+     - -0.007
+     - -0.01
+     - -0.705
+     - -
+     - -
+     - 54% utilization, every register in its band before the last two steps
 
 Records
 -------

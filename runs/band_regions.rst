@@ -45,8 +45,57 @@ step options empty``), and the run above is wirelength-driven, with only
 ``repair_design`` after it. Its worst paths run from the LMS unit to lanes 4
 and 5 at -8.6 ns, long and unsized.
 
-The next attempt keeps the regions for a wirelength-driven first pass and
-then removes them for a timing-driven incremental placement and
-``repair_timing``, so that the bands come from the regions and the sizing
-from the timing mode. The clock tree and global route were not run on this
-trial.
+Regions, then timing repair
+---------------------------
+
+A second trial kept the regions for the wirelength-driven pass and then
+removed them. A timing-driven incremental pass did nothing (``[INFO
+GPL-0156] Identified all instances as placed. Skipping incremental mode``),
+and a timing-driven pass without initial placement stopped at once, because
+the overflow was already under its target, after one buffering step that
+added 11.7% of area. ``repair_timing -setup`` after ``repair_design`` took the
+worst path from -8.516 to -0.139 ns, but left strings of up to 35
+``rebuffer`` buffers in a row, as the tool notes warn, and the stage ended at
+-1.629 ns. Removing every chained ``rebuffer`` buffer (526) and a second
+repair by resizing alone (``repair_timing -setup -skip_buffering``) brought
+the placement to -0.007 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - registers off their band
+     - slow setup WNS / TNS (ns)
+     - slow hold WNS (ns)
+     - area
+   * - frozen outline, timing-driven, no regions
+     - 10 to 25% of some lanes
+     - -0.896 / -19.63
+     - -0.703
+     - 1,850,505 um2 (54%)
+   * - regions, wirelength only
+     - none
+     - -8.607 / -3449.10
+     - -0.705
+     - 1,835,242 um2 (54%)
+   * - regions, then timing-driven buffering
+     - none
+     - -1.192 / -13.67
+     - -0.708
+     - 1,912,080 um2 (56%)
+   * - regions, then repair_timing
+     - none
+     - -1.629 / -23.38
+     - -0.705
+     - 1,847,997 um2 (54%)
+   * - the same, chains removed, resized
+     - not measured
+     - -0.007 / -0.01
+     - -0.705
+     - 1,844,443 um2 (54%)
+
+The last two steps ran as separate scripts on the saved placement, so that
+result was never written through the placement stage, and its band report,
+constraint check and reports were not run. Neither trial went on to the
+clock tree or global routing. Regions with repair, chain removal and a
+resizing pass are the next form of the placement stage.
