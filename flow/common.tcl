@@ -182,3 +182,46 @@ proc xic_clock_report {stage} {
     close $file
     puts "clk_core SRAMs clocked after a driving register: $late_srams"
 }
+
+# Fill the rows, route in detail and repair antennas
+# The filler goes in before detailed routing, so that the router sees the
+# final rows, and the kit's decap cells are left out. The diodes need free
+# sites, so the filler is taken out around each antenna repair.
+proc xic_detailed_route {stage label} {
+    global flow_build
+    set reports $flow_build/reports
+    set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    set drc_report $reports/${stage}_drc.rpt
+    set route_arguments [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    filler_placement $filler_cells
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_arguments
+
+    for {set round 1} {$round <= 3} {incr round} {
+        set antennas [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]
+        puts "$label: antenna round $round, $antennas nets over the ratio"
+        if {!$antennas} {
+            break
+        }
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 3
+        filler_placement $filler_cells
+        check_placement -verbose
+        global_connect
+        detailed_route {*}$route_arguments
+    }
+
+    set violations 0
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $file
+    puts "$label: $violations DRC violations"
+    if {![design_is_routed]} {
+        error "the design has unrouted nets"
+    }
+}

@@ -13,7 +13,7 @@ xic_constraints := $(wildcard constraints/*.sdc) constraints/xic_common.tcl
 xic_synth_odb := $(xic_flow_build)/results/ihp-sg13g2/xic/base/1_synth.odb
 
 # Lines of a stage's log that show its progress
-xic_progress = ^(\[ERROR|Error|reading|writing|die|scan|rows|Metal5|unconnected|placed|soft|dmd|dcd|u_|slow|fast|slot|Design area)
+xic_progress = ^(\[ERROR|Error|reading|writing|die|scan|rows|Metal5|unconnected|placed|soft|dmd|dcd|u_|slow|fast|slot|Design area|region|global placement|detailed placement|rebuffer)
 
 # Run a stage when the hash of its inputs differs from the last run
 # $(1) stage name, $(2) command, $(3) input files
@@ -71,7 +71,7 @@ blockages: pdn
 	$(call xic_stage,2_blockages,$(xic_openroad) flow/blockages.tcl,$(xic_flow_build)/2_pdn.odb flow/common.tcl flow/blockages.tcl)
 
 place: blockages
-	$(call xic_stage,3_place,$(xic_openroad) flow/place.tcl,$(xic_flow_build)/2_blockages.odb flow/common.tcl flow/place.tcl flow/scan_chains.tcl $(xic_constraints))
+	$(call xic_stage,3_place,$(xic_openroad) flow/place.tcl,$(xic_flow_build)/2_blockages.odb flow/common.tcl flow/place.tcl flow/regions.tcl flow/rebuffer_chains.tcl flow/scan_chains.tcl $(xic_constraints))
 	$(call xic_stage,3_place_image,$(PYTHON_EXE) flow/image.py $(xic_flow_build)/3_place.def $(xic_flow_build)/3_place.png,$(xic_flow_build)/3_place.def flow/image.py)
 
 flow: place

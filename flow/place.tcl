@@ -9,8 +9,47 @@ file mkdir $reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers
 
+# Hold each unit to its band
+source [file join [file dirname [info script]] regions.tcl]
+
+# Lift the channel blockages for global placement
+# The placer subtracts every blockage of the core from every region, which
+# would make each tile look 200,000 um2 smaller. The regions leave the
+# channels out anyway, and the blockages are put back afterwards.
+set channels {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+    odb::dbBlockage_destroy $blockage
+}
+
 # Place globally
-global_placement -density $place_density -timing_driven
+# The placer's timing mode puts its buffers into no region, and its virtual
+# repair then stops with RSZ-2008, so this pass is wirelength-driven and
+# the timing repair follows once the regions are gone.
+global_placement -density $place_density
+xic_band_report "global placement"
+
+# Put the channel blockages back
+foreach channel $channels {
+    lassign $channel x1 y1 x2 y2 soft
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    if {$soft} {
+        $blockage setSoft
+    }
+}
+
+# Remove the regions
+# Cells that later stages add join no group, and a fence would push them
+# into the channels, so the regions only guide global placement.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # Stitch the scan chains
 # The constraints are read again, because the lockup latch that they name
@@ -45,9 +84,19 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
 
+# Repair setup in the functional mode
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_timing -setup -verbose
+
+# Remove the rebuffer chains
+estimate_parasitics -placement
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+
 # Legalize
 detailed_placement
 check_placement -verbose
+xic_band_report "detailed placement" 0
 
 # Check the supply of every placed cell
 global_connect

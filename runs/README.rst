@@ -146,6 +146,16 @@ A dash means the figure was not measured in that run.
      - -
      - 54% utilization, every register in its band before the last two steps
 
+   * - band placement
+     - 67be7dc, regions, repair and chain removal in the placement stage
+     - placement
+     - -0.192
+     - -14.21
+     - -0.705
+     - -
+     - -
+     - 54% utilization, no register outside its band
+
 Records
 -------
 
@@ -161,3 +171,5 @@ Records
   band regions
 * own_checks.rst: the project's own checks, each seen to fail on a damaged
   input
+* band_placement.rst: the placement stage with band regions, timing repair
+  and rebuffer chain removal, run band placement
