@@ -28,6 +28,15 @@ A dash means the figure was not measured in that run.
      - -
      - -
      - 129,238 cells, 68,000 of them buffers
+   * - MACS = 3 trial synthesis
+     - b7b67a5, with a MACS = 3 lane for the count only
+     - flow synthesis of both settings
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 77,199 logic cells (MACS = 2), 90,321 (MACS = 3)
    * - first placement, non-timing-driven
      - before 8ad46a4
      - placement on the estimated outline
@@ -159,7 +168,8 @@ A dash means the figure was not measured in that run.
 Records
 -------
 
-* trial_synthesis.rst: cell count and the choice of MACS
+* trial_synthesis.rst: cell count and the choice of MACS, with the
+  measured MACS = 3 count
 * first_placement.rst: the first placements on the estimated outline
 * measured_outline.rst: the outline from the measured netlist and the last
   two RTL timing fixes

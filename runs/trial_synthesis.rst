@@ -31,10 +31,50 @@ complex multipliers (about 2,360 cells), two 26-bit accumulators (about
 2,000) and 838 flip-flops. MACS = 2 is the smaller of the two accepted
 settings and the nearer to 31,000, so it was chosen.
 
-MACS = 3 was not built, because it needs its own 11-cycle slot schedule and
-tap port rules, and it can only be larger. Its count is therefore an estimate
-from the module figures above, not a measurement: a third unit adds one
-complex multiplier (about 1,180 cells) and one accumulator pair (about
-1,000) to each lane, about 13,000 cells in all, which gives about 71,000
-cells with the plain ABC script and about 93,000 logic cells with the flow's
-script, scaled by the ratio of the two MACS = 2 counts.
+MACS = 3
+--------
+
+MACS = 3 was synthesized later for its count, with a lane built for it (three
+complex multiply-accumulate units, the 11-cycle slot of the specification,
+the word map paired for one and a half cycles per word read) and the 11-cycle
+read spacing in the alignment control and LMS unit. The MACS = 2 base was put
+through the same script on the same day, from the RTL of b7b67a5, which holds
+the post-freeze read_held register. Both runs use the flow's synthesis (ABC
+area script, slow library, flat, buffers counted and removed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - MACS = 2
+     - MACS = 3
+   * - cells, SRAMs included
+     - 161,294
+     - 188,936
+   * - buffers
+     - 84,095
+     - 98,615
+   * - logic cells
+     - 77,199
+     - 90,321
+   * - flip-flops
+     - 8,693
+     - 10,000
+   * - clock gates
+     - 12
+     - 12
+   * - each xic_lane, plain ABC script, typical library
+     - 8,702
+     - 10,893
+
+The same script on aa66e76, the RTL of the first count, gives the 76,225
+logic cells above exactly, so the rise to 77,199 comes from the RTL changes
+made since. The plain-script figures of this pair come from a hierarchical
+run and are only comparable with each other.
+
+MACS = 3 is 17% larger, so MACS = 2 stays the nearer setting to 31,000.
+The MACS = 3 lane served only this count. It is not part of the repository,
+so this pair can't be rebuilt from the checkout. It passed the workload run
+(11.00 cycles per symbol, outputs exact) and seven other runs only against
+cases regenerated from a model adapted to the 11-cycle slot, and it was never
+placed.

@@ -37,8 +37,8 @@ and is repeated by `scripts/outline.tcl`.
 | clk_core setup, slow corner | 0 ns after extraction | -3.87 ns, 384 endpoints | first full pass, sign-off |
 | hold, all modes and corners | 0 ns | -0.20 ns (slow), -0.04 ns (fast) | first full pass, sign-off |
 | clk_core skew, every sink | 0.6 ns | 0.791 ns slow, 0.282 ns fast (flow extraction) | first full pass |
-| slot cycle 6 and 7 reserve | 1.5 ns | 4.14 and 2.96 ns at placement | frozen outline |
-| placed setup, slow corner | trial target -0.38 ns | not met: best -0.542 ns (LMS timing 3), -0.896 ns on the frozen outline, limited by weak gates on long nets and lanes placed across the spine | LMS timing 3, frozen outline, band regions |
+| slot cycle 6 and 7 reserve | 1.5 ns | 3.756 and 2.633 ns at placement | band placement |
+| placed setup, slow corner | trial target -0.38 ns | -0.192 ns, no register outside its band | band placement |
 | utilization | 51% at the outline | 51.0% at the outline, 56% routed | frozen outline, first full pass |
 | synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
 | global-route overflow | 0 | 0 | first full pass |
