@@ -192,6 +192,49 @@ clock_tree_synthesis \
     -repair_clock_nets
 report_cts -out_file $flow_build/reports/4_cts_tree.rpt
 
+# Split the clock nets over the fanout limit
+# The tree builder can leave a root driving more than 8 first-level
+# buffers (16 on clk_cfg). Each group of at most 8 loads, taken in x order,
+# gets a buffer of its own, so every sink of the net gains the same stage.
+set fanout_limit 8
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clock_)} [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+    set group_size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+        set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            set x [expr {$x + [lindex $load 0]}]
+            set y [expr {$y + [lindex $load 1]}]
+        }
+        set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
+            -location $location -buffer_name clock_split -net_name clock_split_net
+    }
+    puts "clock net [$net getName]: [llength $loads] loads split over $groups buffers"
+}
+
 # Legalize the clock buffers
 detailed_placement
 check_placement -verbose
@@ -393,6 +436,7 @@ xic_timing_summary 4_cts_before_repair
 # paths get hold repair too.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100 -verbose
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 

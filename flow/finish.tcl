@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-xic_read 5_2_route.odb 0
+xic_read 5_3_repair.odb 0
 
 set block [ord::get_db_block]
 set results $flow_build/results

@@ -27,12 +27,17 @@ xic_timing_summary 5_1_grt_before_repair
 
 # Repair what the routes changed
 # As after the tree, the test pins are freed so that shift paths get hold
-# repair, and every moved cell is routed again.
+# repair, and every moved cell is routed again. The detailed routes read
+# more load and less hold than the global ones (137 slew and 81 capacitance
+# misses and 0.14 ns of hold lost in the first full pass), so slew and
+# capacitance are repaired with 20% margin and hold with 0.10 ns.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+set route_hold_margin 0.10
+repair_timing -hold -hold_margin $route_hold_margin -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose

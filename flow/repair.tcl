@@ -1,0 +1,191 @@
+# Mokpo-XIC repair after routing
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+set stage_start [clock seconds]
+xic_read 5_2_route.odb
+
+set block [ord::get_db_block]
+set reports $flow_build/reports
+file mkdir $reports
+set_dont_use $repair_dont_use
+
+# Print timing, electrical violations and scan hold at both corners
+proc repair_figures {stage} {
+    global reports
+    xic_timing_summary $stage
+    foreach corner {slow fast} {
+        set counts {}
+        foreach check {max_slew max_capacitance max_fanout} {
+            set report $reports/${stage}_${corner}_$check.rpt
+            report_check_types -$check -violators -scenes $corner > $report
+            set file [open $report]
+            lappend counts [regexp -all {\(VIOLATED\)} [read $file]]
+            close $file
+        }
+        puts "$stage $corner: [join $counts /] pins over the slew / capacitance / fanout limit"
+    }
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: hold WNS %.3f ns TNS %.2f ns with the test pins free" $stage $corner \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    report_parasitic_annotation -report_unannotated
+}
+
+# Record every cell and the pins of every signal net
+proc repair_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+# Extract the routed database in a separate session
+# Extraction drops the router's patches from the wires in memory, so it
+# must not run in the session that routes and writes the database.
+set spef $flow_build/5_2_route.spef
+puts "extracting 5_2_route.odb into 5_2_route.spef"
+exec openroad -no_init -no_splash -threads $::env(XIC_THREADS) >@ stdout 2>@ stderr << "
+read_db $flow_build/5_2_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $spef
+exit
+"
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+repair_figures 5_3_repair_before
+
+# Reopen the routes
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+remove_fillers
+lassign [repair_snapshot $block] cells_before nets_before
+set placement_status {}
+foreach inst [$block getInsts] {
+    dict set placement_status [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout
+# Sign-off reads about 12% more load and slew on the worst nets than this
+# session, so both margins are 20%. The test pin nets are freed, as in
+# placement, because the resizer leaves nets under case analysis alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Repair setup, then hold
+# Hold comes last so that setup repair can't undo it. The test pins are
+# freed for hold, because sign-off times the scan data pins in every mode.
+# Sign-off reads the lane scan data paths about 0.11 ns worse at the slow
+# corner than this session does, so the margin here is 0.15 ns.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -repair_tns 100 -verbose
+set repair_hold_margin 0.15
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin $repair_hold_margin -verbose
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Legalize only new and resized cells
+lassign [repair_snapshot $block] cells_after nets_after
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed_cells $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $placement_status [$inst getName]] eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Count the cells added, removed and resized
+set added 0
+set resized 0
+dict for {name master} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[dict get $cells_before $name] ne $master} {
+        incr resized
+    }
+}
+set removed 0
+dict for {name master} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        incr removed
+    }
+}
+puts "repair: $added cells added, $resized resized, $removed removed"
+
+# Route again every net whose pins changed or moved
+set rerouted {}
+foreach {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set rerouted $name 1
+    }
+}
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] 1
+        }
+    }
+}
+set destroyed 0
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "repair: [dict size $rerouted] nets changed, $destroyed routed wires removed"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# Route the changed nets
+xic_detailed_route 5_3_repair repair
+
+xic_write 5_3_repair
+
+# Extract the repaired routes and time them
+# The database is written first, because extraction drops its patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $flow_build/5_3_repair.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_build/5_3_repair.spef
+}
+repair_figures 5_3_repair
+report_design_area
+puts "repair: done in [expr {[clock seconds] - $stage_start}] s"
