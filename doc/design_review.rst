@@ -66,7 +66,8 @@ Findings of the first review
        position 1 (see second review, case 1).
      - test=skew (leads 0, 255, 256 and staggered starts), test=overflow
        (lead 257)
-     - passes (bench, commit 8ad46a4), start at lead 256 open
+     - passes (bench, commit 8ad46a4), and the start at a lead of 256 since
+       R3 (make function)
    * - E2
      - A stale word in the buffer looks fresh after a dropped or repeated
        tag.
@@ -227,17 +228,27 @@ Findings during the specification
        between absorbed and overflowed leads is not sharp.
      - minor
      - A read is made at the first cycle that the rules allow, so a lead
-       of L stores at most L + 1 samples, and the limit is 257.
+       of L stores at most L + 1 samples, and the limit is 257. Since R3 this
+       also holds at the start and on a rejoin.
      - test=skew, test=overflow
-     - passes (bench, commit 8ad46a4), start at lead 256 open
+     - passes (bench, commit 8ad46a4), and with the R3 change (make
+       function)
    * - R3
      - At the start, a link that leads by exactly 256 symbols in phase
        overflows before the slowest link has delivered its frame-number
        sample, so the start never came (a start-up livelock).
      - serious
-     - The start is also made once a link in wait stores 257 words. The
-       slowest links then stay out while the lead stays at 256, which is
-       still short of the requirement and stays open. Joining a link from
-       lag on its tag 0 alone would remove the extra word.
-     - test=skew (lead-256 start leaves the slowest link out)
-     - open
+     - A link in lag whose frame is one before the read frame joins the
+       read at position 0 on its tag 0 alone, and the tag check at position
+       1 covers its frame-number sample. The read at position 0 waits for it
+       until 8 cycles after the leader's 257th word, which still frees a
+       word before the leader's next sample can arrive. A link in its
+       first cycle in wait also holds that read, so that a link that is
+       behind does not lose it on its way to lag. The start on 257 words in
+       wait stays for a link that starts delivering late.
+     - test=skew (lead-256 starts with the trailing tag 0 5 cycles before
+       and 7 cycles after the leader's 257th word, a trailing link that comes
+       up 100 symbols late and a lead of 300 that must not join, with every
+       delivering link checked in every aligned output of its join window),
+       model self-check of the 8-cycle window
+     - passes (make function)

@@ -374,12 +374,15 @@ most 257 samples. A sample that arrives while its link already stores 257 is
 an overflow: it is lost, the overflow is counted, and the link restarts.
 While links run, with arrivals at most one symbol apart in phase, a link that
 leads the slowest joined link by up to 256 symbols is absorbed, and a lead of
-257 always overflows. To join, a link must have stored its tag 0 and its
-frame-number sample, so at the start and when a link rejoins from lag the
-leading link must hold one word more than its lead. A lead of up to 255
-symbols then joins in the first frame. With a lead of 256 the start is made
-without the slowest links once the leader stores 257 words, and those links
-do not join while the lead stays at 256.
+257 always overflows. A link that trails the read position by one frame joins
+from lag on its tag 0 alone, because the read position gives its frame. At
+the start and on a rejoin the leading link therefore holds no more words than
+while running, and when all links deliver from the start with leads of up to
+256 symbols, every link is joined from the first aligned read. With a lead of
+exactly 256 the leader holds 257 words when the trailing tag 0 arrives, so
+that tag 0 must come no later than 8 cycles after the leader's 257th word
+(see Read). A trailing link that is later in phase does not join while the
+lead stays at 256.
 
 A link is delivering while its last sample arrived at most 64 cycles ago.
 
@@ -403,9 +406,10 @@ Each link is in one of these states:
    * - run
      - joined, one word is read at every aligned read
 
-A link in hunt or lag stores the sample with tag 0 and goes to open. The next
-sample is stored too, and its tag gives the frame number, so the link goes to
-wait. To restart is to empty the buffer and go to hunt.
+A link in hunt or lag stores the sample with tag 0 and goes to open, unless it
+joins from lag on that sample (see Read). The next sample is stored too, and
+its tag gives the frame number, so the link goes to wait. To restart is to
+empty the buffer and go to hunt.
 
 Start. While no link is in run, the read waits until at least one link is in
 wait and every enabled link that is delivering is in wait, or until a link in
@@ -426,15 +430,20 @@ first read at t+7 at the earliest.
 Read. An aligned read is made at the first cycle that is at least 13 cycles
 after the previous read and at which every link in run has a word. A link in
 run that has no word and is not delivering is overdue: the drop is counted,
-the link restarts and the read goes on without it. At position 0 the read
-also waits while any link in lag or open is delivering, until a link in run
-stores 257 words, when the links still in lag go to hunt. In the read at
+the link restarts and the read goes on without it. At position 0 the read also
+waits while any link in lag or open is delivering, until 8 cycles after a link
+in run stores its 257th word, when the links still in lag go to hunt. The read
+then has its address edge 11 cycles after that word, ahead of the leader's
+next sample, which can come 13 cycles after it at the earliest. A link in lag
+whose frame is f - 1 goes to run when it stores its tag 0 while the next read
+is at position 0, since its next frame is f. Its frame-number sample is then
+checked by the tag check at position 1 like any other word. In the read at
 position 0, links in wait with frame f go to run. While links are in run, a
 link that reaches wait with a frame that is not later than f empties its
 buffer and goes to lag, except with frame f while the next read is at
-position 0. The position (f, p) is that of the next read. It advances by
-one after each read, and the frame by one when the position wraps from 255 to
-0. When no link is left in run, the start rule applies again.
+position 0. The position (f, p) is that of the next read. It advances by one
+after each read, and the frame by one when the position wraps from 255 to 0.
+When no link is left in run, the start rule applies again.
 
 Each read is decided at the edge d that is 3 cycles before its address edge,
 which is why a sample presented at edge t can be read from t+3. A link is
@@ -442,10 +451,16 @@ overdue when it has no word and is not delivering at d, and the read that
 goes on without it is decided at d+1 or later. Its address edge is then at
 least 69 cycles after the last sample of the overdue link. For the wait at
 position 0, the link states and stored counts are those left by the samples
-that arrived before d, and delivering is judged at d. A read held by a link
-in lag or open therefore has its address edge at the earliest 4 cycles after
-the frame-number sample of that link arrives. A link in wait with frame f joins
-the read at position 0 when its frame-number sample arrived at d or earlier.
+that arrived before d, and delivering is judged at d. A link whose
+frame-number sample arrived at d-1 still counts as in open, because a link
+that is behind spends that cycle in wait before it goes to lag. The wait ends
+at d when a link in run stored its 257th word at d-8 or earlier. A read held
+by a link in open therefore has its address edge at the earliest 5 cycles
+after the frame-number sample of that link arrives. A link in wait with frame
+f joins the read at position 0 when its frame-number sample arrived at d or
+earlier. A link in lag joins it when its tag 0 arrived at d or earlier and no
+read was decided in the 12 cycles before that tag 0, and a read held by such
+a link has its address edge at the earliest 4 cycles after the tag 0.
 
 Tag check. A word whose stored tag differs from the tag of the read position
 is an alignment error. It is counted, the link is not joined for that symbol,

@@ -113,6 +113,7 @@ class Case:
         self.end = None
         self.figure = None
         self.random_inputs = False
+        self.joins = []
         self.summary = []
 
     # notes and traffic
@@ -135,6 +136,10 @@ class Case:
                 continue
             i, q = self.channel.sample(link, g)
             self.arrivals.append((t, link, i & 0xFFF, q & 0xFFF, symbol_tag(g), g))
+
+    def expect_joined(self, links, first, last):
+        # Every aligned output from cycle first to last must hold all of these links
+        self.joins.append((links, first, last))
 
     # register port
 
@@ -263,6 +268,7 @@ class Case:
         self.result = nominal
         self._compare(results, resets)
         self._checks(results)
+        self._check_joins(nominal)
         say("%s: %d arrivals, %d reads, %d outputs, %d accesses, model %.1f s" % (
             self.name, len(self.arrivals), len(nominal.reads), len(self.expected),
             len(self.accesses), time.time() - began))
@@ -315,6 +321,20 @@ class Case:
                 expected.append((epoch, 1 if optional(record) else 0, record))
         expected.sort(key=lambda e: (e[0], e[2]["n"], e[2]["link"]))
         self.expected = expected
+
+    def _check_joins(self, block):
+        for links, first, last in self.joins:
+            groups = {}
+            for record in block.outputs:
+                if record["epoch"] == 0 and first <= record["time"] + 1 <= last:
+                    groups.setdefault(record["time"], set()).add(record["link"])
+            wanted = {link for link in range(model.LINKS) if (links >> link) & 1}
+            if not groups:
+                raise ValueError("%s: no output from cycle %d to %d" % (self.name, first, last))
+            for time, joined in sorted(groups.items()):
+                if not wanted <= joined:
+                    raise ValueError("%s: links %s left out at cycle %d" % (
+                        self.name, sorted(wanted - joined), time + 1))
 
     def _checks(self, results):
         for entry in self.accesses:
@@ -425,10 +445,13 @@ class Case:
             notes.append(word)
         emit("notes.hex", 160, notes)
 
+        joins = [(first << 64) | (last << 32) | links for links, first, last in self.joins]
+        emit("joins.hex", 96, joins)
+
         figure = self.figure or (0, 0)
         info = [len(self.arrivals), len(self.accesses), len(self.resets), len(self.expected),
                 self.end, 1 if self.figure else 0, figure[0], figure[1], len(notes),
-                1 if self.random_inputs else 0, getattr(self, "judge", self.end)]
+                1 if self.random_inputs else 0, getattr(self, "judge", self.end), len(joins)]
         emit("info.hex", 32, info)
 
     # reporting
@@ -662,6 +685,7 @@ def case_skew():
     case.write(model.LINK_ENABLE, 0x3F, at=late)
     case.note(late, "enable 4 and 5")
     case.note(silence, "silence")
+    case.expect_joined(0x3F, case.timeline.time(frame_start(frame + 2)) + 40, silence)
 
     # Let every buffer drain, then read the overdue counts
     drained = silence + 13 * 260 + 200
@@ -672,21 +696,37 @@ def case_skew():
     case.read(model.LINK_STATE)
     case.write(model.LINK_ENABLE, 0)
 
-    # Start a link leading by 256 with one at lead 0, which is left out
-    third = case.cursor + 200
+    # Start a link leading by 256 with one at lead 0. The trailing link goes
+    # to lag at the start and joins on its next tag 0, which comes 5 cycles
+    # before the leader's 257th word, then 8 cycles after it. At 9 cycles it
+    # comes in the cycle after the read decision and must not join. In the
+    # fourth start the trailing link comes up 100 symbols late and joins from
+    # lag within three of its tag 0s. A link that comes up late and trails by
+    # 300 symbols never joins, although its tag 0 arrives while the read
+    # waits at position 0 of the next frame.
     lead_first = 3 * model.FRAME + 200
-    for link, g0, phase in ((0, lead_first, 0), (4, lead_first + 256, 5)):
-        for g in range(g0, g0 + 420):
-            i, q = case.channel.sample(link, g)
-            t = third + model.SLOT_CYCLES * (g - g0) + phase
-            case.arrivals.append((t, link, i & 0xFFF, q & 0xFFF, symbol_tag(g), g))
-    case.write(model.LINK_ENABLE, 0x11, at=third - 100)
-    case.note(third, "lead 256 start")
-    case.cursor = third + 13 * 380
-    case.read(model.LINK_STATE)
-    # The leader still holds about 256 words when its samples stop
-    case.cursor = third + 13 * (420 + 260) + 200
-    case.write(model.LINK_ENABLE, 0)
+    for name, slow, leader, lead, slow_phase, leader_phase, late in (
+            ("lead 256 start", 0, 4, 256, 0, 5, 0), ("lead 256 after", 2, 3, 256, 8, 0, 0),
+            ("lead 256 behind", 1, 0, 256, 9, 0, 0), ("lead 256 late", 5, 4, 256, 7, 0, 100),
+            ("lead 300 late", 5, 2, 300, 3, 0, 100)):
+        begin = case.cursor + 200
+        count = 420 if not late else 1000
+        for link, g0, phase, skip in ((slow, lead_first, slow_phase, late), (leader, lead_first + lead, leader_phase, 0)):
+            for g in range(g0 + skip, g0 + count):
+                add_sample(case, link, g, begin + model.SLOT_CYCLES * (g - g0) + phase)
+        case.write(model.LINK_ENABLE, (1 << slow) | (1 << leader), at=begin - 100)
+        case.note(begin, name)
+        if lead <= model.FRAME and slow_phase - leader_phase <= model.FULL_WAIT:
+            joined = lead_first + late - (lead_first + late) % model.FRAME + (3 if late else 1) * model.FRAME
+            stop = begin + model.SLOT_CYCLES * (count - 1) + slow_phase
+            case.expect_joined((1 << slow) | (1 << leader),
+                               begin + model.SLOT_CYCLES * (joined - lead_first) + slow_phase + 20, stop)
+        case.cursor = begin + 13 * (count - 40)
+        case.read(model.LINK_STATE)
+        case.read(model.ALIGN_STATUS + leader)
+        # The leader still holds about 256 words when its samples stop
+        case.cursor = begin + 13 * (count + 260) + 200
+        case.write(model.LINK_ENABLE, 0)
 
     # Links 0 and 3 trail link 1 by ten symbols around a frame boundary
     second = case.cursor + 13 * 30

@@ -10,6 +10,7 @@ WORDS = 10
 SLOT_CYCLES = 13
 LATENCY = 16
 MAX_STORED = 257
+FULL_WAIT = 8
 START_DELAY = 2
 FRAME = 256
 STEP_SHIFT_RESET = 0x00444444
@@ -233,6 +234,7 @@ class Link:
         self.buffer = deque()
         self.frame = None
         self.reached = None
+        self.joining = None
         self.last = None
         self.marks = [(-1, False)]
         self.tag_errors = 0
@@ -244,6 +246,7 @@ class Link:
         self.state = "hunt"
         self.frame = None
         self.reached = None
+        self.joining = None
         self.mark(t + 1, False)
 
     def mark(self, edge, pending):
@@ -349,7 +352,7 @@ class Block:
         readable = self.variant.readable
         silent = self.variant.deliver + 1
         for cycle in self.arrivals:
-            for offset in (0, 1, 2, readable, readable + 1, silent, silent + readable):
+            for offset in (0, 1, 2, readable, readable + 1, FULL_WAIT, FULL_WAIT + readable, silent, silent + readable):
                 self._at(cycle + offset)
         for access in self.accesses:
             if access.start is not None:
@@ -542,7 +545,23 @@ class Block:
     def _to_lag(self, link, edge):
         link.buffer.clear()
         link.state = "lag"
+        link.joining = None
         link.mark(edge, True)
+
+    def _running(self, decide):
+        # A link that joined from lag after this decision is not in this read
+        return [link for link in self.links
+                if link.state == "run" and (link.joining is None or link.joining <= decide)]
+
+    def _joins_from_lag(self, link, t):
+        # The read position gives the frame of the tag 0, provided no read is
+        # decided in the 12 cycles before it. Reads decided in the last three
+        # cycles are not processed yet and undo the join in _read.
+        if link.frame is None or self.position != 0 or (link.frame + 1) % 256 != self.frame:
+            return False
+        if self.previous_read is None:
+            return True
+        return self.previous_read - self.variant.readable <= t - SLOT_CYCLES
 
     def _check_wait(self, link, edge):
         if link.frame == self.frame and self.position == 0:
@@ -559,15 +578,21 @@ class Block:
         if link.state in ("hunt", "lag"):
             if tag == 0:
                 link.buffer.append((t, tag, i, q))
-                link.state = "open"
-                link.mark(t + 1, True)
+                if link.state == "lag" and self._joins_from_lag(link, t):
+                    link.state = "run"
+                    link.joining = t
+                    link.mark(t + 1, False)
+                else:
+                    link.state = "open"
+                    link.mark(t + 1, True)
             return
         if link.state == "open":
             link.buffer.append((t, tag, i, q))
             link.frame = tag
             link.reached = t
             link.state = "wait"
-            link.mark(t + 1, False)
+            # The read at position 0 still waits for a link in its first cycle in wait
+            link.mark(t + 2, False)
             if self._any_run():
                 self._check_wait(link, t + 1)
             return
@@ -592,6 +617,7 @@ class Block:
                 link.state = "off"
                 link.frame = None
                 link.reached = None
+                link.joining = None
                 link.mark(t + 1, False)
                 self.log.append((t, "disable link %d" % index))
 
@@ -641,8 +667,8 @@ class Block:
 
         # Judge the read at its decision edge
         decide = t - self.variant.readable
-        running = [link for link in self.links if link.state == "run"]
-        if self.position == 0 and any(link.stored_before(t) >= MAX_STORED for link in running):
+        running = self._running(decide)
+        if self.position == 0 and any(link.stored_before(t - FULL_WAIT + 1) >= MAX_STORED for link in running):
             for link in self.links:
                 if link.state == "lag":
                     link.state = "hunt"
@@ -655,7 +681,7 @@ class Block:
         # Drop overdue links, and retry the read one cycle later
         dropped = False
         for index, link in enumerate(self.links):
-            if link.state == "run" and not self._has_word(link, t) and not self._delivering(link, decide):
+            if link in running and not self._has_word(link, t) and not self._delivering(link, decide):
                 link.overdue = min(link.overdue + 1, 0xFF)
                 link.restart(decide)
                 dropped = True
@@ -672,7 +698,7 @@ class Block:
 
         if not all(self._has_word(link, t) for link in running):
             return
-        if self.position == 0 and not any(link.stored_before(decide) >= MAX_STORED for link in running):
+        if self.position == 0 and not any(link.stored_before(decide - FULL_WAIT + 1) >= MAX_STORED for link in running):
             for link in self.links:
                 if link.pending(decide) and self._delivering(link, decide):
                     return
@@ -680,6 +706,16 @@ class Block:
 
     def _read(self, t):
         self._apply_enables(t, at_read=True)
+        decide = t - self.variant.readable
+        for index, link in enumerate(self.links):
+            if link.state != "run" or link.joining is None:
+                continue
+            if link.joining > decide:
+                link.state = "open"
+                link.mark(link.joining + 1, True)
+            else:
+                self.log.append((t, "join link %d on tag 0" % index))
+            link.joining = None
         if self.position == 0:
             for index, link in enumerate(self.links):
                 if link.state == "wait" and link.frame == self.frame and link.reached <= t - self.variant.readable:
@@ -900,10 +936,33 @@ def check_frame_boundary():
     if first.position != (3, 0) or sorted(first.joined) != [0, 1]:
         raise AssertionError("first read at %s with links %s" % (first.position, first.joined))
 
-    # Link 1 holds the read at position 0 until 4 cycles after its frame-number sample
-    joining = 100 + 13 * (3 * FRAME + 1 - (1 * FRAME + 251))
+    # Link 1 goes to lag at the start and joins on its tag 0, 4 cycles before the read
+    joining = 100 + 13 * (3 * FRAME - (1 * FRAME + 251))
     if first.read_cycle != joining + 4:
-        raise AssertionError("held read at %d, frame number of link 1 at %d" % (first.read_cycle, joining))
+        raise AssertionError("held read at %d, tag 0 of link 1 at %d" % (first.read_cycle, joining))
+
+
+def check_lead_256_start():
+    """A link that trails by exactly 256 symbols joins at the first read, from lag on its tag 0."""
+    for delay, joined in ((-5, [0, 1]), (0, [0, 1]), (FULL_WAIT, [0, 1]), (FULL_WAIT + 1, [1])):
+        arrivals = []
+        first = 3 * FRAME + 200
+        for link, lead, phase in ((0, 0, delay), (1, FRAME, 0)):
+            for g in range(first + lead, first + lead + 2 * FRAME):
+                arrivals.append((200 + 13 * (g - first - lead) + phase, link, 0, 0,
+                                 frame_tag(g // FRAME, g % FRAME)))
+        accesses = [Access(number, number, True, tap_address(lane, slot, k), 0)
+                    for number, (lane, (slot, k)) in enumerate((lane, tap) for lane in (0, 1) for tap in sorted(TAP_WORD))]
+        accesses.append(Access(len(accesses), 120, True, LINK_ENABLE, 0x3))
+        block = Block(arrivals, accesses, [], VARIANTS[0], 200 + 13 * 2 * FRAME).run()
+        read = block.reads[0]
+        tag_zero = 200 + 13 * (5 * FRAME - first) + delay
+        if read.position != (5, 0) or sorted(read.joined) != joined:
+            raise AssertionError("delay %d: first read at %s with links %s" % (delay, read.position, read.joined))
+        if any(text.startswith("overflow") for _, text in block.log):
+            raise AssertionError("delay %d: the leading link overflows" % delay)
+        if joined == [0, 1] and read.read_cycle != min(tag_zero + 1, tag_zero - delay + FULL_WAIT) + 3:
+            raise AssertionError("delay %d: read at %d, tag 0 of link 0 at %d" % (delay, read.read_cycle, tag_zero))
 
 
 def check_start_timing():
@@ -982,6 +1041,9 @@ def self_check(verbose=True):
 
     say("start and join timing")
     check_start_timing()
+
+    say("start with a lead of 256 symbols")
+    check_lead_256_start()
 
     say("alignment tag rule")
     expect("tag pos 1", frame_tag(7, 1), 7)

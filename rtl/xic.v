@@ -112,6 +112,7 @@ module xic (
     wire [5:0]  link_delivering;
     wire [5:0]  link_has_word;
     wire [5:0]  link_full;
+    wire [5:0]  link_full_late;
     wire [47:0] link_frame;
     wire        read_go;
     wire        read_due;
@@ -145,6 +146,7 @@ module xic (
         .link_delivering(link_delivering),
         .link_has_word(link_has_word),
         .link_full(link_full),
+        .link_full_late(link_full_late),
         .link_frame(link_frame),
         .link_active(link_active),
         .read_go(read_go),
@@ -186,6 +188,7 @@ module xic (
         .link_delivering(link_delivering[0]),
         .link_has_word(link_has_word[0]),
         .link_full(link_full[0]),
+        .link_full_late(link_full_late[0]),
         .link_frame(link_frame[7:0]),
         .sym_d0(sym_d0[8:0]),
         .sym_joined(sym_joined[0]),
@@ -221,6 +224,7 @@ module xic (
         .link_delivering(link_delivering[1]),
         .link_has_word(link_has_word[1]),
         .link_full(link_full[1]),
+        .link_full_late(link_full_late[1]),
         .link_frame(link_frame[15:8]),
         .sym_d0(sym_d0[17:9]),
         .sym_joined(sym_joined[1]),
@@ -256,6 +260,7 @@ module xic (
         .link_delivering(link_delivering[2]),
         .link_has_word(link_has_word[2]),
         .link_full(link_full[2]),
+        .link_full_late(link_full_late[2]),
         .link_frame(link_frame[23:16]),
         .sym_d0(sym_d0[26:18]),
         .sym_joined(sym_joined[2]),
@@ -291,6 +296,7 @@ module xic (
         .link_delivering(link_delivering[3]),
         .link_has_word(link_has_word[3]),
         .link_full(link_full[3]),
+        .link_full_late(link_full_late[3]),
         .link_frame(link_frame[31:24]),
         .sym_d0(sym_d0[35:27]),
         .sym_joined(sym_joined[3]),
@@ -326,6 +332,7 @@ module xic (
         .link_delivering(link_delivering[4]),
         .link_has_word(link_has_word[4]),
         .link_full(link_full[4]),
+        .link_full_late(link_full_late[4]),
         .link_frame(link_frame[39:32]),
         .sym_d0(sym_d0[44:36]),
         .sym_joined(sym_joined[4]),
@@ -361,6 +368,7 @@ module xic (
         .link_delivering(link_delivering[5]),
         .link_has_word(link_has_word[5]),
         .link_full(link_full[5]),
+        .link_full_late(link_full_late[5]),
         .link_frame(link_frame[47:40]),
         .sym_d0(sym_d0[53:45]),
         .sym_joined(sym_joined[5]),

@@ -29,6 +29,7 @@ module xic_align #(
     output            link_delivering,
     output            link_has_word,
     output            link_full,
+    output            link_full_late,
     output     [7:0]  link_frame,
 
     output     [8:0]  sym_d0,
@@ -92,6 +93,7 @@ module xic_align #(
     wire frame_equal = frame_difference == 8'd0;
     wire frame_ahead = !frame_equal & !frame_difference[7];
     wire frame_behind = frame_difference[7] & (frame_difference[6:0] != 7'd0);
+    wire frame_next = &frame_difference;
 
     // arrival events
     wire tag_zero = in_word[31:24] == 8'd0;
@@ -107,6 +109,11 @@ module xic_align #(
     wire start_run = start_command & in_wait & frame_equal;
     wire start_lag = start_command & in_wait & frame_behind;
     wire rule_lag = running & in_wait & !frame_ahead & !(frame_equal & position_zero);
+
+    // A link in lag trails by one frame, so the read position gives the
+    // frame of its tag 0 and the tag check at position 1 covers its frame
+    // number. read_due keeps the join out of the cycles after a read decision.
+    wire join_lag = in_lag & position_zero & read_due & frame_next;
 
     // restart and emptying
     wire restart = overflow | overdue | (tag_failed & in_run);
@@ -137,7 +144,12 @@ module xic_align #(
             case (state)
                 OFF: state_next = HUNT;
                 HUNT: state_next = accept ? OPEN : HUNT;
-                LAG: state_next = accept ? OPEN : (lag_release ? HUNT : LAG);
+                LAG: begin
+                    if (accept)
+                        state_next = join_lag ? RUN : OPEN;
+                    else if (lag_release)
+                        state_next = HUNT;
+                end
                 OPEN: state_next = accept ? WAIT : OPEN;
                 WAIT: begin
                     if (join_read | start_run)
@@ -322,6 +334,7 @@ module xic_align #(
     assign link_delivering = delivering;
     assign link_has_word = !stored_zero | in_valid;
     assign link_full = stored_max;
+    assign link_full_late = stored_max & (silence >= 7'd7);
     assign link_frame = frame;
 
     // The queue holds at most one waiting word. A second one would need two

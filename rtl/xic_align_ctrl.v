@@ -12,6 +12,7 @@ module xic_align_ctrl (
     input      [5:0]  link_delivering,
     input      [5:0]  link_has_word,
     input      [5:0]  link_full,
+    input      [5:0]  link_full_late,
     input      [47:0] link_frame,
 
     output reg [5:0]  link_active,
@@ -40,14 +41,22 @@ module xic_align_ctrl (
     integer m;
 
     wire any_run = |link_run;
-    wire any_full = |(link_run & link_full);
+
+    // A full link in run takes its next sample 13 cycles after its last at
+    // the earliest, so the read at position 0 can still wait 8 cycles for a
+    // link in lag before it must go.
+    wire any_late = |(link_run & link_full_late);
 
     assign read_due = spacing == 4'd0;
     assign position_zero = read_position == 8'd0;
 
+    // A link spends one cycle in wait before a frame that is behind sends it
+    // to lag, so count it as pending in that cycle to keep the read waiting.
+    wire [5:0] holding = link_pending | (link_wait & ~wait_seen);
+
     // read decision
     wire every_word = &(~link_run | link_has_word);
-    wire hold = position_zero & |(link_pending & link_delivering) & !any_full;
+    wire hold = position_zero & |(holding & link_delivering) & !any_late;
     wire read_now = read_due & any_run & every_word & !hold;
 
     // start condition
@@ -175,7 +184,7 @@ module xic_align_ctrl (
         end else begin
             running <= any_run;
             run_state <= link_run;
-            lag_release <= position_zero & any_full;
+            lag_release <= position_zero & any_late;
         end
     end
 

@@ -9,6 +9,7 @@ module xic_tb;
   localparam int MAX_ACCESSES = 4096;
   localparam int MAX_RESETS = 256;
   localparam int MAX_NOTES = 256;
+  localparam int MAX_JOINS = 16;
   localparam int MAX_ERRORS = 20;
 
   localparam int FLAG_WRITE = 1;
@@ -76,6 +77,7 @@ module xic_tb;
   logic [255:0] reset_mem [0:MAX_RESETS-1];
   logic [127:0] output_mem [0:MAX_OUTPUTS-1];
   logic [159:0] note_mem [0:MAX_NOTES-1];
+  logic [95:0] join_mem [0:MAX_JOINS-1];
   int arrival_count = 0;
   int access_count = 0;
   int reset_count = 0;
@@ -87,6 +89,7 @@ module xic_tb;
   int figure_last = 0;
   int random_inputs = 0;
   int judge_cycle = 0;
+  int join_count = 0;
 
   // run state
   int cycle = 0;
@@ -138,11 +141,13 @@ module xic_tb;
     note_count = info_mem[8];
     random_inputs = info_mem[9];
     judge_cycle = info_mem[10];
+    join_count = info_mem[11];
     if (arrival_count > 0) $readmemh({"tests/cases/", test, "/arrivals.hex"}, arrival_mem);
     if (access_count > 0) $readmemh({"tests/cases/", test, "/accesses.hex"}, access_mem);
     if (reset_count > 0) $readmemh({"tests/cases/", test, "/resets.hex"}, reset_mem);
     if (output_count > 0) $readmemh({"tests/cases/", test, "/outputs.hex"}, output_mem);
     if (note_count > 0) $readmemh({"tests/cases/", test, "/notes.hex"}, note_mem);
+    if (join_count > 0) $readmemh({"tests/cases/", test, "/joins.hex"}, join_mem);
     $display("bench: test %s, core clock %0.2f ns, %0d samples, %0d accesses, %0d resets, %0d outputs, %0d cycles",
              test, period_ns, arrival_count, access_count, reset_count, output_count, end_cycle);
     ready = 1;
@@ -502,6 +507,28 @@ module xic_tb;
     end
   end
 
+  // Every link of a join window must be in every aligned output inside it
+  int join_groups [MAX_JOINS];
+  initial for (int window = 0; window < MAX_JOINS; window++) join_groups[window] = 0;
+
+  always @(negedge clk_core) begin
+    if (rst_core_n == 1'b1 && dcd_valid != '0) begin
+      for (int window = 0; window < join_count; window++) begin
+        automatic int first = int'(join_mem[window][95:64]);
+        automatic int last = int'(join_mem[window][63:32]);
+        automatic logic [LINKS-1:0] links = join_mem[window][LINKS-1:0];
+        if (cycle >= first && cycle <= last) begin
+          join_groups[window] = join_groups[window] + 1;
+          for (int link = 0; link < LINKS; link++) begin
+            if (links[link] && !dcd_valid[link])
+              fail($sformatf("link %0d delivers but is not joined in the aligned output (join window %0d, links %b, dcd valid %b)",
+                             link, window, links, dcd_valid));
+          end
+        end
+      end
+    end
+  end
+
   // Register port protocol checker
   logic cfg_seen = 1'b0;
   logic ack_before = 1'b0;
@@ -540,6 +567,11 @@ module xic_tb;
     for (int link = 0; link < LINKS; link++) begin
       if (link_head[link] != link_length[link])
         fail($sformatf("link %0d: %0d expected outputs left", link, link_length[link] - link_head[link]));
+    end
+    for (int window = 0; window < join_count; window++) begin
+      $display("bench: join window %0d, links %b, cycles %0d to %0d: %0d aligned outputs", window,
+               join_mem[window][LINKS-1:0], join_mem[window][95:64], join_mem[window][63:32], join_groups[window]);
+      if (join_groups[window] == 0) fail($sformatf("join window %0d has no aligned output", window));
     end
     $display("bench: %0d outputs checked, %0d accesses done, %0d resets", checked, accesses_done, resets_done);
     if (checked > 0)
