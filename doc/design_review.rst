@@ -67,7 +67,7 @@ Findings of the first review
      - test=skew (leads 0, 255, 256 and staggered starts), test=overflow
        (lead 257)
      - passes (bench, commit 8ad46a4), and the start at a lead of 256 since
-       R3 (make function)
+       R3 (make function on d84a7d7)
    * - E2
      - A stale word in the buffer looks fresh after a dropped or repeated
        tag.
@@ -108,9 +108,10 @@ Findings of the first review
      - clock tree run (flow/cts.tcl builds the trunk, arms and half-band
        taps itself), the skew script over every clk_core sink
        (make check-skew-slow, check-skew-fast)
-     - open: 0.564 ns slow and 0.387 ns fast after the tree, 0.791 ns slow
-       and 0.282 ns fast after extraction (run first full pass); lanes
-       placed across the spine lengthen the slow-corner branches
+     - open: 0.286 ns slow and 0.262 ns fast after the tree, 0.858 ns slow
+       and 0.442 ns fast on sign-off's SPEF (run second full pass, every
+       unit in its band); the routed clock wires add what the placement
+       estimate leaves out
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
@@ -119,7 +120,8 @@ Findings of the first review
        every clk_core sink, SRAM clock pins included.
      - cell count at the first synthesis (run records), skew script
        (make check-skew-slow, check-skew-fast)
-     - size check passes (sign-off, run first full pass); skew open as in B1
+     - size check passes (sign-off, runs first and second full pass); skew
+       open as in B1
    * - B3
      - The per-cycle budget had no room for register overhead, so the
        1.5 ns reserve on cycles 6 and 7 was not there.
@@ -128,10 +130,8 @@ Findings of the first review
        against those figures.
      - placed timing of the cycle 6 and cycle 7 paths, and the slot cycle
        script on the routed design (make check-slot-cycles)
-     - 4.14 ns (cycle 6) and 2.96 ns (cycle 7) at placement, run frozen
-       outline; 3.98 and 2.45 ns on the routed database with estimated
-       parasitics (run first full pass), the script stops on sign-off's
-       SPEF
+     - passes: 3.735 ns (cycle 6) and 2.021 ns (cycle 7) on sign-off's SPEF,
+       3.756 and 2.633 ns at placement (run second full pass)
    * - B4
      - SRAM input hold binds at the slow corner (0.85 to 0.91 ns).
      - minor
@@ -139,9 +139,9 @@ Findings of the first review
        SRAM clocked no later than its drivers.
      - hold at the slow and fast corners in sign-off timing, and the SRAM
        clock order script (make check-sram-order-slow, check-sram-order-fast)
-     - open: the flow's extracted report shows no SRAM clocked after a
-       driver, sign-off hold misses by 0.20 ns (slow) and 0.04 ns (fast) on
-       scan data paths (run first full pass)
+     - open: sign-off hold passes in every mode and corner, but
+       u_align1.buffer.memory is clocked 0.017 ns after one driver at the
+       fast corner on sign-off's SPEF (run second full pass)
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor
@@ -153,8 +153,8 @@ Findings of the first review
      - minor
      - Restated as 3.8 mm, about 1.8 ns of wire.
      - crossbar paths in the placed timing report and the slot cycle script
-     - cycle 7 crossbar path (lane 5 to lane 0) at +2.45 ns on the routed
-       database with estimated parasitics, run first full pass
+     - cycle 7 crossbar path (lane 3 to lane 2) at +2.021 ns on sign-off's
+       SPEF, run second full pass
 
 Findings of the second review
 -----------------------------
@@ -232,7 +232,7 @@ Findings during the specification
        also holds at the start and on a rejoin.
      - test=skew, test=overflow
      - passes (bench, commit 8ad46a4), and with the R3 change (make
-       function)
+       function on d84a7d7)
    * - R3
      - At the start, a link that leads by exactly 256 symbols in phase
        overflows before the slowest link has delivered its frame-number
@@ -251,4 +251,7 @@ Findings during the specification
        up 100 symbols late and a lead of 300 that must not join, with every
        delivering link checked in every aligned output of its join window),
        model self-check of the 8-cycle window
-     - passes (make function)
+     - passes (make function on d84a7d7 and the CI dry run); a trailing
+       tag 0 that comes 9 to 12 cycles after the leader's 257th word still
+       stays out while the lead stays at 256, so the row stays open for
+       that window

@@ -36,7 +36,7 @@ Views
      - committed in constraints/
      - one file per mode (func, shift, capture)
 
-The views of the first full pass are built but not signed off, so use them
+The views of the second full pass are built but not signed off, so use them
 for floorplanning and early timing at the chip top only. The SPEF is written
 at each corner from the platform's single extraction model.
 

@@ -603,8 +603,8 @@ Modes
      - 40 ns
 
 Full scan uses eight chains, balanced to within one flip-flop and stitched
-by location after global placement (1,061 or 1,062 flip-flops a chain in the
-first full pass). Each chain runs east through its own
+by location after global placement (1,086 or 1,087 flip-flops a chain in the
+second full pass). Each chain runs east through its own
 horizontal stripe of the core and back west, so that both ends are on the
 west edge. The chain whose stripe holds the 82 clk_cfg flip-flops starts
 with them and continues into clk_core flip-flops through a lockup latch

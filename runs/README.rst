@@ -164,6 +164,24 @@ A dash means the figure was not measured in that run.
      - -
      - -
      - 54% utilization, no register outside its band
+   * - lead 256 placement
+     - d84a7d7 (join from lag, design review R3), flow of 38a3361
+     - placement
+     - -0.317
+     - -13.66
+     - -0.703
+     - -
+     - -
+     - 54% utilization, no register outside its band
+   * - second full pass
+     - 67be7dc, flow 38a3361
+     - detailed route, repair after routing, GDS, views, sign-off
+     - -2.319 (sign-off -3.03)
+     - -242.16
+     - +0.230 (sign-off passes)
+     - 0
+     - 0
+     - 57% utilization, skew 0.858 ns slow on sign-off's SPEF
 
 Records
 -------
@@ -182,4 +200,8 @@ Records
 * own_checks.rst: the project's own checks, each seen to fail on a damaged
   input
 * band_placement.rst: the placement stage with band regions, timing repair
-  and rebuffer chain removal, run band placement
+  and rebuffer chain removal, runs band placement and lead 256 placement
+* second_full_pass.rst: the second pass to GDS with the repair after
+  routing, and its sign-off
+* signoff.csv: the main sign-off figures of the second full pass, written
+  by ``signoff run --record``, against which later runs are compared

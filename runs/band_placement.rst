@@ -73,6 +73,17 @@ The hold figure is with ideal clocks and is repaired after the clock tree.
 The regions follow the cell area that each unit's labelled cells take, so
 the lower band's tiles are 46.4% full and the upper band's 52.4%.
 
+Lead 256 placement
+------------------
+
+The same stage on the RTL of d84a7d7, which joins a link from lag on its
+tag 0 (design review R3), gave -0.317 ns (TNS -13.66 ns, 54%, no register
+outside its band, slot cycles 6 and 7 at 3.956 and 2.804 ns). The CI dry run
+of that commit gave the same figures. Its worst path runs from the LMS
+unit's update word register to lane 5's ``flag_old`` (15 levels across the
+lower band), and the alignment paths that the change touches are at
+-0.158 ns.
+
 Not checked here
 ----------------
 

@@ -10,18 +10,23 @@ clk_core at 133 MHz, in an outline four times as wide as it is tall.
 
 ![Routed base revision](runs/route.png)
 
-The block is **not signed off**. The base revision has been taken once from
-the frozen RTL through scan, clock tree, routing and GDS, and the sign-off
-command has been run on it in every mode and corner. That first full pass
-misses timing, skew and the electrical limits. Every miss stands in
-signoff/pending with its figure, and the causes and next fixes are in the
-run records.
+The block is **not signed off**. The base revision has been taken twice
+from RTL through scan, clock tree, routing and GDS. The second full pass
+(RTL 67be7dc) places every unit in its band and repairs hold, slew and
+capacitance after routing, and the sign-off command has been run on it in
+every mode and corner, DRC aside. It still misses setup, skew and part of
+the electrical limits. Every miss stands in signoff/pending with its
+figure, and the causes and next fixes are in the run records.
 
 ## RTL freeze and outline
 
 The base RTL is frozen at commit 00cc6be. From then on an RTL change needs a
 reason from a report, a design review row or a failing test, and its commit
-message records it. The outline was fixed at that freeze from the
+message records it. Since the freeze the lane holds its tap read half in a
+register (67be7dc, after a sign-off setup miss) and a link in lag joins the
+read on its tag 0 (d84a7d7, design review R3). The second full pass is of
+67be7dc, and d84a7d7 is placed (run lead 256 placement) but not yet routed.
+The outline was fixed at that freeze from the
 scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
 and 4:1): a core of 3,703.68 by 926.10 um (245 rows by 7,716 sites) and a die
 of 3,726.72 by 948.78 um. The derivation is in the specification (Floorplan)
@@ -32,23 +37,23 @@ and is repeated by `scripts/outline.tcl`.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
-| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 97.8% | `make function` on 00cc6be |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make function` on 00cc6be |
-| clk_core setup, slow corner | 0 ns after extraction | -3.87 ns, 384 endpoints | first full pass, sign-off |
-| hold, all modes and corners | 0 ns | -0.20 ns (slow), -0.04 ns (fast) | first full pass, sign-off |
-| clk_core skew, every sink | 0.6 ns | 0.791 ns slow, 0.282 ns fast (flow extraction) | first full pass |
-| slot cycle 6 and 7 reserve | 1.5 ns | 3.756 and 2.633 ns at placement | band placement |
-| placed setup, slow corner | trial target -0.38 ns | -0.192 ns, no register outside its band | band placement |
-| utilization | 51% at the outline | 51.0% at the outline, 56% routed | frozen outline, first full pass |
+| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | `make function` on d84a7d7, CI dry run |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make function` on d84a7d7, CI dry run |
+| clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree | second full pass, sign-off |
+| hold, all modes and corners | 0 ns | passes | second full pass, sign-off |
+| clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast | second full pass, `make own-checks` on sign-off's SPEF |
+| slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (3.756 and 2.633 ns at placement) | second full pass, `make check-slot-cycles` on sign-off's SPEF |
+| placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), no register outside its band | band placement, lead 256 placement |
+| utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
 | synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
-| global-route overflow | 0 | 0 | first full pass |
-| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router and flow check) | first full pass |
-| TopMetal2 shapes | none | none | first full pass, GDS stage |
-| slew, capacitance, fanout | kit limits | 137 slew, 81 capacitance, 1 fanout pins over | first full pass, sign-off |
-| IR drop | 3% per rail | passes | first full pass, sign-off |
-| DRC, LVS | clean, no waiver | both pass (SRAMs as the kit's black boxes, density not checked) | first full pass, sign-off |
-| scan chains | 8 balanced, shift through each | 8 chains of 1,061 or 1,062, shift passes | first full pass, `make scan-shift` |
-| four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist` |
+| global-route overflow | 0 | 0 | second full pass |
+| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router, flow and sign-off checks) | second full pass |
+| TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
+| slew, capacitance, fanout | kit limits | 63 slew and 40 capacitance pins over, fanout passes | second full pass, sign-off |
+| IR drop | 3% per rail | passes | second full pass, sign-off |
+| DRC, LVS | clean, no waiver | LVS passes on both passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second | first and second full pass, sign-off |
+| scan chains | 8 balanced, shift through each | 8 chains of 1,086 or 1,087, shift passes | second full pass, `make scan-shift` |
+| four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | second full pass, `make xcheck-rtl`, `make xcheck-netlist` |
 
 The run names refer to runs/README.rst. The design is about twice the
 estimated 31,000 cells, so the outline was derived from the measured netlist.
@@ -60,7 +65,7 @@ estimated 31,000 cells, so the outline was derived from the measured netlist.
 | `make ci` | the test command: bench, coverage and mutants, synthesis through placement, early sign-off and the floorplan check |
 | `make function` | `signoff run` with lock, design, bench, coverage and mutants |
 | `make place` | synthesis and the project's floorplan, scan, macro, pin, grid, blockage and placement stages |
-| `make views` | the clock tree, global and detailed routing, the final database, GDS and the hand-off views |
+| `make views` | the clock tree, global and detailed routing, the repair after routing, the final database, GDS and the hand-off views |
 | `make signoff` | rebuilds everything, then runs the sign-off command, the scan shift simulation and the own checks |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make own-checks` | skew, SRAM clock order, slot cycle reserve, TopMetal2, outline, floorplan and four-state checks |
