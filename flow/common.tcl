@@ -40,12 +40,65 @@ foreach master $sram_masters {
     read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 
+# Parasitic estimates by corner
+# Against the extraction of the second full pass, nets over 0.1 pF carry
+# 1.5 times the capacitance of their global-route estimate, and 1.3 times
+# the capacitance and half the resistance of their placement estimate.
+# Sign-off extracts the slow corner with 12% more capacitance and the fast
+# corner with 12% less. The slow corner takes both factors. The fast corner
+# takes only sign-off's, so that short hold paths are not estimated slower
+# than they are.
+set rc_scales {
+    slow {layer_c 1.35 signal_c 1.3 signal_r 0.5 clock_c 1.12}
+    fast {layer_c 0.88 signal_c 0.88 signal_r 1.0 clock_c 0.88}
+}
+
+# Scale the platform's layer and wire values for each corner
+proc xic_scale_rc {} {
+    global platform_dir rc_scales
+    set file [open $platform_dir/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    set scaled 0
+    dict for {corner scale} $rc_scales {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+                set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * [dict get $scale layer_c]}] -corner $corner
+                incr scaled
+            } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+                set_wire_rc -signal -resistance [expr {$r * [dict get $scale signal_r]}] \
+                    -capacitance [expr {$c * [dict get $scale signal_c]}] -corner $corner
+                incr scaled
+            } elseif {[regexp {^set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+                set_wire_rc -clock -resistance $r -capacitance [expr {$c * [dict get $scale clock_c]}] -corner $corner
+                incr scaled
+            }
+        }
+    }
+    if {$scaled != 2 * 7} {
+        error "setRC.tcl gave $scaled layer and wire values for two corners, not 14"
+    }
+}
+
+# Read an extracted SPEF at each corner with sign-off's capacitance scale
+proc xic_read_spef {spef} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled [file rootname $spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+            error "$spef has no C_UNIT line of 1 PF to scale"
+        }
+        read_spef -corner $corner $scaled
+    }
+}
+
 # Read the previous stage and the functional constraints
 proc xic_read {odb {constraints 1}} {
     global flow_build constraints_dir platform_dir
     puts "reading $odb"
     read_db $flow_build/$odb
     source $platform_dir/setRC.tcl
+    xic_scale_rc
     if {$constraints} {
         read_sdc $constraints_dir/xic_func.sdc
     }
@@ -93,6 +146,12 @@ set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Hold margin of the repairs after the tree
 set hold_margin 0.05
+
+# Slew limit of the repairs
+# The kit allows 2.5 ns, which leaves long nets on the smallest drivers.
+# The repairs work to 1.0 ns in this flow only, and sign-off keeps the kit's
+# limit.
+set repair_max_slew 1.0
 
 # Print and save the setup and hold summary of both corners
 proc xic_timing_summary {stage} {

@@ -24,13 +24,12 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 
 # Extract the routed wires
-# The platform's rules hold one model, so both corners read the same SPEF.
+# The platform's rules hold one model, which each corner reads with its
+# own capacitance scale.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $results/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/6_final.spef
-}
+xic_read_spef $results/6_final.spef
 
 # Time at both corners with the port delays from the routed tree
 read_sdc $constraints_dir/xic_func.sdc

@@ -33,6 +33,7 @@ xic_timing_summary 5_1_grt_before_repair
 # capacitance are repaired with 20% margin and hold with 0.10 ns.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
+set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 source [file join [file dirname [info script]] rebuffer_chains.tcl]

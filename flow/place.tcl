@@ -81,6 +81,7 @@ foreach port {test_mode scan_en} {
 # test mode nets, which reach every flip-flop, are freed for the repair and
 # held again for the reports.
 unset_case_analysis [get_ports {test_mode scan_en}]
+set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 repair_design
 

@@ -67,9 +67,7 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $spef
 exit
 "
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+xic_read_spef $spef
 repair_figures 5_3_repair_before
 
 # Reopen the routes
@@ -85,11 +83,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Estimate the nets that the repairs make on their global routes
+# The extraction is read again over the estimates, so that only new and
+# changed nets keep an estimate.
+estimate_parasitics -global_routing
+xic_read_spef $spef
+
 # Repair slew, capacitance and fanout
-# Sign-off reads about 12% more load and slew on the worst nets than this
-# session, so both margins are 20%. The test pin nets are freed, as in
-# placement, because the resizer leaves nets under case analysis alone.
+# The test pin nets are freed, as in placement, because the resizer leaves
+# nets under case analysis alone.
 unset_case_analysis [get_ports {test_mode scan_en}]
+set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Repair setup, then hold
@@ -183,9 +187,10 @@ xic_write 5_3_repair
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $flow_build/5_3_repair.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_build/5_3_repair.spef
-}
+xic_read_spef $flow_build/5_3_repair.spef
+
+# Report against the kit's slew limit, as sign-off does
+set_max_transition 10.0 [current_design]
 repair_figures 5_3_repair
 report_design_area
 puts "repair: done in [expr {[clock seconds] - $stage_start}] s"

@@ -25,10 +25,15 @@ set views $flow_build/views
 file mkdir $views
 
 # Extract the routed wires
+# The platform's rules hold one model. The slow corner takes 12% more
+# capacitance and the fast corner 12% less, as in sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $views/xic_${corner}_nominal.spef
+set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 puts "writing views/xic_$corner.spef"
-write_spef $views/xic_$corner.spef
+exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $capacitance_scale PF/" $views/xic_${corner}_nominal.spef > $views/xic_$corner.spef
+file delete $views/xic_${corner}_nominal.spef
 read_spef $views/xic_$corner.spef
 
 # Read the functional constraints with the routed tree
