@@ -703,12 +703,15 @@ def case_skew():
     # fourth start the trailing link comes up 100 symbols late and joins from
     # lag within three of its tag 0s. A link that comes up late and trails by
     # 300 symbols never joins, although its tag 0 arrives while the read
-    # waits at position 0 of the next frame.
+    # waits at position 0 of the next frame. In the last start link 3 trails
+    # by 200 symbols and is in wait with the frame before the leader's when
+    # the start is made, so it goes to lag at once and holds the first read
+    # until it joins on its next tag 0.
     lead_first = 3 * model.FRAME + 200
     for name, slow, leader, lead, slow_phase, leader_phase, late in (
             ("lead 256 start", 0, 4, 256, 0, 5, 0), ("lead 256 after", 2, 3, 256, 8, 0, 0),
             ("lead 256 behind", 1, 0, 256, 9, 0, 0), ("lead 256 late", 5, 4, 256, 7, 0, 100),
-            ("lead 300 late", 5, 2, 300, 3, 0, 100)):
+            ("lead 300 late", 5, 2, 300, 3, 0, 100), ("lead 200 start", 3, 4, 200, 4, 0, 0)):
         begin = case.cursor + 200
         count = 420 if not late else 1000
         for link, g0, phase, skip in ((slow, lead_first, slow_phase, late), (leader, lead_first + lead, leader_phase, 0)):
