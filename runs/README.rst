@@ -203,5 +203,7 @@ Records
   and rebuffer chain removal, runs band placement and lead 256 placement
 * second_full_pass.rst: the second pass to GDS with the repair after
   routing, and its sign-off
+* mutant_survivors.rst: the start that catches the frame_behind survivor,
+  and why the two lost resets that survive reach no port
 * signoff.csv: the main sign-off figures of the second full pass, written
   by ``signoff run --record``, against which later runs are compared

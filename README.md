@@ -37,8 +37,8 @@ and is repeated by `scripts/outline.tcl`.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
-| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | `make function` on d84a7d7, CI dry run |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make function` on d84a7d7, CI dry run |
+| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | function checks on a50cdd2 (run record Mutant survivors) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) |
 | clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree | second full pass, sign-off |
 | hold, all modes and corners | 0 ns | passes | second full pass, sign-off |
 | clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast | second full pass, `make own-checks` on sign-off's SPEF |
