@@ -114,4 +114,8 @@ Results
 
 Not checked: a formal proof that the two lost resets change no port. The
 sign-off command's own proof of each stopped undecided at its time limit.
-Gate-level simulation was not run.
+Gate-level simulation was not run. A bench run of the RTL with every
+register started at random (``+verilator+rand+reset+2``) stops at 4 ns on
+the slot assertion near the end of ``xic_lane.v``, before the core reset
+has been asserted. The assertions are gated by the synchronized core reset,
+which a random start can leave released, so such runs are not used.
