@@ -21,8 +21,51 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Time on the routes
+# Find the delay points of the tree by name
+# A gate split at the spine drives its channel root through the delay
+# stages of the first balance.
 estimate_parasitics -global_routing
+xic_clock_report 5_1_grt_unbalanced
+set register_roots {}
+set split_roots {}
+set split_gates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_(left|right)_(upper|lower)_registers[0-9]*$} $name]} {
+        lappend register_roots [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    } elseif {[regexp {^clock_channel[0-9]*$} $name]} {
+        lappend split_roots [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        while {[string match clock_delay* [[$driver getInst] getName]]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        lappend split_gates [[$driver getInst] getName]
+    }
+}
+puts "clock points: [llength $register_roots] register roots, [llength $split_roots] channel roots"
+if {[llength $register_roots] != 4} {
+    error "found [llength $register_roots] register roots, not 4"
+}
+
+# Balance the tree again on the global routes
+# The tree is balanced on placement estimates, and its routed wires spread
+# it (0.29 ns after the tree, 0.80 ns on the global routes of the second
+# full pass). Each round routes its new buffers before it measures. The
+# detailed placer runs ahead of each round, because buffer insertion
+# legalizes with it and stops on a placer that has not run.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set points [clock_points $register_roots $split_gates $split_roots]
+balance_clock_points $points 4 {
+    global_route -start_incremental
+    detailed_placement
+} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+xic_clock_report 5_1_grt_balanced
+
+# Time on the routes
 xic_timing_summary 5_1_grt_before_repair
 
 # Repair what the routes changed
