@@ -41,7 +41,8 @@ foreach band {0 1} {
 # Alignment unit l goes above the spine in the column of link l, the
 # alignment control to the centre column above and the LMS unit to the
 # centre column below. The LMS unit's increment register of lane l goes to
-# lane l, because the cycle before it carries the wire across the die.
+# lane l, because the cycle before it carries the wire across the die. The
+# database keeps the brackets of a generate block's name escaped.
 proc region_unit_tile {name} {
     if {[regexp {^u_lane([0-5])\.} $name -> lane]} {
         return $lane
@@ -49,7 +50,7 @@ proc region_unit_tile {name} {
         return [expr {2 * ($link / 2)}]
     } elseif {[string match u_align_ctrl.* $name]} {
         return 2
-    } elseif {[regexp {^u_lms\.g_lane\[([0-5])\]\.lane_delta} $name -> lane]} {
+    } elseif {[regexp {^u_lms\.g_lane\\\[([0-5])\\\]\.lane_delta} $name -> lane]} {
         return $lane
     } elseif {[string match u_lms.* $name]} {
         return 3
