@@ -453,7 +453,7 @@ module xic (
     wire [143:0] errors;
     wire [17:0]  histories;
     wire [407:0] deltas;
-    wire [3:0]   update_word;
+    wire [3:0]   update_word_next;
 
     xic_lms u_lms (
         .clk(clk_core),
@@ -464,7 +464,7 @@ module xic (
         .histories(histories),
         .step_shift(step_shift),
         .deltas(deltas),
-        .update_word(update_word)
+        .update_word_next(update_word_next)
     );
 
     xic_lane #(.LANE(0)) u_lane0 (
@@ -487,7 +487,7 @@ module xic (
         .error_q(errors[11:0]),
         .error_history(histories[2:0]),
         .delta(deltas[67:0]),
-        .update_word(update_word),
+        .update_word_next(update_word_next),
         .tap_request(tap_request[0]),
         .tap_write(tap_write),
         .tap_word(tap_word),
@@ -522,7 +522,7 @@ module xic (
         .error_q(errors[35:24]),
         .error_history(histories[5:3]),
         .delta(deltas[135:68]),
-        .update_word(update_word),
+        .update_word_next(update_word_next),
         .tap_request(tap_request[1]),
         .tap_write(tap_write),
         .tap_word(tap_word),
@@ -557,7 +557,7 @@ module xic (
         .error_q(errors[59:48]),
         .error_history(histories[8:6]),
         .delta(deltas[203:136]),
-        .update_word(update_word),
+        .update_word_next(update_word_next),
         .tap_request(tap_request[2]),
         .tap_write(tap_write),
         .tap_word(tap_word),
@@ -592,7 +592,7 @@ module xic (
         .error_q(errors[83:72]),
         .error_history(histories[11:9]),
         .delta(deltas[271:204]),
-        .update_word(update_word),
+        .update_word_next(update_word_next),
         .tap_request(tap_request[3]),
         .tap_write(tap_write),
         .tap_word(tap_word),
@@ -627,7 +627,7 @@ module xic (
         .error_q(errors[107:96]),
         .error_history(histories[14:12]),
         .delta(deltas[339:272]),
-        .update_word(update_word),
+        .update_word_next(update_word_next),
         .tap_request(tap_request[4]),
         .tap_write(tap_write),
         .tap_word(tap_word),
@@ -662,7 +662,7 @@ module xic (
         .error_q(errors[131:120]),
         .error_history(histories[17:15]),
         .delta(deltas[407:340]),
-        .update_word(update_word),
+        .update_word_next(update_word_next),
         .tap_request(tap_request[5]),
         .tap_write(tap_write),
         .tap_word(tap_word),

@@ -25,7 +25,7 @@ module xic_lane #(
     output reg [11:0] error_q,
     output reg [2:0]  error_history,
     input      [67:0] delta,
-    input      [3:0]  update_word,
+    input      [3:0]  update_word_next,
 
     input             tap_request,
     input             tap_write,
@@ -516,6 +516,18 @@ module xic_lane #(
     wire [18:0] cancelled_i = shifted_i - 19'd1024;
     wire [18:0] cancelled_q = shifted_q - 19'd1024;
 
+    // copy the LMS word
+    // The LMS unit sits across the die, so the lane loads the word that
+    // the unit will hold next, and no logic follows the long wire.
+    reg [3:0] update_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            update_word <= 4'd9;
+        else
+            update_word <= update_word_next;
+    end
+
     // schedule the LMS words
     wire [3:0] old_word = update_word == 4'd0 ? 4'd9 : update_word - 4'd1;
     wire [3:0] current_word = update_word == 4'd9 ? 4'd0 : update_word + 4'd1;
@@ -548,9 +560,8 @@ module xic_lane #(
     wire slot_read = slot_start || read_stage1 || read_stage2 || (|in_cycle[4:0]) || cycle8 || cycle9;
 
     // decode the LMS write cycles and word a cycle early
-    // update_word comes from across the die, so only registers follow it
-    // into the port controls. These are clocked by the tap clock, which runs
-    // whenever the datapath clock runs.
+    // These are clocked by the tap clock, which runs whenever the datapath
+    // clock runs.
     reg        early_slot;
     reg        late_slot;
     reg        data_from_word;
@@ -649,7 +660,7 @@ module xic_lane #(
             // The write data matters only under sram_write, so it is loaded
             // in every cycle and selected by the slot cycle alone. The LMS
             // writes fall only in cycles 5 and 7, and no access is made there.
-            // This keeps read_start and update_word, which cross the die, out
+            // This keeps read_start, which crosses the die, and update_word out
             // of the 64-bit select.
             if (data_from_result)
                 sram_data <= lms_result;

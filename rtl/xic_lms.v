@@ -9,7 +9,7 @@ module xic_lms (
     input      [17:0]  histories,
     input      [23:0]  step_shift,
     output     [407:0] deltas,
-    output reg [3:0]   update_word
+    output     [3:0]   update_word_next
 );
 
     localparam [3:0] IDLE = 4'd15;
@@ -184,6 +184,7 @@ module xic_lms (
     reg [53:0] decisions2;
     reg [53:0] decisions3;
     reg [23:0] shift_held;
+    reg [3:0]  update_word;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -213,6 +214,10 @@ module xic_lms (
     // in cycle 8, so the lookup of the word after update_word is registered
     // there and serves every fetch of the next slot.
     wire [3:0] next_word = update_word == 4'd9 ? 4'd0 : update_word + 4'd1;
+
+    // send each lane the word of the next cycle
+    // The lanes sit across the die, so each keeps its own copy of the word.
+    assign update_word_next = cycle == 4'd12 ? next_word : update_word;
 
     reg       early;
     reg [2:0] slot_a;
