@@ -518,9 +518,11 @@ module xic_lane #(
 
     // copy the LMS word
     // The LMS unit sits across the die, so the lane loads the word that
-    // the unit will hold next, and no logic follows the long wire.
+    // the unit will hold next, and no logic follows the long wire. The copy
+    // is kept, because synthesis would merge it with the others.
     reg [3:0] update_word;
 
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             update_word <= 4'd9;

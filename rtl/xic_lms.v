@@ -184,7 +184,6 @@ module xic_lms (
     reg [53:0] decisions2;
     reg [53:0] decisions3;
     reg [23:0] shift_held;
-    reg [3:0]  update_word;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -193,7 +192,6 @@ module xic_lms (
             decisions2 <= 54'd0;
             decisions3 <= 54'd0;
             shift_held <= 24'd0;
-            update_word <= 4'd9;
         end else begin
             if (cycle == 4'd0) begin
                 decisions0 <= final_decisions;
@@ -201,11 +199,22 @@ module xic_lms (
                 decisions2 <= decisions1;
                 decisions3 <= decisions2;
             end
-            if (cycle == 4'd12) begin
+            if (cycle == 4'd12)
                 shift_held <= step_shift;
-                update_word <= update_word == 4'd9 ? 4'd0 : update_word + 4'd1;
-            end
         end
+    end
+
+    // advance the update word at the end of each slot
+    // The lanes keep copies of this register, which synthesis would merge
+    // into one, so it is kept.
+    reg [3:0] update_word;
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            update_word <= 4'd9;
+        else if (cycle == 4'd12)
+            update_word <= update_word == 4'd9 ? 4'd0 : update_word + 4'd1;
     end
 
     // look up the taps of the next slot's word
