@@ -255,3 +255,41 @@ Findings during the specification
        tag 0 that comes 9 to 12 cycles after the leader's 257th word still
        stays out while the lead stays at 256, so the row stays open for
        that window
+
+Findings during implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - I1
+     - Every lane decodes the LMS update word, a register of the LMS
+       unit, without a register of its own, so the wire across the die
+       leads into the lane's write controls (-3.03 ns from
+       u_lms.update_word to u_lane1.take_result in the sign-off of the
+       second full pass).
+     - serious
+     - The LMS unit sends the word it will hold in the next cycle, and each
+       lane loads it into a copy of its own, kept through synthesis.
+     - function checks on a9acc5b, a flattened read of the RTL that keeps
+       seven drivers of the word
+     - function checks pass (bench 11 of 11, mutants 29 of 30 and 19 of
+       20); not yet routed
+   * - I2
+     - The LMS increment register of each lane is placed with the LMS
+       unit, so the cycle given to the wire across the die carries no wire,
+       and the lane's tap update that follows it does (-0.94 ns from
+       u_lms.g_lane[4].lane_delta to u_lane4.sram_data on the routed second
+       pass).
+     - serious
+     - Placement holds each of those registers to its lane's tile.
+     - the placement stage's band report
+     - from the next placement; the third full pass was placed before the
+       pattern matched the registers' names
