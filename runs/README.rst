@@ -182,6 +182,27 @@ A dash means the figure was not measured in that run.
      - 0
      - 0
      - 57% utilization, skew 0.858 ns slow on sign-off's SPEF
+   * - third full pass
+     - d84a7d7, branch pass3 (flow fac5fff and 029df16), scaled estimates
+     - placement, clock tree, global route (first attempt stopped)
+     - -0.223 (placement), -0.044 (tree)
+     - -23.03, -0.32
+     - -0.691, +0.178
+     - 0
+     - -
+     - 56% utilization, skew 0.340 ns after the tree and 0.555 ns on global
+       routes
+   * - CI placement
+     - a9acc5b (lane copies of the update word), regions of d86e71a, CI
+       dry run on ef0240f
+     - placement, scaled estimates
+     - -0.357
+     - -37.77
+     - -0.685
+     - -
+     - -
+     - 56% utilization, each lane's LMS increment register in its lane's
+       tile
 
 Records
 -------
@@ -205,5 +226,9 @@ Records
   routing, and its sign-off
 * mutant_survivors.rst: the start that catches the frame_behind survivor,
   and why the two lost resets that survive reach no port
+* parasitic_estimates.rst: the flow's estimates against the routed
+  extraction, and the scales that the flow uses since
+* third_full_pass.rst: the third pass with the scaled estimates and the
+  clock balance on global routes
 * signoff.csv: the main sign-off figures of the second full pass, written
   by ``signoff run --record``, against which later runs are compared

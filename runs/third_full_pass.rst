@@ -1,0 +1,94 @@
+Third full pass
+===============
+
+The third pass took the RTL of d84a7d7 (with the testbench of a50cdd2)
+through the flow with the parasitic estimates scaled to the routed
+extraction (run record Parasitic estimates), a 1.0 ns slew limit for the
+repairs, the clock balance repeated on global routes, and SRAMs held
+0.15 ns ahead of their drivers. Branch pass3 holds exactly the files that
+it ran: the flow of fac5fff with the global-route change of 029df16. All
+runs used 8 threads.
+
+Stage figures
+-------------
+
+Slack is in ns at the slow corner unless marked, from each stage's own
+report, on the scaled estimates up to global routing and on the flow's
+extraction at sign-off's capacitance scale after it. Skew is over every
+clk_core sink, SRAM clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS
+     - hold WNS (slow / fast)
+     - clk_core skew (slow / fast)
+     - time
+   * - placement (ideal clocks)
+     - -0.223 / -23.03
+     - -0.691 / -0.294
+     - -
+     - 3,474 s
+   * - clock tree, before balance
+     - -
+     - -
+     - 1.417 / 0.759
+     - -
+   * - clock tree, after repair
+     - -0.044 / -0.32
+     - +0.178 / -0.011
+     - 0.340 / 0.263
+     - 787 s
+   * - global route, first attempt, before balance
+     - -
+     - -
+     - 0.875 / 0.387
+     - -
+   * - global route, first attempt, after balance
+     - -4.538 / -1157.21 (before repair)
+     - -0.118 / -0.106
+     - 0.555 / 0.291
+     - stopped
+
+Placement
+---------
+
+The slew limit and the scaled estimates made placement's repair work much
+harder than in the second pass: ``repair_design`` found 2,358 slew, 1,461
+fanout and 200 capacitance violations and inserted 11,804 buffers (9,845 in
+the second pass), and the setup repair started from 2,323 failing
+endpoints. The stage took 3,474 s against 1,269 s, and the design area
+rose to 56% of the core. The worst slack of -0.223 ns is on the scaled
+estimates, which read about 0.3 ns more pessimistic than the second pass's
+estimates on the same paths.
+
+The pattern that was to hold each lane's LMS increment register to its
+lane's tile matched no register, because the database keeps a generate
+block's brackets escaped, so this pass placed them with the LMS unit as
+before. The pattern is corrected in d86e71a, after this placement.
+
+Global routing, first attempt
+-----------------------------
+
+Global routing left no overflow, and the balance on global routes took the
+skew from 0.875 to 0.555 ns at the slow corner with 54 delay buffers, at
+the cost of 0.19 ns of insertion delay on the latest branch. On the scaled
+estimates setup read -4.538 ns before repair, led by the wire from
+``u_lms.g_lane[2].lane_delta`` (a ``sg13g2_sdfrbpq_1`` on 0.36 pF, 2.28 ns
+slew) into lane 2's tap update. The setup repair reached -0.436 ns with
+1,006 failing endpoints. The rebuffer chain removal that followed took it
+to -1.826 ns, and the next repair stopped with::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (497, 35) usage=65535 limit=3400
+
+Removing buffers inside an incremental global route left an edge count
+that wrapped below zero. The chain removal is taken out of global routing
+(029df16), and the stage was run again from the clock tree database.
+
+When global routing was started again with ``make views``, the checkout
+already held the RTL change of dde83ba (each lane's copy of the update
+word), so the synthesis stage began again and removed the synthesized
+netlist before it was stopped. The rest of this pass was therefore run stage by stage with the
+stage commands of flow.mk on the databases already built, and the netlist
+of d84a7d7 was synthesized again in the pass3 worktree for sign-off.

@@ -11,21 +11,27 @@ clk_core at 133 MHz, in an outline four times as wide as it is tall.
 ![Routed base revision](runs/route.png)
 
 The block is **not signed off**. The base revision has been taken twice
-from RTL through scan, clock tree, routing and GDS. The second full pass
-(RTL 67be7dc) places every unit in its band and repairs hold, slew and
-capacitance after routing, and the sign-off command has been run on it in
-every mode and corner, DRC aside. It still misses setup, skew and part of
-the electrical limits. Every miss stands in signoff/pending with its
-figure, and the causes and next fixes are in the run records.
+from RTL through scan, clock tree, routing and GDS, and the sign-off
+command has been run on the second full pass (RTL 67be7dc) in every mode
+and corner, DRC aside. That pass misses setup, skew and part of the
+electrical limits. The flow's parasitic estimates were then found to read
+long nets 1.3 to 1.5 times too light, and a third full pass (RTL d84a7d7)
+runs with estimates scaled to the routed extraction, a 1.0 ns slew limit
+for the repairs and the clock balance repeated on global routes. Every
+miss stands in signoff/pending with its figure, and the causes and next
+fixes are in the run records.
 
 ## RTL freeze and outline
 
 The base RTL is frozen at commit 00cc6be. From then on an RTL change needs a
 reason from a report, a design review row or a failing test, and its commit
 message records it. Since the freeze the lane holds its tap read half in a
-register (67be7dc, after a sign-off setup miss) and a link in lag joins the
-read on its tag 0 (d84a7d7, design review R3). The second full pass is of
-67be7dc, and d84a7d7 is placed (run lead 256 placement) but not yet routed.
+register (67be7dc, after a sign-off setup miss), a link in lag joins the
+read on its tag 0 (d84a7d7, design review R3), and each lane keeps its own
+copy of the LMS update word (dde83ba and a9acc5b, design review I1, after
+the sign-off setup miss of the second pass). The second full pass is of
+67be7dc and the third of d84a7d7. The current RTL is placed in CI (run CI
+placement) but not yet routed.
 The outline was fixed at that freeze from the
 scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
 and 4:1): a core of 3,703.68 by 926.10 um (245 rows by 7,716 sites) and a die
@@ -37,13 +43,13 @@ and is repeated by `scripts/outline.tcl`.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
-| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | function checks on a50cdd2 (run record Mutant survivors) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) |
+| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
 | clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree | second full pass, sign-off |
 | hold, all modes and corners | 0 ns | passes | second full pass, sign-off |
 | clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast | second full pass, `make own-checks` on sign-off's SPEF |
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (3.756 and 2.633 ns at placement) | second full pass, `make check-slot-cycles` on sign-off's SPEF |
-| placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), no register outside its band | band placement, lead 256 placement |
+| placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), then on scaled estimates -0.223 ns (d84a7d7) and -0.357 ns (current RTL), no register outside its band | band placement, lead 256 placement, third full pass, CI placement |
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
 | synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
 | global-route overflow | 0 | 0 | second full pass |
