@@ -50,6 +50,11 @@ clk_core sink, SRAM clock pins included.
      - -0.118 / -0.106
      - 0.555 / 0.291
      - stopped
+   * - global route, second attempt, after repair
+     - -0.835 / -230.92
+     - +0.233 / +0.083
+     - 0.560 / 0.290
+     - 3,833 s
 
 Placement
 ---------
@@ -92,3 +97,22 @@ word), so the synthesis stage began again and removed the synthesized
 netlist before it was stopped. The rest of this pass was therefore run stage by stage with the
 stage commands of flow.mk on the databases already built, and the netlist
 of d84a7d7 was synthesized again in the pass3 worktree for sign-off.
+
+Global routing, second attempt
+------------------------------
+
+The second attempt repeated the first exactly up to the setup repair
+(skew 0.875 to 0.555 ns, setup -4.538 ns before repair, -0.436 ns at the
+end of the repair), which shows that the stage repeats at a fixed thread
+count. Hold repair left +0.100 ns, and the stage ended with no overflow
+(8,312,076 um of wire), 58% utilization, and -0.835 ns of setup on the
+scaled estimates after legalization and antenna repair.
+
+Its worst path is the rebuffer chain that the removal was there for: from
+``u_lane1.use_stored`` through 23 ``sg13g2_buf_1`` rebuffers in a row
+(``rebuffer18370`` to ``rebuffer18390`` among them) into lane 1's tap
+update, about 3 ns of buffers on one net. The chains need removing where
+global routing can take the change, which is outside an incremental route:
+remove them after ``global_route -end_incremental``, route again in full,
+and repair by sizing alone. That is the next change to the stage. This
+pass keeps the chains.
