@@ -109,10 +109,10 @@ count. Hold repair left +0.100 ns, and the stage ended with no overflow
 scaled estimates after legalization and antenna repair.
 
 Its worst path is the rebuffer chain that the removal was there for: from
-``u_lane1.use_stored`` through 27 ``sg13g2_buf_1`` rebuffers, all but a
-few of them in one row (``rebuffer18364`` to ``rebuffer18390``), into
-``u_lane1.sram_data[6]``, 3.92 ns of buffers on a path of 7.5 ns. The chains need removing where
-global routing can take the change, which is outside an incremental route:
-remove them after ``global_route -end_incremental``, route again in full,
-and repair by sizing alone. That is the next change to the stage. This
-pass keeps the chains.
+``u_lane1.use_stored`` through 27 ``sg13g2_buf_1`` rebuffers, all but a few
+of them in one row (``rebuffer18364`` to ``rebuffer18390``), into
+``u_lane1.sram_data[6]``, 3.92 ns of buffers on a path of 7.5 ns. The
+chains need removing where global routing can take the change, which is
+outside an incremental route: remove them after ``global_route
+-end_incremental``, route again in full, and repair by sizing alone. That
+is the next change to the stage. This pass keeps the chains.
