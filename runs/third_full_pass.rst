@@ -111,8 +111,14 @@ scaled estimates after legalization and antenna repair.
 Its worst path is the rebuffer chain that the removal was there for: from
 ``u_lane1.use_stored`` through 27 ``sg13g2_buf_1`` rebuffers, all but a few
 of them in one row (``rebuffer18364`` to ``rebuffer18390``), into
-``u_lane1.sram_data[6]``, 3.92 ns of buffers on a path of 7.5 ns. The
-chains need removing where global routing can take the change, which is
-outside an incremental route: remove them after ``global_route
--end_incremental``, route again in full, and repair by sizing alone. That
-is the next change to the stage. This pass keeps the chains.
+``u_lane1.sram_data[6]``, 3.92 ns of buffers on a path of 7.5 ns.
+
+The chains were then tried outside an incremental route on the database
+of this stage: the 182 chained rebuffers were removed, the design was
+routed again in full and estimated, and ``repair_timing -skip_buffering``
+ran inside a new incremental route. Removal alone took setup from -0.869
+to -1.000 ns on the new routes, and the sizing repair stopped with
+``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (419,
+94) usage=65535 limit=2800``, so the fault is not in ``remove_buffers``
+alone. The chains stay in this pass, and the stage keeps them until a
+repair that does not string them is found.
