@@ -55,6 +55,11 @@ clk_core sink, SRAM clock pins included.
      - +0.233 / +0.083
      - 0.560 / 0.290
      - 3,833 s
+   * - detailed route, extraction at sign-off's scale
+     - -1.051 / -22.95
+     - -0.191 / -0.106
+     - -
+     - 4,378 s
 
 Placement
 ---------
@@ -122,3 +127,25 @@ to -1.000 ns on the new routes, and the sizing repair stopped with
 94) usage=65535 limit=2800``, so the fault is not in ``remove_buffers``
 alone. The chains stay in this pass, and the stage keeps them until a
 repair that does not string them is found.
+
+Detailed routing
+----------------
+
+Detailed routing went from 31,072 markers after the first pass of the
+router to 0, with 22 and then 1 net over the antenna ratio, repaired in two
+rounds (703,557 vias). The repair stage's extraction of this database, read
+at sign-off's capacitance scale, gives -1.051 ns of setup and -22.95 ns of
+TNS at the slow corner, against -1.51 ns on the second pass's routed
+database at the same scale and -129.59 ns of TNS at the flow's old scale.
+Recovery on the core reset tree passes (+0.30 ns, -0.77 ns in the second
+pass). Before its repair, the database has 0 / 6 / 7 pins over the slew,
+capacitance and fanout limits at the slow corner, against 99 / 93 / 12 in
+the second pass. The worst setup path runs from ``u_lane2.capture[31]``,
+a ``sg13g2_sdfrbpq_1`` on 0.27 pF with 1.38 ns of slew, into
+``u_lane2.product_sum_i[17]``.
+
+::
+
+    slow: setup WNS -1.051 ns TNS -22.95 ns, hold WNS -0.191 ns TNS -0.68 ns
+    fast: setup WNS 3.350 ns TNS 0.00 ns, hold WNS -0.106 ns TNS -1.12 ns
+    5_3_repair_before slow: 0/6/7 pins over the slew / capacitance / fanout limit
