@@ -45,19 +45,19 @@ and is repeated by `scripts/outline.tcl`.
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
 | bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
-| clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree | second full pass, sign-off |
+| clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree (sign-off); -1.051 ns and recovery +0.30 ns on the routed database at sign-off's capacitance scale (flow extraction, before its repair) | second full pass, sign-off; third full pass, detailed route |
 | hold, all modes and corners | 0 ns | passes | second full pass, sign-off |
-| clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast | second full pass, `make own-checks` on sign-off's SPEF |
+| clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast (sign-off's SPEF); 0.560 ns slow, 0.290 ns fast on global routes | second full pass, `make own-checks`; third full pass, global route |
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (3.756 and 2.633 ns at placement) | second full pass, `make check-slot-cycles` on sign-off's SPEF |
 | placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), then on scaled estimates -0.223 ns (d84a7d7) and -0.357 ns (current RTL), no register outside its band | band placement, lead 256 placement, third full pass, CI placement |
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
 | synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
 | global-route overflow | 0 | 0 | second full pass |
-| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router, flow and sign-off checks) | second full pass |
+| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router, flow and sign-off checks) | second full pass; router and flow checks on the third |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
-| slew, capacitance, fanout | kit limits | 63 slew and 40 capacitance pins over, fanout passes | second full pass, sign-off |
+| slew, capacitance, fanout | kit limits | 63 slew and 40 capacitance pins over, fanout passes (sign-off); 0, 6 and 7 pins over on the routed database before its repair | second full pass, sign-off; third full pass, detailed route |
 | IR drop | 3% per rail | passes | second full pass, sign-off |
-| DRC, LVS | clean, no waiver | LVS passes on both passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second | first and second full pass, sign-off |
+| DRC, LVS | clean, no waiver | LVS passes on the first two passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second or third | first and second full pass, sign-off |
 | scan chains | 8 balanced, shift through each | 8 chains of 1,086 or 1,087, shift passes | second full pass, `make scan-shift` |
 | four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | second full pass, `make xcheck-rtl`, `make xcheck-netlist` |
 
