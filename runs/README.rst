@@ -184,14 +184,15 @@ A dash means the figure was not measured in that run.
      - 57% utilization, skew 0.858 ns slow on sign-off's SPEF
    * - third full pass
      - d84a7d7, branch pass3 (flow fac5fff and 029df16), scaled estimates
-     - placement, clock tree, global route (first attempt stopped)
-     - -0.223 (placement), -0.044 (tree)
-     - -23.03, -0.32
-     - -0.691, +0.178
+     - detailed route (global route run twice, the first stopped)
+     - -0.223 (placement), -0.044 (tree), -0.835 (global route), -1.051
+       (detailed route at sign-off's scale)
+     - -23.03, -0.32, -230.92, -22.95
+     - -0.691, +0.178, +0.233, -0.191
      - 0
-     - -
-     - 56% utilization, skew 0.340 ns after the tree and 0.555 ns on global
-       routes
+     - 0
+     - 58% utilization, skew 0.340 ns after the tree and 0.560 ns on global
+       routes, 703,557 vias
    * - CI placement
      - a9acc5b (lane copies of the update word), regions of d86e71a, CI
        dry run on ef0240f
