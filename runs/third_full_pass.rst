@@ -60,6 +60,11 @@ clk_core sink, SRAM clock pins included.
      - -0.191 / -0.106
      - -
      - 4,378 s
+   * - repair after routing, extraction at sign-off's scale
+     - -0.134 / -0.67
+     - +0.393 / +0.135
+     - -
+     - 6,000 s
 
 Placement
 ---------
@@ -149,3 +154,35 @@ a ``sg13g2_sdfrbpq_1`` on 0.27 pF with 1.38 ns of slew, into
     slow: setup WNS -1.051 ns TNS -22.95 ns, hold WNS -0.191 ns TNS -0.68 ns
     fast: setup WNS 3.350 ns TNS 0.00 ns, hold WNS -0.106 ns TNS -1.12 ns
     5_3_repair_before slow: 0/6/7 pins over the slew / capacitance / fanout limit
+
+Repair after routing
+--------------------
+
+With the nets estimated on their global routes before the extraction was
+read over them, the repair added 996 cells and resized 269, and its own
+view ended at +0.001 ns of setup with no failing endpoint and +0.122 ns of
+hold. The changed nets were routed again (0 markers, antennas clean after
+three rounds), and the new extraction at sign-off's capacitance scale
+reads:
+
+::
+
+    slow: setup WNS -0.134 ns TNS -0.67 ns, hold WNS 0.393 ns TNS 0.00 ns
+    fast: setup WNS 3.329 ns TNS 0.00 ns, hold WNS 0.135 ns TNS 0.00 ns
+    5_3_repair slow: 0/5/6 pins over the slew / capacitance / fanout limit
+    repair: 996 cells added, 269 resized, 5 removed
+
+The second pass's repair had taken setup from -0.946 to -2.319 ns on the
+flow's old scale. The worst path left runs from ``u_align_ctrl.spacing[0]``
+to ``u_align3.state[5]``. The five capacitance misses are tap SRAM data
+outputs (``u_lane1.u_taps.u_sram/A_DOUT[32]``, 0.07 pF against the
+macro's 0.06 pF), and the six fanout misses are buffers that the repairs
+inserted with up to 17 loads (``fanout3745``), which the kit's limit of 8
+forbids. Utilization is 59%. The repair stage reported ``0 routed wires
+removed`` for its 2,839 changed nets, where the second pass removed 1,792:
+the nets that it changed had already lost their wires, so every one of
+them was routed again as intended.
+
+Not run on this pass in this session: the sign-off command, DRC and the
+scan shift simulation. The figures above are the flow's, on the same
+extraction and capacitance scale as sign-off's.

@@ -45,7 +45,7 @@ and is repeated by `scripts/outline.tcl`.
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
 | bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
-| clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree (sign-off); -1.051 ns and recovery +0.30 ns on the routed database at sign-off's capacitance scale (flow extraction, before its repair) | second full pass, sign-off; third full pass, detailed route |
+| clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree (sign-off); -0.134 ns, TNS -0.67 ns, recovery passing, after the repair after routing at sign-off's capacitance scale (flow extraction, not yet through sign-off) | second full pass, sign-off; third full pass, repair after routing |
 | hold, all modes and corners | 0 ns | passes | second full pass, sign-off |
 | clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast (sign-off's SPEF); 0.560 ns slow, 0.290 ns fast on global routes | second full pass, `make own-checks`; third full pass, global route |
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (3.756 and 2.633 ns at placement) | second full pass, `make check-slot-cycles` on sign-off's SPEF |
@@ -55,7 +55,7 @@ and is repeated by `scripts/outline.tcl`.
 | global-route overflow | 0 | 0 | second full pass |
 | routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router, flow and sign-off checks) | second full pass; router and flow checks on the third |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
-| slew, capacitance, fanout | kit limits | 63 slew and 40 capacitance pins over, fanout passes (sign-off); 0, 6 and 7 pins over on the routed database before its repair | second full pass, sign-off; third full pass, detailed route |
+| slew, capacitance, fanout | kit limits | 63 slew and 40 capacitance pins over, fanout passes (sign-off); 0, 5 and 6 pins over after the repair after routing (tap SRAM outputs, repair buffers over 8 loads) | second full pass, sign-off; third full pass, repair after routing |
 | IR drop | 3% per rail | passes | second full pass, sign-off |
 | DRC, LVS | clean, no waiver | LVS passes on the first two passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second or third | first and second full pass, sign-off |
 | scan chains | 8 balanced, shift through each | 8 chains of 1,086 or 1,087, shift passes | second full pass, `make scan-shift` |
