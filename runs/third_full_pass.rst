@@ -183,6 +183,49 @@ removed`` for its 2,839 changed nets, where the second pass removed 1,792:
 the nets that it changed had already lost their wires, so every one of
 them was routed again as intended.
 
+Final database and own checks
+-----------------------------
+
+The final stage reads -0.134 ns of setup (TNS -0.67 ns) and +0.365 / +0.104
+ns of hold, and one net is still over the antenna ratio after the three
+repair rounds (``net2052``, a cumulative Metal2 ratio of 254 against 200).
+GDS and the views of all three corners were written. The project's own
+checks ran with ``make`` on the flow's SPEF of each corner, which is
+sign-off's extraction at its capacitance scale (the second pass's sign-off
+SPEF equals the flow's extraction with its capacitance unit scaled by 1.12
+and 0.88):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second full pass, sign-off's SPEF
+     - third full pass, flow SPEF
+   * - skew, slow corner (limit 0.6 ns)
+     - 0.858 ns, fails
+     - 0.897 ns, fails
+   * - skew, fast corner
+     - 0.442 ns
+     - 0.351 ns
+   * - SRAM clock order, worst margin, fast / slow
+     - -0.017 ns (fails) / passes
+     - +0.050 / +0.146 ns, passes
+   * - slot cycles 6 and 7 (reserve 1.5 ns)
+     - 3.735 / 2.021 ns
+     - 4.340 / 3.613 ns
+   * - outline, floorplan, TopMetal2
+     - pass
+     - pass, 58.8% utilization
+
+The skew on global routes was 0.560 ns after the second balance. On the
+extraction the earliest sinks are the alignment SRAMs (``u_align4`` at
+3.354 ns), which lead their drivers by 0.31 to 0.38 ns at the slow corner
+for a lead of 0.05 to 0.16 ns at the fast corner, and the latest is
+``u_lane0.access_data[22]`` at 4.251 ns. The SRAM clock wires scale less
+with corner than the buffered register subtrees, so a lead that holds at
+the fast corner costs skew at the slow one. Buffering the SRAM clock wires
+like the register subtrees, and balancing on the extraction, are the next
+steps.
+
 Not run on this pass in this session: the sign-off command, DRC and the
-scan shift simulation. The figures above are the flow's, on the same
-extraction and capacitance scale as sign-off's.
+scan shift simulation.

@@ -47,13 +47,13 @@ and is repeated by `scripts/outline.tcl`.
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
 | clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree (sign-off); -0.134 ns, TNS -0.67 ns, recovery passing, after the repair after routing at sign-off's capacitance scale (flow extraction, not yet through sign-off) | second full pass, sign-off; third full pass, repair after routing |
 | hold, all modes and corners | 0 ns | passes | second full pass, sign-off |
-| clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast (sign-off's SPEF); 0.560 ns slow, 0.290 ns fast on global routes | second full pass, `make own-checks`; third full pass, global route |
-| slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (3.756 and 2.633 ns at placement) | second full pass, `make check-slot-cycles` on sign-off's SPEF |
+| clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast (sign-off's SPEF); 0.897 ns slow, 0.351 ns fast (flow SPEF at sign-off's scale) | second full pass and third full pass, own skew checks |
+| slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (second pass, sign-off's SPEF), 4.340 and 3.613 ns (third pass, flow SPEF) | second and third full pass, `make check-slot-cycles` |
 | placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), then on scaled estimates -0.223 ns (d84a7d7) and -0.357 ns (current RTL), no register outside its band | band placement, lead 256 placement, third full pass, CI placement |
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
 | synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
 | global-route overflow | 0 | 0 | second full pass |
-| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router, flow and sign-off checks) | second full pass; router and flow checks on the third |
+| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router, flow and sign-off checks, second pass); 0 markers and 1 net over the ratio (router and flow checks, third pass) | second and third full pass |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
 | slew, capacitance, fanout | kit limits | 63 slew and 40 capacitance pins over, fanout passes (sign-off); 0, 5 and 6 pins over after the repair after routing (tap SRAM outputs, repair buffers over 8 loads) | second full pass, sign-off; third full pass, repair after routing |
 | IR drop | 3% per rail | passes | second full pass, sign-off |
