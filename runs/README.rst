@@ -184,15 +184,17 @@ A dash means the figure was not measured in that run.
      - 57% utilization, skew 0.858 ns slow on sign-off's SPEF
    * - third full pass
      - d84a7d7, branch pass3 (flow fac5fff and 029df16), scaled estimates
-     - detailed route (global route run twice, the first stopped)
+     - repair after routing, GDS, views, own checks (global route run
+       twice, the first stopped); sign-off not run
      - -0.223 (placement), -0.044 (tree), -0.835 (global route), -1.051
-       (detailed route at sign-off's scale)
-     - -23.03, -0.32, -230.92, -22.95
-     - -0.691, +0.178, +0.233, -0.191
+       (detailed route), -0.134 (after repair), the last two on the
+       extraction at sign-off's scale
+     - -23.03, -0.32, -230.92, -22.95, -0.67
+     - -0.691, +0.178, +0.233, -0.191, +0.365
      - 0
      - 0
-     - 58% utilization, skew 0.340 ns after the tree and 0.560 ns on global
-       routes, 703,557 vias
+     - 59% utilization, skew 0.340 ns after the tree, 0.560 ns on global
+       routes and 0.897 ns extracted (slow), 1 net over the antenna ratio
    * - CI placement
      - a9acc5b (lane copies of the update word), regions of d86e71a, CI
        dry run on ef0240f
