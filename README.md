@@ -15,11 +15,14 @@ from RTL through scan, clock tree, routing and GDS, and the sign-off
 command has been run on the second full pass (RTL 67be7dc) in every mode
 and corner, DRC aside. That pass misses setup, skew and part of the
 electrical limits. The flow's parasitic estimates were then found to read
-long nets 1.3 to 1.5 times too light, and a third full pass (RTL d84a7d7)
-runs with estimates scaled to the routed extraction, a 1.0 ns slew limit
-for the repairs and the clock balance repeated on global routes. Every
-miss stands in signoff/pending with its figure, and the causes and next
-fixes are in the run records.
+long nets 1.3 to 1.5 times too light. The third full pass (RTL d84a7d7),
+with estimates scaled to the routed extraction, a 1.0 ns slew limit for
+the repairs and the clock balance repeated on global routes, ends at
+-0.134 ns of setup with hold and recovery met on the flow's extraction at
+sign-off's capacitance scale, with 0.897 ns of skew at the slow corner and
+one net over the antenna ratio. The sign-off command has not yet been run
+on it. Every miss stands in signoff/pending with its figure, and the
+causes and next fixes are in the run records.
 
 ## RTL freeze and outline
 
