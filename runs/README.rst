@@ -183,7 +183,7 @@ A dash means the figure was not measured in that run.
      - 0
      - 57% utilization, skew 0.858 ns slow on sign-off's SPEF
    * - third full pass
-     - d84a7d7, branch pass3 (flow fac5fff and 029df16), scaled estimates
+     - d84a7d7, flow fac5fff with the global-route stage of 029df16, scaled estimates
      - repair after routing, GDS, views, own checks (global route run
        twice, the first stopped); sign-off not run
      - -0.223 (placement), -0.044 (tree), -0.835 (global route), -1.051

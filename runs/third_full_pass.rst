@@ -5,9 +5,9 @@ The third pass took the RTL of d84a7d7 (with the testbench of a50cdd2)
 through the flow with the parasitic estimates scaled to the routed
 extraction (run record Parasitic estimates), a 1.0 ns slew limit for the
 repairs, the clock balance repeated on global routes, and SRAMs held
-0.15 ns ahead of their drivers. Branch pass3 holds exactly the files that
-it ran: the flow of fac5fff with the global-route change of 029df16. All
-runs used 8 threads.
+0.15 ns ahead of their drivers. It ran the files of fac5fff with the
+global-route stage of 029df16, which differ from the current checkout in
+the RTL and the placement regions. All runs used 8 threads.
 
 Stage figures
 -------------
@@ -106,7 +106,7 @@ already held the RTL change of dde83ba (each lane's copy of the update
 word), so the synthesis stage began again and removed the synthesized
 netlist before it was stopped. The rest of this pass was therefore run stage by stage with the
 stage commands of flow.mk on the databases already built, and the netlist
-of d84a7d7 was synthesized again in the pass3 worktree for sign-off.
+of d84a7d7 was synthesized again from fac5fff for sign-off.
 
 Global routing, second attempt
 ------------------------------
