@@ -18,10 +18,10 @@ electrical limits. The flow's parasitic estimates were then found to read
 long nets 1.3 to 1.5 times too light. The third full pass (RTL d84a7d7),
 with estimates scaled to the routed extraction, a 1.0 ns slew limit for
 the repairs and the clock balance repeated on global routes, ends at
--0.134 ns of setup with hold and recovery met on the flow's extraction at
-sign-off's capacitance scale, with 0.897 ns of skew at the slow corner and
-one net over the antenna ratio. The sign-off command has not yet been run
-on it. Every miss stands in signoff/pending with its figure, and the
+-0.134 ns of setup with hold and recovery met in sign-off, which was run
+on it without DRC. It misses setup by that figure, five SRAM output loads,
+one antenna net, the clock-pin slew of ten clk_cfg sinks at the typical
+corner, and 0.897 ns of skew at the slow corner. Every miss stands in signoff/pending with its figure, and the
 causes and next fixes are in the run records.
 
 ## RTL freeze and outline
@@ -48,17 +48,17 @@ and is repeated by `scripts/outline.tcl`.
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
 | bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
-| clk_core setup, slow corner | 0 ns after extraction | -3.03 ns, 601 endpoints, and recovery -1.42 ns on the core reset tree (sign-off); -0.134 ns, TNS -0.67 ns, recovery passing, after the repair after routing at sign-off's capacitance scale (flow extraction, not yet through sign-off) | second full pass, sign-off; third full pass, repair after routing |
-| hold, all modes and corners | 0 ns | passes | second full pass, sign-off |
+| clk_core setup, slow corner | 0 ns after extraction | -0.134 ns, 16 of 18,466 endpoints, 0.666 ns in all; recovery passes (second pass: -3.03 ns, recovery -1.42 ns) | third full pass, sign-off without DRC |
+| hold, all modes and corners | 0 ns | passes | second and third full pass, sign-off |
 | clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast (sign-off's SPEF); 0.897 ns slow, 0.351 ns fast (flow SPEF at sign-off's scale) | second full pass and third full pass, own skew checks |
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (second pass, sign-off's SPEF), 4.340 and 3.613 ns (third pass, flow SPEF) | second and third full pass, `make check-slot-cycles` |
 | placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), then on scaled estimates -0.223 ns (d84a7d7) and -0.357 ns (current RTL), no register outside its band | band placement, lead 256 placement, third full pass, CI placement |
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
 | synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
 | global-route overflow | 0 | 0 | second full pass |
-| routing DRC, antennas | 0 | 0 markers, 0 nets over the ratio (router, flow and sign-off checks, second pass); 0 markers and 1 net over the ratio (router and flow checks, third pass) | second and third full pass |
+| routing DRC, antennas | 0 | 0 router markers and sign-off routing passes; 1 net over the antenna ratio (net2052, 254 against 200) | third full pass, sign-off |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
-| slew, capacitance, fanout | kit limits | 63 slew and 40 capacitance pins over, fanout passes (sign-off); 0, 5 and 6 pins over after the repair after routing (tap SRAM outputs, repair buffers over 8 loads) | second full pass, sign-off; third full pass, repair after routing |
+| slew, capacitance, fanout | kit limits | 5 tap SRAM data outputs over the capacitance limit (73.82 fF against 64), slew and fanout pass (second pass: 63 slew and 40 capacitance pins) | third full pass, sign-off |
 | IR drop | 3% per rail | passes | second full pass, sign-off |
 | DRC, LVS | clean, no waiver | LVS passes on the first two passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second or third | first and second full pass, sign-off |
 | scan chains | 8 balanced, shift through each | 8 chains of 1,086 or 1,087, shift passes | second full pass, `make scan-shift` |
