@@ -227,5 +227,27 @@ the fast corner costs skew at the slow one. Buffering the SRAM clock wires
 like the register subtrees, and balancing on the extraction, are the next
 steps.
 
-Not run on this pass in this session: the sign-off command, DRC and the
-scan shift simulation.
+Sign-off
+--------
+
+``signoff run`` was run on this pass without DRC, coverage and mutants
+(the function checks of a50cdd2 cover the same RTL and testbench). Its
+timing agrees with the flow's figures to the picosecond::
+
+    PASS  bench        15 of 15 items passed, 18 s
+    FAIL  antenna      0 of 1 items passed, 123 s
+            fail nets: 1 nets break an antenna rule: net2052 on Metal2 at u_lane4.error_i[9]$_DFFE_PN0P_/SCD (ratio 254.29, at most 200.00)
+    OPEN  electrical   22 of 28 items passed, 307 s
+            fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_lane1.u_taps.u_sram/A_DOUT[32] 73.82 fF (at most 64)
+    OPEN  slack        56 of 57 items passed, 314 s
+            fail setup/func/slow_1p08V_125C: -0.13421 ns (at least 0), u_align_ctrl.spacing[0]$_DFFE_PN0P_/Q to u_align3.state[4]$_DFF_PN0_/D; 16 of 18466 endpoints miss, by 0.6659 ns in all
+    FAIL  clocks       21 of 24 items passed, 551 s
+            fail slew/func/typ_1p20V_25C: 263.55 ps (at most 150), u_cfg_port.cfg_rdata[13]$_DFFE_PN0P_/CLK; 10 of 8694 pins over
+
+Lock, design, placement, size, structure, equivalence, grid, crossings,
+macros, parasitics, corners, constraints, exceptions, SDC, routing, gate
+simulation, RTL and power passed. The clock-pin slew at the typical corner
+is new in this pass. The run was started at the end of the session, and
+the checks still running when this record was written (LVS, IR drop,
+goals and faults) are not recorded here. DRC and the scan shift
+simulation were not run.

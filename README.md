@@ -10,19 +10,20 @@ clk_core at 133 MHz, in an outline four times as wide as it is tall.
 
 ![Routed base revision](runs/route.png)
 
-The block is **not signed off**. The base revision has been taken twice
-from RTL through scan, clock tree, routing and GDS, and the sign-off
-command has been run on the second full pass (RTL 67be7dc) in every mode
-and corner, DRC aside. That pass misses setup, skew and part of the
-electrical limits. The flow's parasitic estimates were then found to read
-long nets 1.3 to 1.5 times too light. The third full pass (RTL d84a7d7),
-with estimates scaled to the routed extraction, a 1.0 ns slew limit for
-the repairs and the clock balance repeated on global routes, ends at
--0.134 ns of setup with hold and recovery met in sign-off, which was run
-on it without DRC. It misses setup by that figure, five SRAM output loads,
-one antenna net, the clock-pin slew of ten clk_cfg sinks at the typical
-corner, and 0.897 ns of skew at the slow corner. Every miss stands in signoff/pending with its figure, and the
-causes and next fixes are in the run records.
+The block is **not signed off**. The base revision has been taken twice from
+RTL through scan, clock tree, routing and GDS, and the sign-off command has
+been run on the second full pass (RTL 67be7dc) in every mode and corner, DRC
+aside. That pass misses setup, skew and part of the electrical limits. The
+flow's parasitic estimates were then found to read long nets 1.3 to 1.5 times
+too light. The third full pass (RTL d84a7d7), with estimates scaled to the
+routed extraction, a 1.0 ns slew limit for the repairs and the clock balance
+repeated on global routes, ends at -0.134 ns of setup with hold and recovery
+met in sign-off, which was run on it without DRC. It misses setup by that
+figure, five SRAM output loads, one antenna net, the clock-pin slew of ten
+sinks at the typical corner (worst u_cfg_port.cfg_rdata[13]), and 0.897 ns of
+skew at the slow corner in the own check. Every miss stands in
+signoff/pending with its figure, and the causes and next fixes are in the run
+records.
 
 ## RTL freeze and outline
 
