@@ -110,8 +110,10 @@ Findings of the first review
        (make check-skew-slow, check-skew-fast)
      - open: 0.286 ns slow and 0.262 ns fast after the tree, 0.858 ns slow
        and 0.442 ns fast on sign-off's SPEF (run second full pass, every
-       unit in its band); the routed clock wires add what the placement
-       estimate leaves out
+       unit in its band); with the balance repeated on global routes,
+       0.560 ns there and 0.897 ns slow, 0.351 ns fast extracted (run third
+       full pass), where the SRAMs lead their drivers by up to 0.38 ns at
+       the slow corner
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
@@ -131,7 +133,8 @@ Findings of the first review
      - placed timing of the cycle 6 and cycle 7 paths, and the slot cycle
        script on the routed design (make check-slot-cycles)
      - passes: 3.735 ns (cycle 6) and 2.021 ns (cycle 7) on sign-off's SPEF,
-       3.756 and 2.633 ns at placement (run second full pass)
+       3.756 and 2.633 ns at placement (run second full pass); 4.340 and
+       3.613 ns on the third pass's extraction at sign-off's scale
    * - B4
      - SRAM input hold binds at the slow corner (0.85 to 0.91 ns).
      - minor
@@ -139,9 +142,10 @@ Findings of the first review
        SRAM clocked no later than its drivers.
      - hold at the slow and fast corners in sign-off timing, and the SRAM
        clock order script (make check-sram-order-slow, check-sram-order-fast)
-     - open: sign-off hold passes in every mode and corner, but
-       u_align1.buffer.memory is clocked 0.017 ns after one driver at the
-       fast corner on sign-off's SPEF (run second full pass)
+     - sign-off hold passes in every mode and corner of the second and
+       third passes; the SRAM order failed by 0.017 ns at the fast corner in
+       the second pass and passes at both corners in the third (worst
+       +0.050 ns, flow SPEF at sign-off's scale)
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor
