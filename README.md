@@ -60,8 +60,8 @@ and is repeated by `scripts/outline.tcl`.
 | routing DRC, antennas | 0 | 0 router markers and sign-off routing passes; 1 net over the antenna ratio (net2052, 254 against 200) | third full pass, sign-off |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
 | slew, capacitance, fanout | kit limits | 5 tap SRAM data outputs over the capacitance limit (73.82 fF against 64), slew and fanout pass (second pass: 63 slew and 40 capacitance pins) | third full pass, sign-off |
-| IR drop | 3% per rail | passes | second full pass, sign-off |
-| DRC, LVS | clean, no waiver | LVS passes on the first two passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second or third | first and second full pass, sign-off |
+| IR drop | 3% per rail | passes | second and third full pass, sign-off |
+| DRC, LVS | clean, no waiver | LVS passes on all three passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second or third | first, second and third full pass, sign-off |
 | scan chains | 8 balanced, shift through each | 8 chains of 1,086 or 1,087, shift passes | second full pass, `make scan-shift` |
 | four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | second full pass, `make xcheck-rtl`, `make xcheck-netlist` |
 
