@@ -56,3 +56,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 13
+
+# outline fixed at RTL freeze from the base netlist at 51% and 4:1
+[[goal]]
+figure = "die_area_um2"
+min = 3535837
+max = 3535838

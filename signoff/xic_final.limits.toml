@@ -1,0 +1,64 @@
+# Mokpo-XIC final drop limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling at twice the planned 33,500 cells of the final drop
+cells = 67000
+
+# functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.52
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.225]
+
+# scan shift and capture at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+# demodulator inputs
+[[timing.port]]
+name = "dmd*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+# decoder outputs
+[[timing.port]]
+name = "dcd*"
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
+# register port
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[limits]
+ir_drop_pct = 3
+
+# signals up to Metal5, grid up to TopMetal1
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# one symbol per link every 13 cycles
+[[goal]]
+figure = "bench_cycles_per_symbol"
+max = 13
+
+# base outline, frozen for the final drop
+[[goal]]
+figure = "die_area_um2"
+min = 3535837
+max = 3535838
