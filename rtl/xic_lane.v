@@ -537,16 +537,31 @@ module xic_lane #(
     wire old_middle = old_word >= 4'd5 && old_word <= 4'd7;
 
     // update_word holds through the slot, so the source is chosen a cycle early
-    reg use_stored;
+    // Each tap has its own copy of the select, placed at its adder, because
+    // one register could not drive 64 selects along the memory edge in time.
+    // The copies are kept, since synthesis would merge them.
+    wire use_stored_next = (next_cycle[11] && update_word == 4'd4) || (next_cycle[7] && update_word != 4'd7);
+    reg [3:0] use_stored;
 
-    always @(posedge datapath_clock or negedge rst_n) begin
-        if (!rst_n)
-            use_stored <= 1'b0;
-        else
-            use_stored <= (next_cycle[11] && update_word == 4'd4) || (next_cycle[7] && update_word != 4'd7);
-    end
+    genvar tap;
+    generate
+        for (tap = 0; tap < 4; tap = tap + 1) begin : g_use_stored
+            (* keep *)
+            always @(posedge datapath_clock or negedge rst_n) begin
+                if (!rst_n)
+                    use_stored[tap] <= 1'b0;
+                else
+                    use_stored[tap] <= use_stored_next;
+            end
+        end
+    endgenerate
 
-    wire [63:0] lms_source = use_stored ? lms_word : capture;
+    wire [63:0] lms_source = {
+        use_stored[3] ? lms_word[63:48] : capture[63:48],
+        use_stored[2] ? lms_word[47:32] : capture[47:32],
+        use_stored[1] ? lms_word[31:16] : capture[31:16],
+        use_stored[0] ? lms_word[15:0] : capture[15:0]
+    };
     wire [63:0] lms_result = {
         step_tap(lms_source[63:48], delta[67:51]),
         step_tap(lms_source[47:32], delta[50:34]),
