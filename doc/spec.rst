@@ -363,26 +363,43 @@ Alignment
 ---------
 
 Each link writes its samples in order, with their tags, into its 256-word
-alignment buffer through a two-word input queue. The block reads symbol n of
-all joined links together in one aligned read, and a common read position
-(frame f, position p) gives the tag that every word read must carry: p, or f
-at position 1.
+alignment buffer through a two-word input queue, the input register and one
+queue word. The block reads symbol n of all joined links together in one
+aligned read, and a common read position (frame f, position p) gives the tag
+that every word read must carry: p, or f at position 1.
 
-A sample presented at the rising edge t (dmd valid high) is stored and can be
-read by an aligned read whose address edge is t+3 or later. A link stores at
-most 257 samples. A sample that arrives while its link already stores 257 is
-an overflow: it is lost, the overflow is counted, and the link restarts.
-While links run, with arrivals at most one symbol apart in phase, a link that
-leads the slowest joined link by up to 256 symbols is absorbed, and a lead of
-257 always overflows. A link that trails the read position by one frame joins
-from lag on its tag 0 alone, because the read position gives its frame. At
-the start and on a rejoin the leading link therefore holds no more words than
-while running, and when all links deliver from the start with leads of up to
-256 symbols, every link is joined from the first aligned read. With a lead of
-exactly 256 the leader holds 257 words when the trailing tag 0 arrives, so
-that tag 0 must come no later than 8 cycles after the leader's 257th word
-(see Read). A trailing link that is later in phase does not join while the
-lead stays at 256.
+A sample presented at the rising edge t (dmd valid high) is stored at edge
+t+1 and can be read by an aligned read whose address edge is t+3 or later. A
+read decided at edge d has its address edge at d+3 and takes its word from
+the link's stored count at edge d+2. A link stores at most 257 samples, 256 in
+its buffer and one in the queue word.
+
+A sample presented at edge t while its link stores 257 samples after edge t
+is an overflow. It is lost, the overflow is counted, and the link restarts.
+The one exception is a sample presented at edge d+1 of a read decided at d
+that takes a word from the same link. That sample waits in the input register
+for one cycle and is stored at edge d+3, so the link holds 258 samples for
+that cycle: 256 in the buffer, one in the queue word and one in the input
+register. Because a link presents at most one sample in any 13 cycles, the
+input register is free again before the next sample.
+
+While links run, the read of symbol n is decided at the edge at which the
+last joined link presents sample n, unless the 13-cycle spacing delays it.
+The leader's sample n+257 comes at the earliest 13 cycles after its sample
+n+256. A trailing sample n presented 0 to 12 cycles after the leader's sample
+n+256 is therefore absorbed in each of the 13 phases, and at 12 cycles the
+leader's sample n+257 meets the read of n and waits one cycle in its input
+register. A trailing sample n presented with or after the leader's sample
+n+257 is a lead of 257, which always overflows.
+
+At the start and on a rejoin the leader holds no more samples than while
+running. A link that trails the read position by one frame joins from lag on
+its tag 0 alone, because the read position gives its frame, and the read at
+position 0 waits for it until 12 cycles after the leader's 257th sample (see
+Read). A trailing tag 0 presented 0 to 12 cycles after the leader's 257th
+sample therefore joins, which covers the 13 phases of a lead of 256, and when
+all links deliver from the start with leads of up to 256 symbols, every link
+is joined from the first aligned read.
 
 A link is delivering while its last sample arrived at most 64 cycles ago.
 
@@ -423,44 +440,56 @@ The start rule is checked at every edge s. It counts a link as in wait when
 its frame-number sample arrived at s-2 or earlier, and it counts the words
 that arrived before s. No start is made at s when any frame-number sample
 arrived at s-1, even if a link in wait stores 257 words. After a start at s,
-the first read has its address edge at s+5 or later. A start that waits for
+the read position is (F, 0) from edge s+1, and the first read has its address
+edge at s+5 or later. A start that waits for
 the frame-number sample of the last link, arriving at edge t, thus gives a
 first read at t+7 at the earliest.
 
 Read. An aligned read is made at the first cycle that is at least 13 cycles
 after the previous read and at which every link in run has a word. A link in
 run that has no word and is not delivering is overdue: the drop is counted,
-the link restarts and the read goes on without it. At position 0 the read also
-waits while any link in lag or open is delivering, until 8 cycles after a link
-in run stores its 257th word, when the links still in lag go to hunt. The read
-then has its address edge 11 cycles after that word, ahead of the leader's
-next sample, which can come 13 cycles after it at the earliest. A link in lag
-whose frame is f - 1 goes to run when it stores its tag 0 while the next read
-is at position 0, since its next frame is f. Its frame-number sample is then
-checked by the tag check at position 1 like any other word. In the read at
-position 0, links in wait with frame f go to run. While links are in run, a
-link that reaches wait with a frame that is not later than f empties its
-buffer and goes to lag, except with frame f while the next read is at
-position 0. The position (f, p) is that of the next read. It advances by one
-after each read, and the frame by one when the position wraps from 255 to 0.
-When no link is left in run, the start rule applies again.
+the link restarts and the read goes on without it. At position 0 the read
+also waits while any link in lag or open is delivering, but only until 12
+cycles after the 257th sample of a link in run, when the links still in lag
+go to hunt. A read that goes at the end of this wait has its address edge 15
+cycles after the leader's 257th sample, and the leader's next sample, which
+comes 13 cycles after it at the earliest, waits one cycle in the input
+register. A link in lag whose frame is f - 1
+goes to run when its tag 0 is presented after the read at position 255 has
+been decided and no later than the decision of the read at position 0, since
+its next frame is f. Its frame-number sample is then checked by the tag check
+at position 1 like any other word. In the read at position 0, links in wait
+with frame f go to run. While links are in run, a link that reaches wait with
+a frame that is not later than f empties its buffer and goes to lag, except
+with frame f while the next read is at position 0. The position (f, p) is
+that of the next read. It advances by one at edge d+2 of each read decided
+at d, and the frame by one when the position wraps from 255 to 0. When no link is left in run, the
+start rule applies again.
 
 Each read is decided at the edge d that is 3 cycles before its address edge,
 which is why a sample presented at edge t can be read from t+3. A link is
 overdue when it has no word and is not delivering at d, and the read that
 goes on without it is decided at d+1 or later. Its address edge is then at
-least 69 cycles after the last sample of the overdue link. For the wait at
-position 0, the link states and stored counts are those left by the samples
-that arrived before d, and delivering is judged at d. A link whose
-frame-number sample arrived at d-1 still counts as in open, because a link
-that is behind spends that cycle in wait before it goes to lag. The wait ends
-at d when a link in run stored its 257th word at d-8 or earlier. A read held
-by a link in open therefore has its address edge at the earliest 5 cycles
-after the frame-number sample of that link arrives. A link in wait with frame
-f joins the read at position 0 when its frame-number sample arrived at d or
-earlier. A link in lag joins it when its tag 0 arrived at d or earlier and no
-read was decided in the 12 cycles before that tag 0, and a read held by such
-a link has its address edge at the earliest 4 cycles after the tag 0.
+least 69 cycles after the last sample of the overdue link.
+
+For the wait at position 0, the link states and stored counts are those left
+by the samples presented before d, and delivering is judged at d. A link
+whose frame-number sample was presented at d-1 still counts as in open,
+because a link that is behind spends that cycle in wait before it goes to
+lag. A link in lag does not hold the read decided at the edge at which its
+tag 0 is presented, so a read held by a link in lag has its address edge at
+the earliest 3 cycles after that tag 0, as for any sample. The wait ends at d
+when a link in run stores 257 samples after edge d and its last sample was
+presented at d-12 or earlier. At every edge e at which this holds with the
+read position at 0, the links in lag after edge e+1 go to hunt at edge e+2,
+except a link whose tag 0 is presented at e+1, which goes to open or joins
+as below. A read held by a link in open has its address edge at the earliest
+5 cycles after the frame-number sample of that link. A link in wait with
+frame f joins the
+read at position 0 when its frame-number sample was presented at d or
+earlier. A link in lag with frame f - 1 joins it when its tag 0 is presented
+at an edge t with d' < t <= d. Here d' is the decision edge of the last read
+at position 255, or the edge s of the last start if that is later.
 
 Tag check. A word whose stored tag differs from the tag of the read position
 is an alignment error. It is counted, the link is not joined for that symbol,
