@@ -120,6 +120,7 @@ module xic (
     wire [7:0]  read_frame;
     wire [7:0]  read_position;
     wire        position_zero;
+    wire        position_last;
     wire [7:0]  read_tag;
     wire        start_command;
     wire        running;
@@ -155,6 +156,7 @@ module xic (
         .read_frame(read_frame),
         .read_position(read_position),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -177,6 +179,7 @@ module xic (
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -213,6 +216,7 @@ module xic (
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -249,6 +253,7 @@ module xic (
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -285,6 +290,7 @@ module xic (
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -321,6 +327,7 @@ module xic (
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -357,6 +364,7 @@ module xic (
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),

@@ -17,6 +17,7 @@ module xic_align #(
     input             read_capture,
     input      [7:0]  read_frame,
     input             position_zero,
+    input             position_last,
     input      [7:0]  read_tag,
     input             start_command,
     input             running,
@@ -51,6 +52,7 @@ module xic_align #(
     localparam [2:0] RUN = 3'd5;
 
     reg        in_valid;
+    reg        in_retry;
     reg [31:0] in_word;
     reg [6:0]  silence;
     reg [2:0]  state;
@@ -96,8 +98,8 @@ module xic_align #(
     wire frame_next = &frame_difference;
 
     // arrival events
+    wire in_present = in_valid | in_retry;
     wire tag_zero = in_word[31:24] == 8'd0;
-    wire overflow = in_valid & storing & stored_max;
     wire overdue = in_run & read_due & stored_zero & !in_valid & !delivering;
 
     // tag check of the captured word
@@ -112,8 +114,13 @@ module xic_align #(
 
     // A link in lag trails by one frame, so the read position gives the
     // frame of its tag 0 and the tag check at position 1 covers its frame
-    // number. read_due keeps the join out of the cycles after a read decision.
-    wire join_lag = in_lag & position_zero & read_due & frame_next;
+    // number. While a read is in flight the position has not advanced yet,
+    // so the join is allowed only behind the read at position 255.
+    wire join_lag = in_lag & (read_go ? position_last & frame_equal : position_zero & frame_next);
+
+    // A full link that gives a word to the read in flight keeps its sample
+    wire taking = read_go & (in_run | join_read);
+    wire overflow = in_valid & storing & stored_max & !taking;
 
     // restart and emptying
     wire restart = overflow | overdue | (tag_failed & in_run);
@@ -125,7 +132,13 @@ module xic_align #(
 
     // accepted sample
     wire accept_first = (in_hunt | in_lag) & tag_zero;
-    wire accept = in_valid & !empty & (accept_first | in_open | storing);
+    wire eligible = in_present & !empty & (accept_first | in_open | storing);
+
+    // A sample that meets a read while the queue word is taken waits one
+    // cycle in the input register. The queue word goes to the buffer in the
+    // next cycle, and the next sample is at least 13 cycles away.
+    wire held = eligible & queue_valid & read_go;
+    wire accept = eligible & !held;
 
     // sequential write and aligned read
     wire sram_full = stored[8] & (stored[0] == queue_valid);
@@ -161,14 +174,17 @@ module xic_align #(
             endcase
     end
 
-    // input register
+    // input register, which keeps its sample for a retry
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
+            in_retry <= 1'b0;
             in_word <= 32'd0;
         end else begin
             in_valid <= dmd_valid;
-            in_word <= {dmd_tag, dmd_i, dmd_q};
+            in_retry <= held;
+            if (dmd_valid)
+                in_word <= {dmd_tag, dmd_i, dmd_q};
         end
     end
 
@@ -231,7 +247,7 @@ module xic_align #(
                 queue_valid <= accept | !do_write;
             else
                 queue_valid <= accept & !do_write;
-            if (in_valid)
+            if (accept)
                 queue_word <= in_word;
         end
     end
@@ -330,18 +346,25 @@ module xic_align #(
     // status to the common control
     assign link_run = in_run;
     assign link_wait = in_wait;
-    assign link_pending = in_lag | in_open;
+
+    // A link in lag stops holding the read at its tag 0, where it either
+    // joins or goes to open, so the read can be decided in that cycle.
+    assign link_pending = (in_lag & !(in_valid & tag_zero)) | in_open;
+
     assign link_delivering = delivering;
     assign link_has_word = !stored_zero | in_valid;
     assign link_full = stored_max;
-    assign link_full_late = stored_max & (silence >= 7'd7);
+    assign link_full_late = stored_max & (silence >= 7'd11);
     assign link_frame = frame;
 
-    // The queue holds at most one waiting word. A second one would need two
-    // reads in successive cycles, which the read spacing excludes.
+    // The queue word and the input register hold at most one waiting word
+    // each. The input register holds a sample for one extra cycle at most,
+    // since reads are 13 cycles apart and so are the samples of one link.
     always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n) begin
             assert (!(accept & queue_valid & !do_write));
+            assert (!(in_retry & (held | in_valid)));
+        end
     end
 
 endmodule

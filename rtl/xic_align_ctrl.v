@@ -22,6 +22,7 @@ module xic_align_ctrl (
     output reg [7:0]  read_frame,
     output reg [7:0]  read_position,
     output            position_zero,
+    output            position_last,
     output reg [7:0]  read_tag,
     output reg        start_command,
     output reg        running,
@@ -43,12 +44,14 @@ module xic_align_ctrl (
     wire any_run = |link_run;
 
     // A full link in run takes its next sample 13 cycles after its last at
-    // the earliest, so the read at position 0 can still wait 8 cycles for a
-    // link in lag before it must go.
+    // the earliest. The read at position 0 waits for a link in lag until 12
+    // cycles after that last sample, so the next one meets the read and
+    // waits one cycle in the link's input register.
     wire any_late = |(link_run & link_full_late);
 
     assign read_due = spacing == 4'd0;
     assign position_zero = read_position == 8'd0;
+    assign position_last = read_position == 8'hff;
 
     // A link spends one cycle in wait before a frame that is behind sends it
     // to lag, so count it as pending in that cycle to keep the read waiting.
