@@ -115,7 +115,7 @@ module xic (
     wire [5:0]  link_full_late;
     wire [47:0] link_frame;
     wire        read_go;
-    wire        read_due;
+    wire        read_near;
     wire        read_capture;
     wire [7:0]  read_frame;
     wire [7:0]  read_position;
@@ -151,7 +151,7 @@ module xic (
         .link_frame(link_frame),
         .link_active(link_active),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .read_position(read_position),
@@ -175,7 +175,7 @@ module xic (
         .dmd_tag(dmd_tag[7:0]),
         .link_active(link_active[0]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
@@ -212,7 +212,7 @@ module xic (
         .dmd_tag(dmd_tag[15:8]),
         .link_active(link_active[1]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
@@ -249,7 +249,7 @@ module xic (
         .dmd_tag(dmd_tag[23:16]),
         .link_active(link_active[2]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
@@ -286,7 +286,7 @@ module xic (
         .dmd_tag(dmd_tag[31:24]),
         .link_active(link_active[3]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
@@ -323,7 +323,7 @@ module xic (
         .dmd_tag(dmd_tag[39:32]),
         .link_active(link_active[4]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
@@ -360,7 +360,7 @@ module xic (
         .dmd_tag(dmd_tag[47:40]),
         .link_active(link_active[5]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),

@@ -13,7 +13,7 @@ module xic_align #(
 
     input             link_active,
     input             read_go,
-    input             read_due,
+    input             read_near,
     input             read_capture,
     input      [7:0]  read_frame,
     input             position_zero,
@@ -96,6 +96,22 @@ module xic_align #(
     wire frame_ahead = !frame_equal & !frame_difference[7];
     wire frame_behind = frame_difference[7] & (frame_difference[6:0] != 7'd0);
     wire frame_next = &frame_difference;
+
+    // copy the read spacing
+    // Each unit registers the spacing decode itself, so its wire along the
+    // strip ends in a flip-flop. The copies are kept, because synthesis
+    // would merge them. near & !read_go equals spacing == 0 in the control.
+    reg near;
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            near <= 1'b1;
+        else
+            near <= read_near;
+    end
+
+    wire read_due = near & !read_go;
 
     // arrival events
     wire in_present = in_valid | in_retry;

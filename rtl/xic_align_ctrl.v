@@ -17,7 +17,7 @@ module xic_align_ctrl (
 
     output reg [5:0]  link_active,
     output reg        read_go,
-    output            read_due,
+    output            read_near,
     output reg        read_capture,
     output reg [7:0]  read_frame,
     output reg [7:0]  read_position,
@@ -49,7 +49,8 @@ module xic_align_ctrl (
     // waits one cycle in the link's input register.
     wire any_late = |(link_run & link_full_late);
 
-    assign read_due = spacing == 4'd0;
+    wire read_due = spacing == 4'd0;
+    assign read_near = spacing <= 4'd1;
     assign position_zero = read_position == 8'd0;
     assign position_last = read_position == 8'hff;
 
