@@ -240,25 +240,30 @@ Findings during the specification
    * - R3
      - At the start, a link that leads by exactly 256 symbols in phase
        overflows before the slowest link has delivered its frame-number
-       sample, so the start never came (a start-up livelock).
+       sample, so the start never came (a start-up livelock). With the
+       first fix a trailing tag 0 that came 9 to 12 cycles after the
+       leader's 257th sample still stayed out while the lead stayed at 256,
+       and a running lead of 256 with the trailing sample 12 cycles behind
+       overflowed.
      - serious
      - A link in lag whose frame is one before the read frame joins the
        read at position 0 on its tag 0 alone, and the tag check at position
-       1 covers its frame-number sample. The read at position 0 waits for it
-       until 8 cycles after the leader's 257th word, which still frees a
-       word before the leader's next sample can arrive. A link in its
-       first cycle in wait also holds that read, so that a link that is
-       behind does not lose it on its way to lag. The start on 257 words in
-       wait stays for a link that starts delivering late.
-     - test=skew (lead-256 starts with the trailing tag 0 5 cycles before
-       and 7 cycles after the leader's 257th word, a trailing link that comes
-       up 100 symbols late and a lead of 300 that must not join, with every
-       delivering link checked in every aligned output of its join window),
-       model self-check of the 8-cycle window
-     - passes (make function on d84a7d7 and the CI dry run); a trailing
-       tag 0 that comes 9 to 12 cycles after the leader's 257th word still
-       stays out while the lead stays at 256, so the row stays open for
-       that window
+       1 covers its frame-number sample. It joins on a tag 0 presented at
+       any edge after the read at position 255 is decided, and it does not
+       hold the read decided at its tag 0. The read at position 0 waits for
+       it until 12 cycles after the leader's 257th sample. The leader's next
+       sample then meets that read and waits one cycle in the input
+       register, so the leader holds 258 samples for that cycle (256 in the
+       buffer, the queue word and the input register), and the same retry
+       absorbs a running lead of 256 in every phase. A link in its first
+       cycle in wait also holds the read at position 0, and the start on
+       257 words in wait stays for a link that starts delivering late.
+     - test=skew with a lead of 256 in all 13 phases of the trailing tag 0
+       after the leader's 257th sample, at the start and on a late join,
+       and a running lead that moves from 256 symbols plus 12 cycles to 257
+     - not yet run; the bench on commit ed59fe7 runs the earlier cases,
+       whose test=skew expects the phase-9 start to stay out, and fails
+       there
 
 Findings during implementation
 ------------------------------
