@@ -375,13 +375,15 @@ the link's stored count at edge d+2. A link stores at most 257 samples, 256 in
 its buffer and one in the queue word.
 
 A sample presented at edge t while its link stores 257 samples after edge t
-is an overflow. It is lost, the overflow is counted, and the link restarts.
-The one exception is a sample presented at edge d+1 of a read decided at d
-that takes a word from the same link. That sample waits in the input register
-for one cycle and is stored at edge d+3, so the link holds 258 samples for
-that cycle: 256 in the buffer, one in the queue word and one in the input
-register. Because a link presents at most one sample in any 13 cycles, the
-input register is free again before the next sample.
+is an overflow. It is lost, and at edge t+1 the overflow is counted and the
+link restarts. The one exception is a sample presented at edge d+1 of a read
+decided at d. Such a sample waits in the input register for one cycle. If the
+read takes a word from the same link, the sample is stored at edge d+3, so
+the link holds 258 samples for that cycle: 256 in the buffer, one in the
+queue word and one in the input register. Otherwise it is an overflow one
+cycle late, counted with the restart at edge d+3. Because a link presents at
+most one sample in any 13 cycles, the input register is free again before
+the next sample.
 
 While links run, the read of symbol n is decided at the edge at which the
 last joined link presents sample n, unless the 13-cycle spacing delays it.
