@@ -118,6 +118,11 @@ module xic_align #(
     wire tag_zero = in_word[31:24] == 8'd0;
     wire overdue = in_run & read_due & stored_zero & !in_valid & !delivering;
 
+    // A sample that meets a read is judged in its retry cycle, when the read
+    // has taken a word from the link or not, which keeps the join logic off
+    // the overflow path.
+    wire overflow = storing & stored_max & (in_retry | (in_valid & !read_go));
+
     // tag check of the captured word
     wire tag_match = capture[31:24] == read_tag;
     wire tag_error = read_capture & member & link_active & !tag_match;
@@ -134,10 +139,6 @@ module xic_align #(
     // so the join is allowed only behind the read at position 255.
     wire join_lag = in_lag & (read_go ? position_last & frame_equal : position_zero & frame_next);
 
-    // A full link that gives a word to the read in flight keeps its sample
-    wire taking = read_go & (in_run | join_read);
-    wire overflow = in_valid & storing & stored_max & !taking;
-
     // restart and emptying
     wire restart = overflow | overdue | (tag_failed & in_run);
     wire lag_entry = link_active & !restart & in_wait & !join_read & !start_run & (start_lag | rule_lag);
@@ -151,8 +152,8 @@ module xic_align #(
     wire eligible = in_present & !empty & (accept_first | in_open | storing);
 
     // A sample that meets a read while the queue word is taken waits one
-    // cycle in the input register. The queue word goes to the buffer in the
-    // next cycle, and the next sample is at least 13 cycles away.
+    // cycle in the input register. The queue word can go to the buffer in
+    // the next cycle, and the next sample is at least 13 cycles away.
     wire held = eligible & queue_valid & read_go;
     wire accept = eligible & !held;
 
