@@ -261,7 +261,7 @@ Findings during the specification
      - test=skew with a lead of 256 in all 13 phases of the trailing tag 0
        after the leader's 257th sample, at the start and on a late join,
        and a running lead that moves from 256 symbols plus 12 cycles to 257
-     - not yet run; the bench on commit ed59fe7 runs the earlier cases,
+     - not yet run; the bench on commit e2aaec8 runs the earlier cases,
        whose test=skew expects the phase-9 start to stay out, and fails
        there
 
