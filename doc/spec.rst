@@ -443,9 +443,8 @@ its frame-number sample arrived at s-2 or earlier, and it counts the words
 that arrived before s. No start is made at s when any frame-number sample
 arrived at s-1, even if a link in wait stores 257 words. After a start at s,
 the read position is (F, 0) from edge s+1, and the first read has its address
-edge at s+5 or later. A start that waits for
-the frame-number sample of the last link, arriving at edge t, thus gives a
-first read at t+7 at the earliest.
+edge at s+5 or later. A start that waits for the frame-number sample of the
+last link, arriving at edge t, thus gives a first read at t+7 at the earliest.
 
 Read. An aligned read is made at the first cycle that is at least 13 cycles
 after the previous read and at which every link in run has a word. A link in
@@ -456,16 +455,16 @@ cycles after the 257th sample of a link in run, when the links still in lag
 go to hunt. A read that goes at the end of this wait has its address edge 15
 cycles after the leader's 257th sample, and the leader's next sample, which
 comes 13 cycles after it at the earliest, waits one cycle in the input
-register. A link in lag whose frame is f - 1
-goes to run when its tag 0 is presented after the read at position 255 has
-been decided and no later than the decision of the read at position 0, since
-its next frame is f. Its frame-number sample is then checked by the tag check
-at position 1 like any other word. In the read at position 0, links in wait
-with frame f go to run. While links are in run, a link that reaches wait with
-a frame that is not later than f empties its buffer and goes to lag, except
-with frame f while the next read is at position 0. The position (f, p) is
-that of the next read. It advances by one at edge d+2 of each read decided
-at d, and the frame by one when the position wraps from 255 to 0. When no link is left in run, the
+register. A link in lag whose frame is f - 1 goes to run when its tag 0 is
+presented after the read at position 255 has been decided and no later than
+the decision of the read at position 0, since its next frame is f. Its
+frame-number sample is then checked by the tag check at position 1 like any
+other word. In the read at position 0, links in wait with frame f go to run.
+While links are in run, a link that reaches wait with a frame that is not
+later than f empties its buffer and goes to lag, except with frame f while
+the next read is at position 0. The position (f, p) is that of the next read.
+It advances by one at edge d+2 of each read decided at d, and the frame by
+one when the position wraps from 255 to 0. When no link is left in run, the
 start rule applies again.
 
 Each read is decided at the edge d that is 3 cycles before its address edge,
@@ -475,23 +474,22 @@ goes on without it is decided at d+1 or later. Its address edge is then at
 least 69 cycles after the last sample of the overdue link.
 
 For the wait at position 0, the link states and stored counts are those left
-by the samples presented before d, and delivering is judged at d. A link
-whose frame-number sample was presented at d-1 still counts as in open,
-because a link that is behind spends that cycle in wait before it goes to
-lag. A link in lag does not hold the read decided at the edge at which its
-tag 0 is presented, so a read held by a link in lag has its address edge at
-the earliest 3 cycles after that tag 0, as for any sample. The wait ends at d
-when a link in run stores 257 samples after edge d and its last sample was
+by the samples presented before d, and delivering is judged at d. A link whose
+frame-number sample was presented at d-1 still counts as in open, because a
+link that is behind spends that cycle in wait before it goes to lag. A link in
+lag does not hold the read decided at the edge at which its tag 0 is
+presented, so a read held by a link in lag has its address edge at the
+earliest 3 cycles after that tag 0, as for any sample. The wait ends at d when
+a link in run stores 257 samples after edge d and its last sample was
 presented at d-12 or earlier. At every edge e at which this holds with the
 read position at 0, the links in lag after edge e+1 go to hunt at edge e+2,
-except a link whose tag 0 is presented at e+1, which goes to open or joins
-as below. A read held by a link in open has its address edge at the earliest
-5 cycles after the frame-number sample of that link. A link in wait with
-frame f joins the
-read at position 0 when its frame-number sample was presented at d or
-earlier. A link in lag with frame f - 1 joins it when its tag 0 is presented
-at an edge t with d' < t <= d. Here d' is the decision edge of the last read
-at position 255, or the edge s of the last start if that is later.
+except a link whose tag 0 is presented at e+1, which goes to open or joins as
+below. A read held by a link in open has its address edge at the earliest 5
+cycles after the frame-number sample of that link. A link in wait with frame f
+joins the read at position 0 when its frame-number sample was presented at d
+or earlier. A link in lag with frame f - 1 joins it when its tag 0 is
+presented at an edge t with d' < t <= d. Here d' is the decision edge of the
+last read at position 255, or the edge s of the last start if that is later.
 
 Tag check. A word whose stored tag differs from the tag of the read position
 is an alignment error. It is counted, the link is not joined for that symbol,
