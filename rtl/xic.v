@@ -115,11 +115,12 @@ module xic (
     wire [5:0]  link_full_late;
     wire [47:0] link_frame;
     wire        read_go;
-    wire        read_due;
+    wire        read_near;
     wire        read_capture;
     wire [7:0]  read_frame;
     wire [7:0]  read_position;
     wire        position_zero;
+    wire        position_last;
     wire [7:0]  read_tag;
     wire        start_command;
     wire        running;
@@ -150,11 +151,12 @@ module xic (
         .link_frame(link_frame),
         .link_active(link_active),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .read_position(read_position),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -173,10 +175,11 @@ module xic (
         .dmd_tag(dmd_tag[7:0]),
         .link_active(link_active[0]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -209,10 +212,11 @@ module xic (
         .dmd_tag(dmd_tag[15:8]),
         .link_active(link_active[1]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -245,10 +249,11 @@ module xic (
         .dmd_tag(dmd_tag[23:16]),
         .link_active(link_active[2]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -281,10 +286,11 @@ module xic (
         .dmd_tag(dmd_tag[31:24]),
         .link_active(link_active[3]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -317,10 +323,11 @@ module xic (
         .dmd_tag(dmd_tag[39:32]),
         .link_active(link_active[4]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
@@ -353,10 +360,11 @@ module xic (
         .dmd_tag(dmd_tag[47:40]),
         .link_active(link_active[5]),
         .read_go(read_go),
-        .read_due(read_due),
+        .read_near(read_near),
         .read_capture(read_capture),
         .read_frame(read_frame),
         .position_zero(position_zero),
+        .position_last(position_last),
         .read_tag(read_tag),
         .start_command(start_command),
         .running(running),
