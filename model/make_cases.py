@@ -114,6 +114,7 @@ class Case:
         self.figure = None
         self.random_inputs = False
         self.joins = []
+        self.misses = []
         self.summary = []
 
     # notes and traffic
@@ -323,7 +324,9 @@ class Case:
         self.expected = expected
 
     def _check_joins(self, block):
-        for links, first, last in self.joins:
+        # Keep a window that the model misses in the case, so that the bench
+        # judges the RTL against it too, and report it as a miss
+        for window, (links, first, last) in enumerate(self.joins):
             groups = {}
             for record in block.outputs:
                 if record["epoch"] == 0 and first <= record["time"] + 1 <= last:
@@ -331,10 +334,12 @@ class Case:
             wanted = {link for link in range(model.LINKS) if (links >> link) & 1}
             if not groups:
                 raise ValueError("%s: no output from cycle %d to %d" % (self.name, first, last))
-            for time, joined in sorted(groups.items()):
-                if not wanted <= joined:
-                    raise ValueError("%s: links %s left out at cycle %d" % (
-                        self.name, sorted(wanted - joined), time + 1))
+            short = [time for time, joined in sorted(groups.items()) if not wanted <= joined]
+            if short:
+                left = sorted(wanted - groups[short[0]])
+                self.misses.append("join window %d (links %s): the model leaves out links %s in %d of %d "
+                                   "outputs, first at cycle %d" % (window, sorted(wanted), left, len(short),
+                                                                    len(groups), short[0] + 1))
 
     def _checks(self, results):
         for entry in self.accesses:
@@ -488,6 +493,7 @@ def wrong_taps(taps, seed, first=0.92, later=0.8, spread=40):
 
 
 STANDARD_PHASES = [0, 4, 7, 10, 2, 12]
+LEAD_FIRST = 3 * 256 + 200
 
 
 def frame_start(frame):
@@ -499,6 +505,30 @@ def add_sample(case, link, g, t):
     # follows the symbol number
     i, q = case.channel.sample(link, g % case.channel.i.shape[1])
     case.arrivals.append((t, link, i & 0xFFF, q & 0xFFF, symbol_tag(g), g))
+
+
+def lead_start(case, name, slow, leader, lead, slow_phase, leader_phase, late):
+    # Start two links a lead apart, and expect both in every output once a
+    # lead of up to 256 symbols has joined
+    lead_first = LEAD_FIRST
+    begin = case.cursor + 200
+    count = 420 if not late else 1000
+    for link, g0, phase, skip in ((slow, lead_first, slow_phase, late), (leader, lead_first + lead, leader_phase, 0)):
+        for g in range(g0 + skip, g0 + count):
+            add_sample(case, link, g, begin + model.SLOT_CYCLES * (g - g0) + phase)
+    case.write(model.LINK_ENABLE, (1 << slow) | (1 << leader), at=begin - 100)
+    case.note(begin, name)
+    if lead <= model.FRAME:
+        joined = lead_first + late - (lead_first + late) % model.FRAME + (3 if late else 1) * model.FRAME
+        stop = begin + model.SLOT_CYCLES * (count - 1) + slow_phase
+        case.expect_joined((1 << slow) | (1 << leader),
+                           begin + model.SLOT_CYCLES * (joined - lead_first) + slow_phase + 20, stop)
+    case.cursor = begin + 13 * (count - 40)
+    case.read(model.LINK_STATE)
+    case.read(model.ALIGN_STATUS + leader)
+    # The leader still holds about 256 words when its samples stop
+    case.cursor = begin + 13 * (count + 260) + 200
+    case.write(model.LINK_ENABLE, 0)
 
 
 # cases
@@ -696,40 +726,51 @@ def case_skew():
     case.read(model.LINK_STATE)
     case.write(model.LINK_ENABLE, 0)
 
-    # Start a link leading by 256 with one at lead 0. The trailing link goes
-    # to lag at the start and joins on its next tag 0, which comes 5 cycles
-    # before the leader's 257th word, then 8 cycles after it. At 9 cycles it
-    # comes in the cycle after the read decision and must not join. In the
-    # fourth start the trailing link comes up 100 symbols late and joins from
-    # lag within three of its tag 0s. A link that comes up late and trails by
-    # 300 symbols never joins, although its tag 0 arrives while the read
-    # waits at position 0 of the next frame. In the last start link 3 trails
-    # by 200 symbols and is in wait with the frame before the leader's when
-    # the start is made, so it goes to lag at once and holds the first read
-    # until it joins on its next tag 0.
-    lead_first = 3 * model.FRAME + 200
+    # Start a link leading by exactly 256 symbols with one at lead 0, once in
+    # each phase k of the trailing tag 0, which comes k cycles after the
+    # leader's 257th word. Each link leads in two or three of these starts.
+    for k in range(model.SLOT_CYCLES):
+        leader = k % model.LINKS
+        slow = (leader + 1 + k // model.LINKS) % model.LINKS
+        lead_start(case, "lead 256 at %d" % k, slow, leader, 256, k, 0, 0)
+
+    # Run links 1 and 4 together, then bring link 2 in while they run, so that
+    # it leads the slower link 1 by exactly 256 symbols in phase 12
+    lead_first = LEAD_FIRST
+    begin = case.cursor + 200
+    steady = frame_start(6)
+    running = steady + 120
+    for link, phase in ((1, 12), (4, 5)):
+        for g in range(lead_first, running):
+            add_sample(case, link, g, begin + model.SLOT_CYCLES * (g - lead_first) + phase)
+    for g in range(steady - 4, running + 256):
+        add_sample(case, 2, g, begin + model.SLOT_CYCLES * (g - 256 - lead_first))
+    case.write(model.LINK_ENABLE, 0x12, at=begin - 100)
+    case.note(begin, "lead 256 running")
+    case.write(model.LINK_ENABLE, 0x16, at=begin + model.SLOT_CYCLES * 200)
+    case.note(begin + model.SLOT_CYCLES * 200, "enable 2")
+    case.expect_joined(0x16, begin + model.SLOT_CYCLES * (steady - lead_first) + 12 + 20,
+                       begin + model.SLOT_CYCLES * (running - 1 - lead_first) + 12)
+    case.cursor = begin + model.SLOT_CYCLES * (running - lead_first - 40)
+    case.read(model.LINK_STATE)
+    case.read(model.ALIGN_STATUS + 2)
+    case.cursor = begin + model.SLOT_CYCLES * (running - lead_first + 260) + 200
+    case.write(model.LINK_ENABLE, 0)
+
+    # Start with the trailing tag 0 5 cycles before the leader's 257th word,
+    # then 8 and 9 cycles after it. In the fourth start the trailing link
+    # comes up 100 symbols late and joins from lag within three of its tag
+    # 0s. A link that comes up late and trails by 300 symbols never joins,
+    # although its tag 0 arrives while the read waits at position 0 of the
+    # next frame. In the last start link 3 trails by 200 symbols and is in
+    # wait with the frame before the leader's when the start is made, so it
+    # goes to lag at once and holds the first read until it joins on its
+    # next tag 0.
     for name, slow, leader, lead, slow_phase, leader_phase, late in (
             ("lead 256 start", 0, 4, 256, 0, 5, 0), ("lead 256 after", 2, 3, 256, 8, 0, 0),
             ("lead 256 behind", 1, 0, 256, 9, 0, 0), ("lead 256 late", 5, 4, 256, 7, 0, 100),
             ("lead 300 late", 5, 2, 300, 3, 0, 100), ("lead 200 start", 3, 4, 200, 4, 0, 0)):
-        begin = case.cursor + 200
-        count = 420 if not late else 1000
-        for link, g0, phase, skip in ((slow, lead_first, slow_phase, late), (leader, lead_first + lead, leader_phase, 0)):
-            for g in range(g0 + skip, g0 + count):
-                add_sample(case, link, g, begin + model.SLOT_CYCLES * (g - g0) + phase)
-        case.write(model.LINK_ENABLE, (1 << slow) | (1 << leader), at=begin - 100)
-        case.note(begin, name)
-        if lead <= model.FRAME and slow_phase - leader_phase <= model.FULL_WAIT:
-            joined = lead_first + late - (lead_first + late) % model.FRAME + (3 if late else 1) * model.FRAME
-            stop = begin + model.SLOT_CYCLES * (count - 1) + slow_phase
-            case.expect_joined((1 << slow) | (1 << leader),
-                               begin + model.SLOT_CYCLES * (joined - lead_first) + slow_phase + 20, stop)
-        case.cursor = begin + 13 * (count - 40)
-        case.read(model.LINK_STATE)
-        case.read(model.ALIGN_STATUS + leader)
-        # The leader still holds about 256 words when its samples stop
-        case.cursor = begin + 13 * (count + 260) + 200
-        case.write(model.LINK_ENABLE, 0)
+        lead_start(case, name, slow, leader, lead, slow_phase, leader_phase, late)
 
     # Links 0 and 3 trail link 1 by ten symbols around a frame boundary
     second = case.cursor + 13 * 30
@@ -1245,6 +1286,7 @@ def main():
     model.self_check()
     wanted = sys.argv[1:]
     total = 0
+    misses = 0
     for builder in CASE_BUILDERS:
         name = builder.__name__[len("case_"):]
         if wanted and name not in wanted:
@@ -1254,10 +1296,16 @@ def main():
         case.write_files()
         for line in case.summary:
             say("  %s: %s" % (name, line))
+        for line in case.misses:
+            say("  %s: MISS %s" % (name, line))
+        misses += len(case.misses)
         size = sum(os.path.getsize(os.path.join(CASES, name, f)) for f in os.listdir(os.path.join(CASES, name)))
         total += size
         say("  %s: %d bytes written" % (name, size))
     say("make_cases: %d bytes in total" % total)
+    if misses:
+        say("make_cases: FAIL, %d join windows missed by the model" % misses)
+        sys.exit(1)
 
 
 if __name__ == "__main__":

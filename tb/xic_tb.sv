@@ -9,7 +9,7 @@ module xic_tb;
   localparam int MAX_ACCESSES = 4096;
   localparam int MAX_RESETS = 256;
   localparam int MAX_NOTES = 256;
-  localparam int MAX_JOINS = 16;
+  localparam int MAX_JOINS = 32;
   localparam int MAX_ERRORS = 20;
 
   localparam int FLAG_WRITE = 1;
@@ -142,6 +142,14 @@ module xic_tb;
     random_inputs = info_mem[9];
     judge_cycle = info_mem[10];
     join_count = info_mem[11];
+
+    // Refuse a case that does not fit the tables
+    if (arrival_count > MAX_ARRIVALS || access_count > MAX_ACCESSES || reset_count > MAX_RESETS ||
+        output_count > MAX_OUTPUTS || note_count > MAX_NOTES || join_count > MAX_JOINS) begin
+      $display("BENCH FAIL: case %s does not fit the bench's tables", test);
+      $finish;
+    end
+
     if (arrival_count > 0) $readmemh({"tests/cases/", test, "/arrivals.hex"}, arrival_mem);
     if (access_count > 0) $readmemh({"tests/cases/", test, "/accesses.hex"}, access_mem);
     if (reset_count > 0) $readmemh({"tests/cases/", test, "/resets.hex"}, reset_mem);
@@ -508,8 +516,15 @@ module xic_tb;
   end
 
   // Every link of a join window must be in every aligned output inside it
+  // Fail once for each window, so that one short window does not hide the next.
   int join_groups [MAX_JOINS];
-  initial for (int window = 0; window < MAX_JOINS; window++) join_groups[window] = 0;
+  int join_short [MAX_JOINS];
+  initial begin
+    for (int window = 0; window < MAX_JOINS; window++) begin
+      join_groups[window] = 0;
+      join_short[window] = 0;
+    end
+  end
 
   always @(negedge clk_core) begin
     if (rst_core_n == 1'b1 && dcd_valid != '0) begin
@@ -519,10 +534,11 @@ module xic_tb;
         automatic logic [LINKS-1:0] links = join_mem[window][LINKS-1:0];
         if (cycle >= first && cycle <= last) begin
           join_groups[window] = join_groups[window] + 1;
-          for (int link = 0; link < LINKS; link++) begin
-            if (links[link] && !dcd_valid[link])
-              fail($sformatf("link %0d delivers but is not joined in the aligned output (join window %0d, links %b, dcd valid %b)",
-                             link, window, links, dcd_valid));
+          if ((links & ~dcd_valid) != '0) begin
+            if (join_short[window] == 0)
+              fail($sformatf("links %b deliver but are not joined in the aligned output (join window %0d, links %b, dcd valid %b)",
+                             links & ~dcd_valid, window, links, dcd_valid));
+            join_short[window] = join_short[window] + 1;
           end
         end
       end
@@ -569,8 +585,9 @@ module xic_tb;
         fail($sformatf("link %0d: %0d expected outputs left", link, link_length[link] - link_head[link]));
     end
     for (int window = 0; window < join_count; window++) begin
-      $display("bench: join window %0d, links %b, cycles %0d to %0d: %0d aligned outputs", window,
-               join_mem[window][LINKS-1:0], join_mem[window][95:64], join_mem[window][63:32], join_groups[window]);
+      $display("bench: join window %0d, links %b, cycles %0d to %0d: %0d aligned outputs, %0d short of links",
+               window, join_mem[window][LINKS-1:0], join_mem[window][95:64], join_mem[window][63:32],
+               join_groups[window], join_short[window]);
       if (join_groups[window] == 0) fail($sformatf("join window %0d has no aligned output", window));
     end
     $display("bench: %0d outputs checked, %0d accesses done, %0d resets", checked, accesses_done, resets_done);
