@@ -531,6 +531,34 @@ def lead_start(case, name, slow, leader, lead, slow_phase, leader_phase, late):
     case.write(model.LINK_ENABLE, 0)
 
 
+def lead_running(case, name, slow, other, leader, pause):
+    # Bring the leader in while two links run, leading the slower one by
+    # exactly 256 symbols in phase 12
+    timeline = Timeline(case.cursor + 200, LEAD_FIRST)
+    begin = timeline.origin
+    steady = frame_start(6)
+    running = steady + 120
+    if pause:
+        timeline.pause(timeline.time(frame_start(4) + 20, phase=12) + 1)
+    for link, phase in ((slow, 12), (other, 5)):
+        for g in range(LEAD_FIRST, running):
+            add_sample(case, link, g, timeline.time(g, phase=phase))
+    for g in range(steady - 4, running + 256):
+        add_sample(case, leader, g, timeline.time(g, lead=256))
+    pair = (1 << slow) | (1 << other)
+    case.write(model.LINK_ENABLE, pair, at=begin - 100)
+    case.note(begin, name)
+    enable = timeline.time(LEAD_FIRST + 200)
+    case.write(model.LINK_ENABLE, pair | (1 << leader), at=enable)
+    case.note(enable, "enable %d" % leader)
+    case.expect_joined(pair | (1 << leader), timeline.time(steady, phase=12) + 20, timeline.time(running - 1, phase=12))
+    case.cursor = timeline.time(running - 40)
+    case.read(model.LINK_STATE)
+    case.read(model.ALIGN_STATUS + leader)
+    case.cursor = timeline.time(running + 260) + 200
+    case.write(model.LINK_ENABLE, 0)
+
+
 # cases
 
 def case_workload():
@@ -734,28 +762,13 @@ def case_skew():
         slow = (leader + 1 + k // model.LINKS) % model.LINKS
         lead_start(case, "lead 256 at %d" % k, slow, leader, 256, k, 0, 0)
 
-    # Run links 1 and 4 together, then bring link 2 in while they run, so that
-    # it leads the slower link 1 by exactly 256 symbols in phase 12
-    lead_first = LEAD_FIRST
-    begin = case.cursor + 200
-    steady = frame_start(6)
-    running = steady + 120
-    for link, phase in ((1, 12), (4, 5)):
-        for g in range(lead_first, running):
-            add_sample(case, link, g, begin + model.SLOT_CYCLES * (g - lead_first) + phase)
-    for g in range(steady - 4, running + 256):
-        add_sample(case, 2, g, begin + model.SLOT_CYCLES * (g - 256 - lead_first))
-    case.write(model.LINK_ENABLE, 0x12, at=begin - 100)
-    case.note(begin, "lead 256 running")
-    case.write(model.LINK_ENABLE, 0x16, at=begin + model.SLOT_CYCLES * 200)
-    case.note(begin + model.SLOT_CYCLES * 200, "enable 2")
-    case.expect_joined(0x16, begin + model.SLOT_CYCLES * (steady - lead_first) + 12 + 20,
-                       begin + model.SLOT_CYCLES * (running - 1 - lead_first) + 12)
-    case.cursor = begin + model.SLOT_CYCLES * (running - lead_first - 40)
-    case.read(model.LINK_STATE)
-    case.read(model.ALIGN_STATUS + 2)
-    case.cursor = begin + model.SLOT_CYCLES * (running - lead_first + 260) + 200
-    case.write(model.LINK_ENABLE, 0)
+    # Run two links together, then bring a third in while they run, so that
+    # it leads the slower one by exactly 256 symbols in phase 12. In the
+    # first run the reads still trail the slower link by the word that was
+    # stored before the start. In the second a pause after the start lets
+    # the reads catch up with it before the leader comes in.
+    lead_running(case, "lead 256 running", 1, 4, 2, pause=False)
+    lead_running(case, "lead 256 paused", 3, 5, 2, pause=True)
 
     # Start with the trailing tag 0 5 cycles before the leader's 257th word,
     # then 8 and 9 cycles after it. In the fourth start the trailing link

@@ -10,7 +10,7 @@ WORDS = 10
 SLOT_CYCLES = 13
 LATENCY = 16
 MAX_STORED = 257
-FULL_WAIT = 8
+FULL_WAIT = 12
 START_DELAY = 2
 FRAME = 256
 STEP_SHIFT_RESET = 0x00444444
@@ -235,14 +235,51 @@ class Link:
         self.frame = None
         self.reached = None
         self.joining = None
+        self.tag_zero = None
         self.last = None
+        self.arrived = deque(maxlen=8)
+        self.stored = 0
+        self.taken = 0
+        self.stored_edges = deque(maxlen=8)
+        self.taken_edges = deque(maxlen=8)
         self.marks = [(-1, False)]
         self.tag_errors = 0
         self.overflows = 0
         self.overdue = 0
 
-    def restart(self, t):
+    def clear(self):
         self.buffer.clear()
+        self.stored = 0
+        self.taken = 0
+        self.stored_edges.clear()
+        self.taken_edges.clear()
+        self.tag_zero = None
+
+    def store(self, sample):
+        self.buffer.append(sample)
+        self.stored += 1
+        self.stored_edges.append(sample[0] + 1)
+
+    def take(self, decide):
+        self.taken += 1
+        self.taken_edges.append(decide + 2)
+        return self.buffer.popleft()
+
+    def count_after(self, edge):
+        # A sample counts from the edge after it is presented, and a read's
+        # word from the second edge after its decision
+        stored = self.stored - sum(1 for e in self.stored_edges if e > edge)
+        taken = self.taken - sum(1 for e in self.taken_edges if e > edge)
+        return stored - taken
+
+    def last_before(self, edge):
+        for t in reversed(self.arrived):
+            if t <= edge:
+                return t
+        return None
+
+    def restart(self, t):
+        self.clear()
         self.state = "hunt"
         self.frame = None
         self.reached = None
@@ -333,6 +370,9 @@ class Block:
         self.position = 0
         self.previous_read = None
         self.first_read = 0
+        self.zero_marks = [(-1, False)]
+        self.join_after = -1
+        self.suspects = []
         self.slots = []
         self.pending = []
         self.pending_tap = None
@@ -352,7 +392,8 @@ class Block:
         readable = self.variant.readable
         silent = self.variant.deliver + 1
         for cycle in self.arrivals:
-            for offset in (0, 1, 2, readable, readable + 1, FULL_WAIT, FULL_WAIT + readable, silent, silent + readable):
+            for offset in (0, 1, 2, readable - 1, readable, readable + 1, FULL_WAIT, FULL_WAIT + 2,
+                           FULL_WAIT + readable, silent, silent + readable):
                 self._at(cycle + offset)
         for access in self.accesses:
             if access.start is not None:
@@ -433,6 +474,8 @@ class Block:
         if not self._any_run():
             self._apply_enables(t, at_read=False)
         self._read_logic(t)
+        self._release_lag(t)
+        self._settle(t)
         self._sample_windows(t)
         self.slots = [slot for slot in self.slots if slot.read_cycle + 16 > t]
 
@@ -543,7 +586,7 @@ class Block:
         return bool(link.buffer) and link.buffer[0][0] + self.variant.readable <= t
 
     def _to_lag(self, link, edge):
-        link.buffer.clear()
+        link.clear()
         link.state = "lag"
         link.joining = None
         link.mark(edge, True)
@@ -554,14 +597,86 @@ class Block:
                 if link.state == "run" and (link.joining is None or link.joining <= decide)]
 
     def _joins_from_lag(self, link, t):
-        # The read position gives the frame of the tag 0, provided no read is
-        # decided in the 12 cycles before it. Reads decided in the last three
-        # cycles are not processed yet and undo the join in _read.
-        if link.frame is None or self.position != 0 or (link.frame + 1) % 256 != self.frame:
+        # The read position gives the frame of the tag 0 once the read at
+        # position 255, or the start, was decided before it
+        if link.frame is None or not self._any_run():
             return False
-        if self.previous_read is None:
-            return True
-        return self.previous_read - self.variant.readable <= t - SLOT_CYCLES
+        if self.position != 0 or (link.frame + 1) % 256 != self.frame:
+            return False
+        return self.join_after < t
+
+    def _zero_at(self, edge):
+        for first, value in reversed(self.zero_marks):
+            if first <= edge:
+                return value
+        return False
+
+    def _mark_zero(self, edge, value):
+        self.zero_marks.append((edge, value))
+        if len(self.zero_marks) > 8:
+            del self.zero_marks[:-8]
+
+    def _wait_over(self, edge):
+        for link in self._running(edge):
+            last = link.last_before(edge)
+            if last is not None and last <= edge - FULL_WAIT and link.count_after(edge) >= MAX_STORED:
+                return True
+        return False
+
+    def _release_lag(self, t):
+        # Send the links still in lag to hunt two edges after the wait at position 0 ends
+        edge = t - 2
+        if not self._zero_at(edge) or not self._wait_over(edge):
+            return
+        for index, link in enumerate(self.links):
+            if link.state != "lag" or (link.tag_zero is not None and link.tag_zero < t):
+                continue
+            if link.tag_zero == t:
+                # A tag 0 at this edge opens the link from hunt
+                link.tag_zero = None
+                link.frame = None
+                link.state = "open"
+                link.mark(t + 1, True)
+            else:
+                link.clear()
+                link.frame = None
+                link.state = "hunt"
+                link.mark(t, False)
+            self.log.append((t, "link %d from lag to hunt" % index))
+
+    def _settle(self, t):
+        # Decide tag 0s in lag and full-buffer arrivals once every read
+        # decided before them is known
+        settled = t - self.variant.readable + 1
+        for index, link in enumerate(self.links):
+            if link.state != "lag" or link.tag_zero is None or link.tag_zero > settled:
+                continue
+            arrival = link.tag_zero
+            link.tag_zero = None
+            if self._joins_from_lag(link, arrival):
+                link.state = "run"
+                link.joining = arrival
+                link.mark(arrival, False)
+            else:
+                link.state = "open"
+                link.mark(arrival + 1, True)
+        kept = []
+        for index, arrival in self.suspects:
+            link = self.links[index]
+            if arrival > settled:
+                kept.append((index, arrival))
+                continue
+            if not link.buffer or link.buffer[-1][0] != arrival or link.count_after(arrival) < MAX_STORED:
+                continue
+            if arrival + 1 in link.taken_edges:
+                # The read decided one edge before takes a word, so the sample waits in the input register
+                link.stored_edges[-1] = arrival + 2
+                self.log.append((arrival, "hold link %d" % index))
+                continue
+            link.overflows = min(link.overflows + 1, 0xFF)
+            link.restart(arrival)
+            self.log.append((arrival, "overflow link %d" % index))
+        self.suspects = kept
 
     def _check_wait(self, link, edge):
         if link.frame == self.frame and self.position == 0:
@@ -573,21 +688,21 @@ class Block:
         link = self.links[index]
         if link.state != "off" or self.variant.off_arrivals:
             link.last = t
+            link.arrived.append(t)
         if link.state == "off":
             return
         if link.state in ("hunt", "lag"):
             if tag == 0:
-                link.buffer.append((t, tag, i, q))
-                if link.state == "lag" and self._joins_from_lag(link, t):
-                    link.state = "run"
-                    link.joining = t
-                    link.mark(t + 1, False)
+                link.store((t, tag, i, q))
+                if link.state == "lag":
+                    link.tag_zero = t
+                    self._at(t + self.variant.readable - 1)
                 else:
                     link.state = "open"
                     link.mark(t + 1, True)
             return
         if link.state == "open":
-            link.buffer.append((t, tag, i, q))
+            link.store((t, tag, i, q))
             link.frame = tag
             link.reached = t
             link.state = "wait"
@@ -597,11 +712,17 @@ class Block:
                 self._check_wait(link, t + 1)
             return
         if len(link.buffer) >= MAX_STORED:
+            if link.state in ("run", "wait"):
+                # A read decided up to the edge before can still take a word
+                link.store((t, tag, i, q))
+                self.suspects.append((index, t))
+                self._at(t + self.variant.readable - 1)
+                return
             link.overflows = min(link.overflows + 1, 0xFF)
             link.restart(t)
             self.log.append((t, "overflow link %d" % index))
             return
-        link.buffer.append((t, tag, i, q))
+        link.store((t, tag, i, q))
 
     def _apply_enables(self, t, at_read):
         for index, link in enumerate(self.links):
@@ -613,7 +734,7 @@ class Block:
                 self.captured[index] = [None] * WORDS
                 self.log.append((t, "enable link %d" % index))
             elif not want and link.state != "off":
-                link.buffer.clear()
+                link.clear()
                 link.state = "off"
                 link.frame = None
                 link.reached = None
@@ -652,6 +773,8 @@ class Block:
                 self._to_lag(link, t + 1)
         self.frame = start
         self.position = 0
+        self.join_after = t
+        self._mark_zero(t + 1, True)
         for link in self.links:
             if link.state == "wait" and link not in counted:
                 self._check_wait(link, t + 1)
@@ -668,11 +791,6 @@ class Block:
         # Judge the read at its decision edge
         decide = t - self.variant.readable
         running = self._running(decide)
-        if self.position == 0 and any(link.stored_before(t - FULL_WAIT + 1) >= MAX_STORED for link in running):
-            for link in self.links:
-                if link.state == "lag":
-                    link.state = "hunt"
-                    link.mark(t + 1, False)
         if self.previous_read is not None and t < self.previous_read + SLOT_CYCLES:
             return
         if t < self.first_read:
@@ -698,7 +816,7 @@ class Block:
 
         if not all(self._has_word(link, t) for link in running):
             return
-        if self.position == 0 and not any(link.stored_before(decide - FULL_WAIT + 1) >= MAX_STORED for link in running):
+        if self.position == 0 and not self._wait_over(decide):
             for link in self.links:
                 if link.pending(decide) and self._delivering(link, decide):
                     return
@@ -728,7 +846,7 @@ class Block:
         for index, link in enumerate(self.links):
             if link.state != "run":
                 continue
-            _, tag, i, q = link.buffer.popleft()
+            _, tag, i, q = link.take(decide)
             if tag == expected:
                 joined.append(index)
                 samples[index] = (i, q)
@@ -750,13 +868,17 @@ class Block:
         if self.position == FRAME:
             self.position = 0
             self.frame = (self.frame + 1) % 256
+            self.join_after = decide
+            self._mark_zero(decide + 2, True)
+        elif self.position == 1:
+            self._mark_zero(decide + 2, False)
 
         # Send links left waiting in a passed frame to lag
         for link in self.links:
             if link.state == "wait" and self._any_run():
                 self._check_wait(link, max(link.reached + 1, t))
 
-        for offset in (2, 7, 10, 11, 12, 13, 15, SLOT_CYCLES):
+        for offset in (1, 2, 7, 10, 11, 12, 13, 15, SLOT_CYCLES):
             self._at(t + offset)
 
     # tap memory schedule of one slot
@@ -936,15 +1058,17 @@ def check_frame_boundary():
     if first.position != (3, 0) or sorted(first.joined) != [0, 1]:
         raise AssertionError("first read at %s with links %s" % (first.position, first.joined))
 
-    # Link 1 goes to lag at the start and joins on its tag 0, 4 cycles before the read
+    # Link 1 goes to lag at the start and joins on its tag 0, 3 cycles before the read
     joining = 100 + 13 * (3 * FRAME - (1 * FRAME + 251))
-    if first.read_cycle != joining + 4:
+    if first.read_cycle != joining + 3:
         raise AssertionError("held read at %d, tag 0 of link 1 at %d" % (first.read_cycle, joining))
 
 
 def check_lead_256_start():
-    """A link that trails by exactly 256 symbols joins at the first read, from lag on its tag 0."""
-    for delay, joined in ((-5, [0, 1]), (0, [0, 1]), (FULL_WAIT, [0, 1]), (FULL_WAIT + 1, [1])):
+    """A link that trails by exactly 256 symbols in any phase joins at the first read, from lag on its
+    tag 0, and stays joined without an overflow."""
+    for delay in [-5] + list(range(SLOT_CYCLES + 1)):
+        joined = [0, 1] if delay < SLOT_CYCLES else [1]
         arrivals = []
         first = 3 * FRAME + 200
         for link, lead, phase in ((0, 0, delay), (1, FRAME, 0)):
@@ -961,8 +1085,12 @@ def check_lead_256_start():
             raise AssertionError("delay %d: first read at %s with links %s" % (delay, read.position, read.joined))
         if any(text.startswith("overflow") for _, text in block.log):
             raise AssertionError("delay %d: the leading link overflows" % delay)
-        if joined == [0, 1] and read.read_cycle != min(tag_zero + 1, tag_zero - delay + FULL_WAIT) + 3:
+        if read.read_cycle != min(tag_zero, tag_zero - delay + SLOT_CYCLES - 1) + 3:
             raise AssertionError("delay %d: read at %d, tag 0 of link 0 at %d" % (delay, read.read_cycle, tag_zero))
+        last = max(t for t, link, *_ in arrivals if link == 0)
+        short = [slot.n for slot in block.reads if slot.read_cycle <= last and sorted(slot.joined) != joined]
+        if short:
+            raise AssertionError("delay %d: symbol %d read without link 0" % (delay, short[0]))
 
 
 def check_start_timing():
