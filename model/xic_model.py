@@ -636,6 +636,7 @@ class Block:
                 link.tag_zero = None
                 link.frame = None
                 link.state = "open"
+                link.mark(t, False)
                 link.mark(t + 1, True)
             else:
                 link.clear()
@@ -653,10 +654,11 @@ class Block:
                 continue
             arrival = link.tag_zero
             link.tag_zero = None
+            # A link in lag never holds the read decided at the edge of its tag 0
+            link.mark(arrival, False)
             if self._joins_from_lag(link, arrival):
                 link.state = "run"
                 link.joining = arrival
-                link.mark(arrival, False)
             else:
                 link.state = "open"
                 link.mark(arrival + 1, True)
