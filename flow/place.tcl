@@ -51,6 +51,46 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
+# Move the first register of every SRAM data output beside its pin
+# The macros' data outputs drive at most 64 fF at the slow corner, and a
+# capture register placed with the logic that it feeds can sit hundreds of
+# microns away. Each output's only load is its capture register, which goes
+# to the first row outside the keep-out under the pin, so that the rest of
+# the distance is driven by the register. The legalizer spreads them.
+set dbu [$block getDbUnitsPerMicron]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set moved 0
+foreach master $sram_masters {
+    foreach macro [xic_macros $master] {
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+            set register [[lindex $loads 0] getInst]
+            if {[llength $loads] != 1 || ![[$register getMaster] isSequential]} {
+                error "[$macro getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one register"
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+                set y [expr {[$box yMin] - $halo_dbu - 2 * $row_dbu}]
+            } else {
+                set y [expr {[$box yMax] + $halo_dbu + $row_dbu}]
+            }
+            $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+            incr moved
+        }
+    }
+}
+puts "placed $moved SRAM output registers beside their pins"
+
 # Stitch the scan chains
 # The constraints are read again, because the lockup latch that they name
 # exists only from here on.
@@ -75,6 +115,68 @@ foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $port] getNet] getName] \
         -buffer_name ${port}_buffer
 }
+
+# Buffer the widest nets by location
+# repair_design estimates a net again after every buffer that it adds,
+# which on the scan enable and reset nets (about 8,700 loads each) takes
+# most of an hour. Every signal net over 256 loads gets a tree first: its
+# loads are cut into groups of at most 8 (the kit's fanout limit) along
+# columns of the die, each group gets a buffer at its centre, and the same
+# is repeated on the buffers' inputs until the driver has 8 loads or fewer.
+# repair_design then only sizes the tree.
+proc wide_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    return $loads
+}
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= 257} {
+        continue
+    }
+    set loads [wide_net_loads $net]
+    if {[llength $loads] > 256 && [lsearch -regexp [lmap load $loads {lindex $load 2}] {/(A_)?CLK$}] < 0} {
+        lappend wide_nets [$net getName]
+    }
+}
+set tree_buffers 0
+foreach name $wide_nets {
+    set net [$block findNet $name]
+    set loads [wide_net_loads $net]
+    set first_count [llength $loads]
+    while {[llength $loads] > 8} {
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set columns [expr {max(1, round(sqrt($groups / 4.0)))}]
+        set per_column [expr {([llength $loads] + $columns - 1) / $columns}]
+        set per_column [expr {(($per_column + 7) / 8) * 8}]
+        set loads [lsort -integer -index 0 $loads]
+        for {set column 0} {$column * $per_column < [llength $loads]} {incr column} {
+            set strip [lsort -integer -index 1 [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+            for {set first 0} {$first < [llength $strip]} {incr first 8} {
+                set group [lrange $strip $first [expr {$first + 7}]]
+                set x 0.0
+                set y 0.0
+                foreach load $group {
+                    set x [expr {$x + [lindex $load 0]}]
+                    set y [expr {$y + [lindex $load 1]}]
+                }
+                set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+                insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
+                    -location $location -buffer_name wide_net -net_name wide_net_net
+                incr tree_buffers
+            }
+        }
+        set loads [wide_net_loads $net]
+    }
+    puts "wide net $name: $first_count loads, buffered by location"
+}
+puts "wide nets: [llength $wide_nets] nets, $tree_buffers buffers"
 
 # Repair slew, capacitance and fanout
 # The resizer leaves nets under case analysis alone, so the scan enable and
