@@ -257,19 +257,23 @@ proc xic_detailed_route {stage label} {
     global_connect
     detailed_route {*}$route_arguments
 
-    for {set round 1} {$round <= 3} {incr round} {
-        set antennas [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]
+    # Repair antennas until the routes pass
+    # Sign-off read a Metal2 ratio of 254 on a net that this check passed
+    # after its last repair, so diodes go in with 20% margin, and every
+    # repair is routed and checked again. A net still over after four
+    # rounds is left to sign-off, which reports it.
+    set antennas [check_antennas -report_file $reports/${stage}_antennas_0.rpt]
+    for {set round 1} {$antennas && $round <= 4} {incr round} {
         puts "$label: antenna round $round, $antennas nets over the ratio"
-        if {!$antennas} {
-            break
-        }
         remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 3
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
         filler_placement $filler_cells
         check_placement -verbose
         global_connect
         detailed_route {*}$route_arguments
+        set antennas [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]
     }
+    puts "$label: $antennas nets over the antenna ratio after repair"
 
     set violations 0
     set file [open $drc_report]
@@ -283,4 +287,57 @@ proc xic_detailed_route {stage label} {
     if {![design_is_routed]} {
         error "the design has unrouted nets"
     }
+}
+
+# Report the longest series chain of data buffers
+# A chain is a run of buffers in which each drives exactly one pin, the
+# next buffer's input. Repairs can string such chains on a net that they
+# can't drive, and the run record keeps the longest one left.
+proc xic_buffer_chains {stage} {
+    global flow_build
+    set block [ord::get_db_block]
+    set longest {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clock* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} {
+            continue
+        }
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
+                && [llength [$input getITerms]] == 2} {
+            continue
+        }
+        set chain [list [$inst getName]]
+        set current $inst
+        while 1 {
+            set net [[$current findITerm X] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+                break
+            }
+            set next {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq "" || ![string match sg13g2_buf_* [[$next getMaster] getName]]} {
+                break
+            }
+            lappend chain [$next getName]
+            set current $next
+        }
+        if {[llength $chain] > [llength $longest]} {
+            set longest $chain
+        }
+    }
+    set summary [format "%s: longest series buffer chain %d buffers, %s to %s" $stage [llength $longest] \
+        [lindex $longest 0] [lindex $longest end]]
+    puts $summary
+    set file [open $flow_build/reports/${stage}_buffer_chains.rpt w]
+    puts $file $summary
+    puts $file [join $longest \n]
+    close $file
 }

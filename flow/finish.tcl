@@ -16,6 +16,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 set antennas [check_antennas -report_file $reports/6_final_antennas.rpt]
 puts "finish: $antennas nets over the antenna ratio"
+xic_buffer_chains 6_final
 
 # Write the final database and DEF
 # Both are written before extraction, which drops the router's patches.

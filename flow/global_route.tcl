@@ -101,4 +101,5 @@ xic_write 5_1_grt
 estimate_parasitics -global_routing
 xic_clock_report 5_1_grt
 xic_timing_summary 5_1_grt
+xic_buffer_chains 5_1_grt
 report_design_area
