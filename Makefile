@@ -39,12 +39,19 @@ signoff: views
 	test $$failed -eq 0
 
 # Continuous integration
+# The function checks run beside the flow, which leaves most cores idle
+# in its repair steps, and their log is printed when they end.
 ci:
 	@passed=0; failed=0; \
-	for step in function place early check-floorplan; do \
+	mkdir -p build; \
+	echo "ci: function, log in build/ci_function.log"; \
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	for step in place early check-floorplan; do \
 	    echo "ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
 	done; \
+	if wait $$function_pid; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: function FAILED"; fi; \
+	cat build/ci_function.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

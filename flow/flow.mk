@@ -2,7 +2,11 @@
 
 XIC_FLOW_BUILD ?= build/flow
 XIC_DESIGN_JSON ?= design.json
-XIC_THREADS ?= 8
+
+# Threads of every stage
+# The router and placer give the same result only at the same thread count,
+# so it is fixed. 14 threads leave one of the machine's 15 cores to make.
+XIC_THREADS ?= 14
 OPENROAD ?= openroad
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -16,6 +20,7 @@ xic_synth_odb := $(xic_flow_build)/results/ihp-sg13g2/xic/base/1_synth.odb
 xic_progress = ^(\[ERROR|Error|reading|writing|die|scan|rows|Metal5|unconnected|placed|soft|dmd|dcd|u_|slow|fast|slot|Design area|region|global placement|detailed placement|rebuffer)
 
 # Run a stage when the hash of its inputs differs from the last run
+# Each log line carries the time of day, so that steps can be timed.
 # $(1) stage name, $(2) command, $(3) input files
 define xic_stage
 	@mkdir -p $(xic_flow_build)/logs
@@ -28,7 +33,8 @@ define xic_stage
 	    echo "$(1): running, log in $(xic_flow_build)/logs/$(1).log"; \
 	    start=$$(date +%s); \
 	    set -o pipefail; \
-	    if ! $(2) 2>&1 | tee $(xic_flow_build)/logs/$(1).log | { grep --line-buffered -E '$(xic_progress)' || true; }; then \
+	    if ! $(2) 2>&1 | perl -MPOSIX -ne '$$| = 1; print strftime("%H:%M:%S ", localtime), $$_' | tee $(xic_flow_build)/logs/$(1).log \
+	        | { sed -u 's/^[0-9:]* //' | grep --line-buffered -E '$(xic_progress)' || true; }; then \
 	        echo "$(1): FAILED"; exit 1; \
 	    fi; \
 	    if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(xic_flow_build)/logs/$(1).log; then \
