@@ -297,3 +297,11 @@ Findings during implementation
      - the placement stage's band report
      - from the next placement; the third full pass was placed before the
        pattern matched the registers' names
+
+Final drop
+----------
+
+The final drop changes the recursion in cycles 6 and 7, the LMS and the
+register map, so it gets the same review as the plan, against the
+requirements and the specification (Final drop). Its findings are kept here
+in the same table form as above.

@@ -269,3 +269,60 @@ Meeting requests
    * - tap access in the first cycle after a core reset ends
      - carried out normally. The tap memory content is undefined until it is
        written.
+
+Final revision
+--------------
+
+The final revision has the ports, the handshake and the registers of the
+base, and puts the two reserved register groups to use. The erasure rules
+behind them are in the Mokpo-XIC specification (Final drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0xD0 + l
+     - ERASE_THRESHOLD
+     - RW
+     - 0x000000FF
+     - bits 7:0 hold the threshold of link l in sample LSB. A first-iteration
+       decision of link l whose L1 error is greater is erased.
+   * - 0xD8 + l
+     - ERASE_COUNT
+     - RW
+     - 0
+     - bits 23:0 count the erasures of link l, saturating at 0xFFFFFF. A
+       write of any value clears the count.
+
+In both groups l runs from 0 to 5, and addresses 0xD6, 0xD7, 0xDE and 0xDF
+stay unused. As in the base, unused bits read as zero and ignore writes, and
+a read has no side effect, so reading a count never clears it.
+
+The core makes each register access at one clk_core edge of the transfer,
+its access edge. A read returns the value that the register held before that
+edge, and a write takes effect at it. The edge at which an erasure is
+counted is given in the specification (Final drop, Timing in the slot).
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - ERASE_THRESHOLD write during traffic
+     - a write whose access edge is before the address edge of a symbol's
+       aligned read applies to that symbol. A write at that edge or later
+       first applies to the next symbol read. A read after the write returns
+       the new value, even while a symbol in progress still uses the old one.
+   * - ERASE_COUNT read and an erasure counted at its access edge
+     - the read returns the count without that erasure, which is still
+       counted. Erasures counted at earlier edges of the transfer are in the
+       value read.
+   * - ERASE_COUNT clear and an erasure counted at its access edge
+     - the clear wins, and that erasure is not counted. An erasure at any
+       later edge counts from zero.
+   * - erasure while the count is at 0xFFFFFF
+     - the count stays at 0xFFFFFF until it is cleared or the core is reset.

@@ -714,9 +714,171 @@ revision is estimated at about 31,000 cells and the final drop at about
 Final drop
 ----------
 
-The final drop adds reliability-gated remodulation. A first-iteration
-decision whose slicer error, as an L1 distance, exceeds a per-link threshold
-is remodulated as zero and excluded from tap adaptation, and each link counts
-its erasures. The thresholds and erasure counters have reserved addresses in
-the base revision. The drop closes inside the base outline, pins, macro
-placement and power grid.
+The final revision adds reliability-gated remodulation to the base. Each
+iteration 1 decision d1_l(n) of a joined link l is given an L1 slicer error,
+and when that error exceeds the threshold of link l the decision is erased.
+The other five lanes then remodulate it as zero in iteration 2, it takes no
+part in tap adaptation, and the erasure count of link l goes up by one. The
+ports, the symbol slot, the tap memory schedule, the throughput of 13 cycles
+per symbol and the latency of 16 cycles are those of the base. The threshold
+and count registers (ERASE_THRESHOLD and ERASE_COUNT) are described under
+Final revision in the Mokpo-XIC interface. The drop closes inside the base
+outline, pins, macro placement and power grid.
+
+L1 slicer error
+~~~~~~~~~~~~~~~
+
+The error is formed per axis from the value that the iteration 1 slicer
+reads, T = c1 + 1024 at the sample LSB, and from the index x that the slicer
+gives. The axis error e = T - 128x - 64 is c1 minus the level of x, and its
+magnitude is limited to m = min(\|e\|, 127), 7 bits unsigned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - x
+     - m
+   * - -64 and below
+     - 0
+     - 127
+   * - -63 to -1
+     - 0
+     - 64 - T, from 65 to 127
+   * - 0 to 2047
+     - T[10:7]
+     - T[5:0] when T[6] is 1, and 64 - T[5:0] when T[6] is 0
+   * - 2048 to 2111
+     - 15
+     - T - 1984, from 64 to 127
+   * - 2112 and above
+     - 15
+     - 127
+
+The slicer decides from T[10:7] and the range of T, and the L1 error adds
+T[6:0], the bits below the slicer's step. In the middle row e is
+T[6:0] - 64, so m is at most 64 there. The L1 error is L1 = mI + mQ, 8 bits
+unsigned, from 0 to 254. While T is in the middle row on both axes, L1 is at
+most 128, reached at the corners of a decision region, so a threshold of 128
+or more erases only decisions at the outer levels.
+
+Erasure
+~~~~~~~
+
+The decision d1_l(n) is erased when link l is joined for symbol n and its L1
+error is greater than the threshold of link l. An L1 error equal to the
+threshold counts as reliable. A link that is not joined is masked as in the
+base and is never counted as erased.
+
+Symbol n is compared with the threshold copied at its aligned read (see
+Timing in the slot). The outcome of a threshold write during traffic is
+given in the Mokpo-XIC interface (Final revision).
+
+Each erasure adds one to the count of link l, once per symbol, however many
+lanes use the decision. Decisions are erased and counted whether or not
+adaptation is enabled.
+
+Iteration 2
+~~~~~~~~~~~
+
+An erased decision is remodulated as zero, exactly like the decision of a
+masked link. On each of the other five lanes v, the product h(v,s,0) x D1 of
+the slot s that holds link l is zero in iteration 2 of symbol n. A2 is formed
+with D1 = 0 in that slot in either of the forms given in Remodulation and the
+cancelled sample, and the c2, d and E of lane v follow from it.
+
+Nothing else changes. Iteration 1 of symbol n still uses d0_l(n), and the
+k = 1 to 3 products of symbols n+1 to n+3 use the final decision d_l(n) as in
+the base, because only the first-iteration decision is erased.
+
+Lane l does not remodulate its own decisions, so c_l(n) and d_l(n) are formed
+as in the base. They go to the decoder of link l with dcd<l>_valid high, and
+d_l(n) crosses to the other lanes' history as usual. No port marks an erased
+symbol.
+
+LMS adaptation
+~~~~~~~~~~~~~~
+
+An erased symbol is kept out of tap adaptation in two ways:
+
+* Lane l makes no LMS update from symbol n, like a lane whose link is not
+  joined.
+* Every other lane v takes D = 0 for d_l(n) in its updates. This concerns
+  the tap h(v,s,k) of the slot s that holds link l in the update from symbol
+  n+k, for k = 0 to 3, when that tap is in the word of symbol n+k. P and dH
+  of that tap are then zero, and the tap keeps its value. The other tap of
+  the word is updated as in the base.
+
+The erasure of symbol n thus stays in the LMS history for the updates from
+symbols n to n+3, while the remodulation history holds d_l(n) unchanged. The
+update offsets, the write schedule and the cancellation of an update by a
+register-port tap write are those of the base.
+
+Timing in the slot
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step of lane l
+   * - -3
+     - load a copy of the link's threshold at the address edge of the aligned
+       read
+   * - 6
+     - slice the iteration 1 sum into d1 as in the base, and form the L1
+       error from the same sum register into an 8-bit register
+   * - 7
+     - compare the L1 error with the threshold copy. An erasure clears the
+       joined bit of d1 on its way out of the crossbar register and is held
+       in an erase flag.
+   * - 8
+     - update the count of link l at the end of the cycle
+   * - 12
+     - flag no LMS update of lane l for an erased symbol
+
+The other lanes capture d1 at the end of cycle 7 as in the base, so an erased
+decision arrives as a masked one and their iteration 2 logic is unchanged.
+The threshold copy keeps the register block, which can sit across the die,
+out of cycle 7. With MACS = 3 the L1 error, the compare and the count fall in
+cycles 5, 6 and 7, and the LMS flag in cycle 10.
+
+The base keeps at least 1.5 ns of slack on cycles 6 and 7 (see Timing
+budgets), and the drop uses that reserve. In the final revision both cycles
+must meet the same budget with zero or more slack. No stage is added, so the
+recursion stays at 13 cycles and the latency at 16. At the slow corner a gate
+of the kit's library takes about 0.1 ns (NAND2) to 0.25 ns (XOR2) at the
+loads inside a lane, so the reserve holds six to fifteen gate levels.
+
+* In cycle 6 the L1 error runs beside the slice from the same sum register.
+  Each magnitude is T[5:0], its complement or all ones, with bit 6 and a
+  carry of one set by the range of T. The L1 error therefore needs no adder
+  per axis, only one 8-bit add with two carry inputs, and makes the cycle
+  about six gate levels longer than the slice alone.
+* In cycle 7 only the joined bit of d1 passes through the drop, an 8-bit
+  compare of two registers of the lane and one gate, about five levels ahead
+  of the crossbar wire. The eight index bits go to the wire straight from the
+  register as in the base.
+
+Resets
+~~~~~~
+
+rst_core_n sets every threshold to 255 and every count to zero, like every
+other clk_core register, so after a core reset the drop is inert until you
+write the thresholds again. rst_cfg_n alone changes neither, because both are
+clk_core registers. A threshold write or count clear that a core reset meets
+before its acknowledge is repeated once the core is ready (see Register port
+handshake). A repeated clear finds the count at zero, because no link is
+enabled before LINK_ENABLE is written again. The minimum reset lengths are
+those of the base.
+
+Reset thresholds
+~~~~~~~~~~~~~~~~
+
+The reset value of every threshold, 255, is inert because the L1 error is at
+most 254 and so is never greater. With all six thresholds at 255 no decision
+is erased, and the remodulation, the LMS updates, the tap memories and every
+decoder output are those of the base bit for bit. Every test case of the base
+is therefore also a case of the final revision. Reads of ERASE_THRESHOLD are
+the only difference at the ports, since they return zero in the base. A
+threshold of 254 erases nothing either.
