@@ -302,6 +302,158 @@ Final drop
 ----------
 
 The final drop changes the recursion in cycles 6 and 7, the LMS and the
-register map, so it gets the same review as the plan, against the
-requirements and the specification (Final drop). Its findings are kept here
-in the same table form as above.
+register map, so its specification (Final drop in the specification, Final
+revision in the interface) gets the same review as the plan. The review was
+made by a reviewer who had no part in the drop and was given only the
+requirements and that specification. The drop's RTL, its testbench cases and
+a trial netlist are not written yet, so every covering run below that is new
+is marked as not yet run.
+
+These cases were worked through and hold:
+
+* cycle 7 of the reviewed 8-bit compare, about 1.0 to 1.2 ns with OCV ahead
+  of the crossbar wire, which F1 re-derives for the wider compare
+* a threshold write in mid-symbol, apart from the edges of F5 and F6
+* a count read at saturation, and a count read that meets an increment
+* a core reset during an erasure
+* the tap updates of an erased link, in which each tap uses one d_l(n-k) and
+  nothing is counted twice
+* thresholds at their reset value, apart from F8
+* the widths and saturation of the reviewed L1 error and of the counts,
+  which F10 re-derives for the L1 error
+* the address decode of the threshold and count registers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - After the slicer's range decode, cycle 6 added a magnitude select, a
+       bit-0 full adder for the second carry and an 8-bit add, seven gate
+       levels or 1.52 to 1.78 ns with 5% OCV at 6 to 10 fF, more than the
+       1.5 ns reserve.
+     - serious
+     - No carry crosses the full width in cycle 6. It selects the magnitude
+       bits, reduces them with a threshold operand in one row of full adders
+       and registers the carries of 4-bit groups (1.04 to 1.29 ns with OCV).
+       Cycle 7 resolves the carry and selects the joined bit (0.80 to 1.04 ns).
+       The carries go into free carry bits, and the constants into three
+       threshold operands formed from the copy (specification, Final drop,
+       Timing in the slot).
+     - setup at the slow corner with 5% OCV on a trial drop netlist in the
+       base placement, slack of zero or more at the d1 slice registers, the
+       cycle 6 compare registers and every lane's d1 registers. A unit
+       simulation of the erase decision against the plain rule, with T of
+       each axis across every region boundary and at both ends of its
+       range, and thresholds 0 to 300, 155,775, 155,776 and the reset value.
+     - not yet run
+   * - F2
+     - A gate delay of 0.1 ns (NAND2) needs loads of 4 fF or less. At 6 to
+       10 fF the kit's slow library gives 0.12 to 0.30 ns, so the reserve
+       holds five to twelve gate levels, not six to fifteen.
+     - minor
+     - Figures corrected.
+     - none (text)
+     - closed
+   * - F3
+     - The 1.5 ns reserve of the base on cycles 6 and 7 was stated without
+       a check.
+     - minor
+     - The specification (Timing budgets) names the existing check, which
+       measures the worst setup slack of both cycles on the routed base at
+       the slow corner and fails below the reserve. No new check is needed.
+     - slot cycle check (make check-slot-cycles), run by make signoff
+     - passes on the base, figures as in B3
+   * - F4
+     - The slot table sent the joined mask only with d0 in cycle -1. A lane
+       that masks D1 with that mask remodulates an erased d1 unchanged.
+     - minor
+     - Cycle 7 of the slot table carries d1(n) with its joined bit, and
+       every lane zeroes D1 from that bit, which the erasure clears.
+     - bench run of the final revision with link 3 erased (threshold 0,
+       samples on a region corner), c2 and d of lanes 0 to 2, 4 and 5
+       against the model
+     - not yet run
+   * - F5
+     - The access edge of a threshold or count access was tied to no port
+       event, so a symbol whose address edge fell inside the transfer, or a
+       count read or clear near an erasure, had no outcome defined at the
+       ports.
+     - minor
+     - The access edge is the fourth or fifth clk_core edge after the
+       clk_cfg edge that takes the request. An outcome is fixed when both
+       candidate edges lie on one side of the other edge, and free
+       otherwise (interface, Final revision).
+     - bench run that steps a threshold write in clk_core steps across the
+       address edge (16 edges before the decoder output), and a count read
+       and a count clear across the count edge (4 edges before it), with
+       either value accepted only inside the window
+     - not yet run
+   * - F6
+     - The threshold copy of cycle -3 acts at the edge that begins its
+       cycle, every other step at the edge that ends it, and the text did
+       not say so.
+     - note
+     - The Symbol slot section states once that the address edge begins
+       cycle -3.
+     - bench run that probes the access edge and places a threshold write
+       one edge before and at the address edge
+     - not yet run
+   * - F7
+     - rst_cfg_n asserted before the request level has passed the core's
+       synchronizer drops the access, which the text said the core
+       completes. A threshold write or count clear can be lost.
+     - minor
+     - The handshake and the meeting table say that such an access is made
+       or dropped, and that a register written across a clk_cfg reset is
+       read back.
+     - bench run with rst_cfg_n asserted for 80 ns in each clk_core cycle of
+       an ERASE_COUNT clear and of an ERASE_THRESHOLD write, each followed by
+       a read back
+     - not yet run
+   * - F8
+     - "Every test case of the base is also a case of the final revision"
+       fails at 0xD0 to 0xD5. A base read there expects zero and gets the
+       threshold, and a base write there is ignored in the base but here can
+       set a threshold of 0, which erases nearly every d1.
+     - minor
+     - Only base tests that do not access 0xD0 to 0xD5 carry over.
+     - base regression on the final netlist with thresholds at reset,
+       decoder outputs and every other register read bit for bit, and a
+       check of the ERASE_THRESHOLD reset value
+     - not yet run
+   * - F9
+     - The erase flag of symbol n is replaced in cycle 7 of symbol n+1, but
+       the updates from symbols n+1 to n+3 still need it.
+     - note
+     - The LMS unit keeps the erase flags of every link for the last four
+       symbols beside its decision history.
+     - tap update run with erasures on one link, tap reads of every lane at
+       symbol n+5 against the model
+     - not yet run
+   * - F10
+     - The magnitude of each axis error was limited to 127, against the
+       plain L1 rule of the requirements. With a threshold of 130, T_I of
+       2300 and T_Q on a level, the L1 error is 316 and the decision was
+       kept as if it were 127.
+     - note
+     - The limit is removed. The L1 error and the threshold are 18 bits,
+       the reset value 0x3FFFF lies above the largest L1 error of 155,776,
+       and the compare of F1 fits both cycles at that width.
+     - the unit simulation of F1, with this case included
+     - not yet run
+   * - F11
+     - The threshold reset value was stated three times, the largest L1
+       error twice and the 1.5 ns reserve twice.
+     - note
+     - Each is stated once: the reset value in the interface register
+       table, the largest L1 error under L1 slicer error and the reserve
+       under Timing budgets.
+     - none (text)
+     - closed

@@ -264,7 +264,9 @@ Meeting requests
      - cfg_ack and cfg_rdata hold until cfg_req falls. The request is not
        repeated.
    * - clk_cfg reset during an access
-     - cfg_ack falls at once. The core completes the access. No new request
+     - cfg_ack falls at once. The access is made if the core has already
+       copied the request and dropped otherwise, which the ports do not show
+       (see Register port handshake in the specification). No new request
        is taken until the core has withdrawn its acknowledge.
    * - tap access in the first cycle after a core reset ends
      - carried out normally. The tap memory content is undefined until it is
@@ -288,9 +290,10 @@ behind them are in the Mokpo-XIC specification (Final drop).
    * - 0xD0 + l
      - ERASE_THRESHOLD
      - RW
-     - 0x000000FF
-     - bits 7:0 hold the threshold of link l in sample LSB. A first-iteration
-       decision of link l whose L1 error is greater is erased.
+     - 0x0003FFFF
+     - bits 17:0 hold the threshold of link l in sample LSB. A
+       first-iteration decision of link l whose L1 error is greater is
+       erased.
    * - 0xD8 + l
      - ERASE_COUNT
      - RW
@@ -302,10 +305,21 @@ In both groups l runs from 0 to 5, and addresses 0xD6, 0xD7, 0xDE and 0xDF
 stay unused. As in the base, unused bits read as zero and ignore writes, and
 a read has no side effect, so reading a count never clears it.
 
-The core makes each register access at one clk_core edge of the transfer,
-its access edge. A read returns the value that the register held before that
-edge, and a write takes effect at it. The edge at which an erasure is
-counted is given in the specification (Final drop, Timing in the slot).
+The core makes each access to these registers at one clk_core edge of the
+transfer, its access edge. A read returns the value that the register held
+before that edge, and a write takes effect at it. Outside a reset, the access
+edge is the fourth or the fifth rising edge of clk_core after the clk_cfg edge
+that takes the request, which is the first rising edge of clk_cfg with
+cfg_req high and cfg_ack low. Which of the two it is depends on when the
+request level resolves in the clk_core synchronizer. Where an outcome below
+depends on the order of the access edge and another clk_core edge, it is
+fixed only when both candidate edges lie on the same side of that edge, and
+either outcome is correct otherwise.
+
+The edges that an access can meet are the address edge of the aligned read
+of a symbol, which comes 16 edges before its decoder output, and the edge
+at which an erasure is counted, 4 edges before the decoder output of its
+symbol (see Final drop, Timing in the slot, in the specification).
 
 .. list-table::
    :header-rows: 1
@@ -313,10 +327,10 @@ counted is given in the specification (Final drop, Timing in the slot).
    * - requests that meet
      - outcome
    * - ERASE_THRESHOLD write during traffic
-     - a write whose access edge is before the address edge of a symbol's
-       aligned read applies to that symbol. A write at that edge or later
-       first applies to the next symbol read. A read after the write returns
-       the new value, even while a symbol in progress still uses the old one.
+     - a write whose access edge is before the address edge of a symbol
+       applies to that symbol. A write at that edge or later first applies
+       to the next symbol read. A read after the write returns the new
+       value, even while a symbol in progress still uses the old one.
    * - ERASE_COUNT read and an erasure counted at its access edge
      - the read returns the count without that erasure, which is still
        counted. Erasures counted at earlier edges of the transfer are in the

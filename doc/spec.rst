@@ -206,7 +206,9 @@ Symbol slot
 -----------
 
 A symbol slot is 13 cycles of clk_core. Cycle 0 is the cycle in which the final
-decision d(n-1) crosses the crossbar. Every step ends in a register.
+decision d(n-1) crosses the crossbar. Every step ends in a register. The
+address edge of the aligned read is the clock edge that begins cycle -3, and
+every other step takes effect at the edge that ends its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +242,7 @@ decision d(n-1) crosses the crossbar. Every step ends in a register.
      -
    * - 7
      -
-     - d1(n) to all lanes
+     - d1(n) and its joined bit to all lanes
    * - 8 to 10
      - five k = 0 taps with d1
      -
@@ -285,7 +287,7 @@ With MACS = 3 the slot is 11 cycles:
    * - 5
      - combine and slice, giving d1(n)
    * - 6
-     - d1(n) to all lanes
+     - d1(n) and its joined bit to all lanes
    * - 7 and 8
      - five k = 0 taps with d1
    * - 9
@@ -546,10 +548,14 @@ acknowledged is repeated and one that has is never repeated. A register read
 has no side effect, so a repeated read is harmless, and a repeated write
 writes the same value into a core that has just been reset.
 
-A clk_cfg reset during an access does not disturb the core, which finishes
-the access with its own copy of address and data and then sees the request
-withdrawn. After a clk_cfg reset the clk_cfg side takes no new request until
-it sees the core's acknowledge level low.
+A clk_cfg reset during an access does not disturb an access that the core
+has already copied. The core finishes it with its own copy of address and
+data and then sees the request withdrawn. If the request level falls before
+the core has copied the request, the core never takes it and the access is
+dropped. The ports do not show which of the two happened, so you must read
+back a register that was written across a clk_cfg reset. After a clk_cfg
+reset the clk_cfg side takes no new request until it sees the core's
+acknowledge level low.
 
 Clocks
 ------
@@ -630,7 +636,11 @@ A crossbar cycle carries only wire and buffers over at most 3.8 mm (3.24 mm
 across and a channel down), about 1.8 ns. The iteration 1 slice cycle (6)
 and the d1 crossbar cycle (7) keep at least 1.5 ns of slack against the
 budget in the base revision, because the final drop adds its reliability
-gate there.
+gate there. The routed base is held to this reserve by a check that make
+signoff runs. At the slow corner and on the sign-off parasitics, it measures
+the worst setup slack from the iteration 1 sum registers to the d1 decision
+registers and from those to every lane's d1 capture registers, and fails
+when either is below the reserve.
 
 The SRAMs need 0.85 to 0.91 ns of hold at their inputs at the slow corner and
 0.34 to 0.41 ns at the fast corner, so each driven SRAM input net takes about
@@ -728,39 +738,38 @@ outline, pins, macro placement and power grid.
 L1 slicer error
 ~~~~~~~~~~~~~~~
 
-The error is formed per axis from the value that the iteration 1 slicer
+The L1 error of d1_l(n) is \|eI\| + \|eQ\|, where e is c1 minus the level of
+the decision on each axis. It is the plain L1 distance, and no part of it is
+limited. On each axis e follows from the value that the iteration 1 slicer
 reads, T = c1 + 1024 at the sample LSB, and from the index x that the slicer
-gives. The axis error e = T - 128x - 64 is c1 minus the level of x, and its
-magnitude is limited to m = min(\|e\|, 127), 7 bits unsigned:
+gives, as e = T - 128x - 64:
 
 .. list-table::
    :header-rows: 1
 
    * - T
      - x
-     - m
-   * - -64 and below
+     - \|e\|
+   * - below 0
      - 0
-     - 127
-   * - -63 to -1
-     - 0
-     - 64 - T, from 65 to 127
+     - 64 - T
    * - 0 to 2047
      - T[10:7]
      - T[5:0] when T[6] is 1, and 64 - T[5:0] when T[6] is 0
-   * - 2048 to 2111
+   * - 2048 and above
      - 15
-     - T - 1984, from 64 to 127
-   * - 2112 and above
-     - 15
-     - 127
+     - T - 1984
 
-The slicer decides from T[10:7] and the range of T, and the L1 error adds
-T[6:0], the bits below the slicer's step. In the middle row e is
-T[6:0] - 64, so m is at most 64 there. The L1 error is L1 = mI + mQ, 8 bits
-unsigned, from 0 to 254. While T is in the middle row on both axes, L1 is at
-most 128, reached at the corners of a decision region, so a threshold of 128
-or more erases only decisions at the outer levels.
+With all 20 taps at full scale and every level at 15, the interference is at
+most 76,800 LSB per axis after the shift. c1 therefore lies within -78,848 to
+78,847 and T within -77,824 to 79,871, so each axis error is at most 77,888
+and the L1 error at most 155,776, which fits 18 bits unsigned. The threshold
+is 18 bits wide as well, so every threshold value is compared with the whole
+distance.
+
+While T is between 0 and 2047 on both axes, the L1 error is at most 128,
+reached at the corners of a decision region. A threshold of 128 or more
+therefore erases only decisions at an outer level.
 
 Erasure
 ~~~~~~~
@@ -781,11 +790,16 @@ adaptation is enabled.
 Iteration 2
 ~~~~~~~~~~~
 
-An erased decision is remodulated as zero, exactly like the decision of a
-masked link. On each of the other five lanes v, the product h(v,s,0) x D1 of
-the slot s that holds link l is zero in iteration 2 of symbol n. A2 is formed
+An erased decision is remodulated as zero, like the decision of a masked
+link. On each of the other five lanes v, the product h(v,s,0) x D1 of the
+slot s that holds link l is zero in iteration 2 of symbol n. A2 is formed
 with D1 = 0 in that slot in either of the forms given in Remodulation and the
 cancelled sample, and the c2, d and E of lane v follow from it.
+
+Every lane zeroes D1 of a slot from the joined bit that crosses with d1 in
+cycle 7 (see Symbol slot), not from the mask sent with d0 in cycle -1. The
+erasure clears that bit, so an erased decision arrives as a masked one and
+the iteration 2 logic of the receiving lanes is that of the base.
 
 Nothing else changes. Iteration 1 of symbol n still uses d0_l(n), and the
 k = 1 to 3 products of symbols n+1 to n+3 use the final decision d_l(n) as in
@@ -809,10 +823,14 @@ An erased symbol is kept out of tap adaptation in two ways:
   of that tap are then zero, and the tap keeps its value. The other tap of
   the word is updated as in the base.
 
-The erasure of symbol n thus stays in the LMS history for the updates from
-symbols n to n+3, while the remodulation history holds d_l(n) unchanged. The
-update offsets, the write schedule and the cancellation of an update by a
-register-port tap write are those of the base.
+The erase flag of a lane is set in cycle 7 and replaced in cycle 7 of the
+next symbol, so it cannot serve the later updates. The flag of symbol n
+therefore goes to the LMS unit with d(n), and the unit keeps the erase flags
+of every link for the last four symbols beside its history of final
+decisions. The update from symbol n reads the flags of symbols n-3 to n. The
+remodulation history holds d_l(n) unchanged. The update offsets, the write
+schedule and the cancellation of an update by a register-port tap write are
+those of the base.
 
 Timing in the slot
 ~~~~~~~~~~~~~~~~~~
@@ -823,62 +841,107 @@ Timing in the slot
    * - cycle
      - step of lane l
    * - -3
-     - load a copy of the link's threshold at the address edge of the aligned
-       read
+     - load a copy of the threshold of link l at the address edge
    * - 6
-     - slice the iteration 1 sum into d1 as in the base, and form the L1
-       error from the same sum register into an 8-bit register
+     - slice the iteration 1 sum into d1 as in the base, and from the same
+       sum register reduce the compare of the L1 error with the threshold
+       copy to registered group carries
    * - 7
-     - compare the L1 error with the threshold copy. An erasure clears the
-       joined bit of d1 on its way out of the crossbar register and is held
-       in an erase flag.
+     - complete the compare. An erasure clears the joined bit of d1 on its
+       way to the crossbar and sets the erase flag.
    * - 8
-     - update the count of link l at the end of the cycle
+     - add the erase flag to the count of link l
    * - 12
-     - flag no LMS update of lane l for an erased symbol
+     - pass the erase flag to the LMS unit with d(n), and make no LMS update
+       of lane l for an erased symbol
 
-The other lanes capture d1 at the end of cycle 7 as in the base, so an erased
-decision arrives as a masked one and their iteration 2 logic is unchanged.
 The threshold copy keeps the register block, which can sit across the die,
-out of cycle 7. With MACS = 3 the L1 error, the compare and the count fall in
-cycles 5, 6 and 7, and the LMS flag in cycle 10.
+out of cycles 6 and 7. With MACS = 3 the steps of cycles 6, 7, 8 and 12 fall
+in cycles 5, 6, 7 and 10.
 
-The base keeps at least 1.5 ns of slack on cycles 6 and 7 (see Timing
-budgets), and the drop uses that reserve. In the final revision both cycles
-must meet the same budget with zero or more slack. No stage is added, so the
-recursion stays at 13 cycles and the latency at 16. At the slow corner a gate
-of the kit's library takes about 0.1 ns (NAND2) to 0.25 ns (XOR2) at the
-loads inside a lane, so the reserve holds six to fifteen gate levels.
+No carry crosses the full width in cycle 6. Per axis, \|e\| is written as
+U + c + 64, less 2048 when T is 2048 or above, where the 20-bit vector U and
+the bit c come from T without an adder:
 
-* In cycle 6 the L1 error runs beside the slice from the same sum register.
-  Each magnitude is T[5:0], its complement or all ones, with bit 6 and a
-  carry of one set by the range of T. The L1 error therefore needs no adder
-  per axis, only one 8-bit add with two carry inputs, and makes the cycle
-  about six gate levels longer than the slice alone.
-* In cycle 7 only the joined bit of d1 passes through the drop, an 8-bit
-  compare of two registers of the lane and one gate, about five levels ahead
-  of the crossbar wire. The eight index bits go to the wire straight from the
-  register as in the base.
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - U
+     - c
+   * - below 0
+     - ~T in bits 16:0, zero above
+     - 1
+   * - 0 to 2047, T[6] = 1
+     - T[5:0] in bits 5:0, ones above
+     - 0
+   * - 0 to 2047, T[6] = 0
+     - ~T[5:0] in bits 5:0, ones above
+     - 1
+   * - 2048 and above
+     - T in bits 16:0, zero above
+     - 0
+
+The decision is erased when UI + UQ + W + cI + cQ, taken as a 20-bit two's
+complement number, is not negative, with W = 127 - thr - 2048h, where thr is
+the threshold copy and h counts the axes with T of 2048 or above. The sum fits
+20 bits for any 18-bit T and threshold, so it never wraps. The lane forms W
+for h = 0, 1 and 2 from its threshold copy. Those adders start from the copy,
+not from the sum register, so they take no part in the reserve.
+
+In cycle 6 the range decode of T, which the slicer already makes, selects U
+on each axis and W. One row of full adders reduces UI, UQ and W to a sum and
+a carry vector, cI enters the free low bit of the carry vector and cQ
+becomes the carry input. The generate and propagate signals of five 4-bit
+groups over bits 0 to 18 (the carry input counted in the lowest group) are
+registered. So are the two values that the outgoing joined bit takes for a
+carry of 0 and of 1 into bit 19. Cycle 7 combines the five groups into that
+carry, and the carry selects the outgoing joined bit.
+
+The base keeps its reserve on cycles 6 and 7 (see Timing budgets), and the
+drop spends part of it. At the slow corner a gate of the kit's library
+takes 0.12 ns (NAND2) to 0.30 ns (MUX2 select) at the 6 to 10 fF of the
+loads inside a lane, so the reserve holds five to twelve gate levels.
+
+* In cycle 6 the U select (MUX2 select, 0.28 to 0.30 ns), the full adders
+  (two XOR levels, 0.40 to 0.48 ns), the bit generate and propagate (one
+  level, 0.12 to 0.18 ns) and two levels of group carries (0.35 to 0.43 ns)
+  take the place of the slicer's last gate (0.16 ns). The compare is thus
+  0.99 to 1.23 ns longer than the slice, and 1.04 to 1.29 ns with 5% OCV.
+  The W select runs beside the U select and enters the full adders on their
+  late input, so it adds nothing.
+* In cycle 7 three levels of group carries (0.48 to 0.69 ns) and the select
+  of the joined bit (0.28 to 0.30 ns) come ahead of the crossbar wire,
+  0.80 to 1.04 ns with 5% OCV. The eight index bits go to the wire straight
+  from the register as in the base.
+
+Both cycles keep at least 0.2 ns of the reserve on these figures. No stage is
+added, so the recursion stays at 13 cycles and the latency at 16. In the
+final revision cycles 6 and 7 must meet the budget with zero or more slack.
 
 Resets
 ~~~~~~
 
-rst_core_n sets every threshold to 255 and every count to zero, like every
-other clk_core register, so after a core reset the drop is inert until you
-write the thresholds again. rst_cfg_n alone changes neither, because both are
-clk_core registers. A threshold write or count clear that a core reset meets
-before its acknowledge is repeated once the core is ready (see Register port
-handshake). A repeated clear finds the count at zero, because no link is
-enabled before LINK_ENABLE is written again. The minimum reset lengths are
-those of the base.
+rst_core_n sets every threshold and every count to its reset value (see
+Final revision in the Mokpo-XIC interface), like every other clk_core
+register, so after a core reset the drop is inert until you write the
+thresholds again. rst_cfg_n alone changes neither, because both are clk_core
+registers.
+
+A threshold write or count clear that a core reset meets before its
+acknowledge is repeated once the core is ready, and one that a clk_cfg reset
+meets is made or dropped (see Register port handshake). A repeated clear
+finds the count at zero, because no link is enabled before LINK_ENABLE is
+written again. The minimum reset lengths are those of the base.
 
 Reset thresholds
 ~~~~~~~~~~~~~~~~
 
-The reset value of every threshold, 255, is inert because the L1 error is at
-most 254 and so is never greater. With all six thresholds at 255 no decision
-is erased, and the remodulation, the LMS updates, the tap memories and every
-decoder output are those of the base bit for bit. Every test case of the base
-is therefore also a case of the final revision. Reads of ERASE_THRESHOLD are
-the only difference at the ports, since they return zero in the base. A
-threshold of 254 erases nothing either.
+The reset value of every threshold is above the largest L1 error (see L1
+slicer error), so no decision is erased. The remodulation, the LMS updates,
+the tap memories and every decoder output are then those of the base bit for
+bit, and so is every register read other than a read of ERASE_THRESHOLD, which
+returns zero in the base. A base test that does not access 0xD0 to 0xD5 is
+therefore also a test of the final revision. A base test that writes there
+sets a threshold in the final revision, and one that reads there gets the
+threshold, so such a test needs a final version of its own.
