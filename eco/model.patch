@@ -1,5 +1,5 @@
 diff --git a/model/xic_model.py b/model/xic_model.py
-index 4625144..9688dac 100644
+index 4625144..04937b6 100644
 --- a/model/xic_model.py
 +++ b/model/xic_model.py
 @@ -22,6 +22,13 @@ LINK_STATE = 0xC3
@@ -208,7 +208,7 @@ index 4625144..9688dac 100644
                  "tag": slot.tags[lane], "sym": (r["d"][0] << 4) | r["d"][1],
                  "i": saturate(r["c2"][0], 12), "q": saturate(r["c2"][1], 12),
                  "d0": r["d0"], "d1": r["d1"], "d": r["d"], "position": slot.position,
-+                "l1": r["l1"], "erased": r["erased"], "threshold": slot.thresholds[lane],
++                "c1": r["c1"], "l1": r["l1"], "erased": r["erased"], "threshold": slot.thresholds[lane],
              })
          word = n % WORDS
          for lane in lanes:
