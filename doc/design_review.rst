@@ -384,7 +384,9 @@ These cases were worked through and hold:
      - bench run of the final revision with link 3 erased (threshold 0,
        samples on a region corner), c2 and d of lanes 0 to 2, 4 and 5
        against the model
-     - not yet run
+     - passes on the RTL: lanes 0 to 2, 4 and 5 bit for bit while link 3 is
+       erased over 40 symbols (run test=erase of eco-bench 7246af7 with eco-rtl
+       d9acf14)
    * - F5
      - The access edge of a threshold or count access was tied to no port
        event, so a symbol whose address edge fell inside the transfer, or a
@@ -399,7 +401,10 @@ These cases were worked through and hold:
        address edge (16 edges before the decoder output), and a count read
        and a count clear across the count edge (4 edges before it), with
        either value accepted only inside the window
-     - not yet run
+     - passes on the RTL: threshold writes from 9 edges before to 3 after the
+       address edge, count reads from 3 before to 2 after and count clears from
+       4 before to 2 after the counting edge (run test=erase of eco-bench
+       7246af7 with eco-rtl d9acf14)
    * - F6
      - The threshold copy of cycle -3 acts at the edge that begins its
        cycle, every other step at the edge that ends it, and the text did
@@ -409,7 +414,10 @@ These cases were worked through and hold:
        cycle -3.
      - bench run that probes the access edge and places a threshold write
        one edge before and at the address edge
-     - not yet run
+     - passes on the RTL: a write one edge before the address edge applies to
+       the symbol and one at it does not, and inside each window the RTL
+       answers as from the fourth edge (run test=erase of eco-bench 7246af7
+       with eco-rtl d9acf14)
    * - F7
      - rst_cfg_n asserted before the request level has passed the core's
        synchronizer drops the access, which the text said the core
@@ -421,7 +429,9 @@ These cases were worked through and hold:
      - bench run with rst_cfg_n asserted for 80 ns in each clk_core cycle of
        an ERASE_COUNT clear and of an ERASE_THRESHOLD write, each followed by
        a read back
-     - not yet run
+     - passes on the RTL: 32 resets from 0 to 31 core cycles after cfg_req for
+       each of the two accesses (run test=erase of eco-bench 7246af7 with
+       eco-rtl d9acf14)
    * - F8
      - "Every test case of the base is also a case of the final revision"
        fails at 0xD0 to 0xD5. A base read there expects zero and gets the
@@ -432,7 +442,11 @@ These cases were worked through and hold:
      - base regression on the final netlist with thresholds at reset,
        decoder outputs and every other register read bit for bit, and a
        check of the ERASE_THRESHOLD reset value
-     - not yet run
+     - on the RTL, the ten base runs that do not access 0xD0 to 0xD5 pass on
+       their base cases except test=skew, which fails as in the base (R3), and
+       test=regport of the final revision reads 0x0003FFFF at reset (final
+       bench of eco-bench 7246af7 with eco-rtl d9acf14); not yet run on a
+       netlist
    * - F9
      - The erase flag of symbol n is replaced in cycle 7 of symbol n+1, but
        the updates from symbols n+1 to n+3 still need it.
@@ -441,7 +455,9 @@ These cases were worked through and hold:
        symbols beside its decision history.
      - tap update run with erasures on one link, tap reads of every lane at
        symbol n+5 against the model
-     - not yet run
+     - passes on the RTL: 48 tap reads of every lane bit for bit after a burst
+       of 16 erasures and a single one (run test=erase of eco-bench 7246af7
+       with eco-rtl d9acf14)
    * - F10
      - The magnitude of each axis error was limited to 127, against the
        plain L1 rule of the requirements. With a threshold of 130, T_I of
@@ -452,7 +468,8 @@ These cases were worked through and hold:
        the reset value 0x3FFFF lies above the largest L1 error of 155,776,
        and the compare of F1 fits both cycles at that width.
      - the unit simulation of F1, with this case included
-     - not yet run
+     - passes in the model's self-check, which holds the compare of F1 to the
+       plain rule (3,545,856 compares)
    * - F11
      - The threshold reset value was stated three times, the largest L1
        error twice and the 1.5 ns reserve twice.
