@@ -55,7 +55,7 @@ and is repeated by `scripts/outline.tcl`.
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (second pass, sign-off's SPEF), 4.340 and 3.613 ns (third pass, flow SPEF) | second and third full pass, `make check-slot-cycles` |
 | placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), then on scaled estimates -0.223 ns (d84a7d7) and -0.357 ns (current RTL), no register outside its band | band placement, lead 256 placement, third full pass, CI placement |
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
-| synthesized logic cells | at most 93,000 (1.5 x 62,000) | 77,592 cells after buffer removal | sign-off size check |
+| synthesized logic cells | about 31,000 (estimate) | 77,592 cells after buffer removal, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check on the second full pass |
 | global-route overflow | 0 | 0 | second full pass |
 | routing DRC, antennas | 0 | 0 router markers and sign-off routing passes; 1 net over the antenna ratio (net2052, 254 against 200) | third full pass, sign-off |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
