@@ -501,6 +501,72 @@ finds itself behind the read once it learns its frame goes to lag and joins
 at the next frame. A link that stays silent holds the read only until it is
 overdue, so the other links continue.
 
+Late join. A link that is enabled while others run and leads them learns its
+frame from its own samples, stays in wait and joins in the read at position 0
+of its frame. The read does not wait for it, so the lead that it can have
+depends on how late the reads come. Let A be the edge at which the slowest link in run
+presents sample n, and let the read of n be decided at A + x, where x is the
+read lag. A link leads by c cycles when it presents sample n+256 at edge
+A + 3328 - c, so a lead of L symbols whose sample n+L comes k cycles before A
+is c = 13L + k. A link in run keeps its samples while its sample n+257 comes
+at least 1 cycle after the read of n is decided, that is up to c = 3340 - x,
+which with x = 0 gives the 13 phases of a lead of 256 above.
+
+Take n at position 0 of frame f, so that the new link's sample n+256 is its
+tag 0 of frame f+1, presented at edge T = A + 3328 - c. The read of n is
+decided at d = A + x, and the new link stores every sample from T on until
+the read at (f+1, 0) takes its first word. There are three cases:
+
+* T is at d or later. The link is in hunt at d and does not hold the read.
+  It joins at (f+1, 0) with c <= 3328 - x, which the rule for a link in run
+  absorbs.
+* T is 1 to 14 cycles before d. The link is in open at d, or presented its
+  frame-number sample at d-1, so it holds the read until d = T + 15.
+* T is 15 or more cycles before d. The link is in wait at d.
+
+In the last two cases every later read is decided at least 15 cycles after
+the new link's sample n'+256, where n' is the symbol read. Its 258th sample
+comes at T + 3341, while it stores 257 samples, and the read at (f+1, 0) is
+decided at T + 3343 at the earliest. The link overflows before it joins,
+restarts and overflows in the same way from its next tag 0, every 512
+symbols, while the lead lasts. A leading link that is enabled while others
+run therefore joins exactly when c <= 3328 - x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reads
+     - x
+     - largest lead that joins
+   * - decided at the slowest link's sample
+     - 0
+     - 3328 cycles, 256 symbols in phase 0
+   * - after a start on frame-number samples
+     - 17
+     - 3311 cycles, 254 symbols and 9 cycles
+   * - after a hold by a link in open
+     - 15, from that link
+     - 3313 cycles from that link, 254 symbols and 11 cycles
+
+A start that waits for the frame-number sample of the last link, presented
+at edge t, decides the read at position 0 at t+4 at the earliest, 17 cycles
+(one word and 4 cycles) after that link's tag 0. A read held by a link in
+open is decided at the earliest 2 cycles after that link's frame-number
+sample, 15 cycles after its tag 0. A new link that holds the read at
+position 0 itself therefore never joins while its lead lasts.
+
+The lag never falls while every link presents one sample every 13 cycles.
+Each alignment SRAM takes one read per slot, so the read of n+1 is decided at
+least 13 cycles after the read of n, and the slowest link presents sample n+1
+exactly 13 cycles after sample n. No schedule of reads can bring x down. It
+falls only when the slowest link leaves a gap of more than 13 cycles, or
+leaves the read. With 256 buffer words and the two-word input queue, a link
+that is enabled while others run is absorbed only up to a lead of 3328 - x
+cycles. A lead of exactly 256 symbols is absorbed in all 13 phases at the
+start and on a rejoin from lag, where the read at position 0 waits for the
+trailing link, but a link enabled while others run is absorbed at that lead
+only in phase 0 and only while x = 0.
+
 Link enable and disable
 -----------------------
 
