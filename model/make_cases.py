@@ -138,9 +138,10 @@ class Case:
             i, q = self.channel.sample(link, g)
             self.arrivals.append((t, link, i & 0xFFF, q & 0xFFF, symbol_tag(g), g))
 
-    def expect_joined(self, links, first, last):
-        # Every aligned output from cycle first to last must hold all of these links
-        self.joins.append((links, first, last))
+    def expect_joined(self, links, first, last, out=0):
+        # Every aligned output from cycle first to last must hold all of these
+        # links and none of the links in out
+        self.joins.append((links, out, first, last))
 
     # register port
 
@@ -326,12 +327,13 @@ class Case:
     def _check_joins(self, block):
         # Keep a window that the model misses in the case, so that the bench
         # judges the RTL against it too, and report it as a miss
-        for window, (links, first, last) in enumerate(self.joins):
+        for window, (links, out, first, last) in enumerate(self.joins):
             groups = {}
             for record in block.outputs:
                 if record["epoch"] == 0 and first <= record["time"] + 1 <= last:
                     groups.setdefault(record["time"], set()).add(record["link"])
             wanted = {link for link in range(model.LINKS) if (links >> link) & 1}
+            barred = {link for link in range(model.LINKS) if (out >> link) & 1}
             if not groups:
                 raise ValueError("%s: no output from cycle %d to %d" % (self.name, first, last))
             short = [time for time, joined in sorted(groups.items()) if not wanted <= joined]
@@ -340,6 +342,12 @@ class Case:
                 self.misses.append("join window %d (links %s): the model leaves out links %s in %d of %d "
                                    "outputs, first at cycle %d" % (window, sorted(wanted), left, len(short),
                                                                     len(groups), short[0] + 1))
+            extra = [time for time, joined in sorted(groups.items()) if barred & joined]
+            if extra:
+                inside = sorted(barred & groups[extra[0]])
+                self.misses.append("join window %d (links %s out): the model joins links %s in %d of %d "
+                                   "outputs, first at cycle %d" % (window, sorted(barred), inside, len(extra),
+                                                                    len(groups), extra[0] + 1))
 
     def _checks(self, results):
         for entry in self.accesses:
@@ -450,7 +458,7 @@ class Case:
             notes.append(word)
         emit("notes.hex", 160, notes)
 
-        joins = [(first << 64) | (last << 32) | links for links, first, last in self.joins]
+        joins = [(first << 64) | (last << 32) | (out << 8) | links for links, out, first, last in self.joins]
         emit("joins.hex", 96, joins)
 
         figure = self.figure or (0, 0)
@@ -531,9 +539,9 @@ def lead_start(case, name, slow, leader, lead, slow_phase, leader_phase, late):
     case.write(model.LINK_ENABLE, 0)
 
 
-def lead_running(case, name, slow, other, leader, pause):
-    # Bring the leader in while two links run, leading the slower one by
-    # exactly 256 symbols in phase 12
+def lead_running(case, name, slow, other, leader, pause, lead=256, ahead=12, joins=False):
+    # Bring the leader in while two links run, so that its sample n + lead
+    # comes ahead cycles before sample n of the slower link
     timeline = Timeline(case.cursor + 200, LEAD_FIRST)
     begin = timeline.origin
     steady = frame_start(6)
@@ -543,15 +551,28 @@ def lead_running(case, name, slow, other, leader, pause):
     for link, phase in ((slow, 12), (other, 5)):
         for g in range(LEAD_FIRST, running):
             add_sample(case, link, g, timeline.time(g, phase=phase))
-    for g in range(steady - 4, running + 256):
-        add_sample(case, leader, g, timeline.time(g, lead=256))
+    for g in range(steady - 4, running + lead):
+        add_sample(case, leader, g, timeline.time(g, lead=lead, phase=12 - ahead))
     pair = (1 << slow) | (1 << other)
     case.write(model.LINK_ENABLE, pair, at=begin - 100)
     case.note(begin, name)
     enable = timeline.time(LEAD_FIRST + 200)
     case.write(model.LINK_ENABLE, pair | (1 << leader), at=enable)
     case.note(enable, "enable %d" % leader)
-    case.expect_joined(pair | (1 << leader), timeline.time(steady, phase=12) + 20, timeline.time(running - 1, phase=12))
+
+    # Without the pause the reads trail the slower link by one word and 4
+    # cycles, so the join comes that much later
+    lag = 0 if pause else model.SLOT_CYCLES + 4
+    first = timeline.time(steady, phase=12) + 20 + lag
+    last = timeline.time(running - 1, phase=12)
+    if joins:
+        case.expect_joined(pair | (1 << leader), first, last)
+    else:
+        case.expect_joined(pair, first, last, out=1 << leader)
+
+    # Read the overflow count before and after the leader's 258th sample
+    case.cursor = timeline.time(steady - 30)
+    case.read(model.ALIGN_STATUS + leader)
     case.cursor = timeline.time(running - 40)
     case.read(model.LINK_STATE)
     case.read(model.ALIGN_STATUS + leader)
@@ -766,7 +787,8 @@ def case_skew():
     # it leads the slower one by exactly 256 symbols in phase 12. In the
     # first run the reads still trail the slower link by the word that was
     # stored before the start. In the second a pause after the start lets
-    # the reads catch up with it before the leader comes in.
+    # the reads catch up with it, and the leader's own open state then holds
+    # the read at position 0. Both leaders overflow and stay out.
     lead_running(case, "lead 256 running", 1, 4, 2, pause=False)
     lead_running(case, "lead 256 paused", 3, 5, 2, pause=True)
 
@@ -784,6 +806,14 @@ def case_skew():
             ("lead 256 behind", 1, 0, 256, 9, 0, 0), ("lead 256 late", 5, 4, 256, 7, 0, 100),
             ("lead 300 late", 5, 2, 300, 3, 0, 100), ("lead 200 start", 3, 4, 200, 4, 0, 0)):
         lead_start(case, name, slow, leader, lead, slow_phase, leader_phase, late)
+
+    # Bring a leader in at the largest lead that joins with the reads 17
+    # cycles behind the slower link, then 1 cycle beyond it, where the
+    # leader's open state holds the read at position 0 and it overflows,
+    # and last at the largest lead with the reads level with the slower link
+    lead_running(case, "lead 254 running", 0, 3, 5, pause=False, lead=254, ahead=9, joins=True)
+    lead_running(case, "lead 254 beyond", 4, 1, 0, pause=False, lead=254, ahead=10)
+    lead_running(case, "lead 256 level", 2, 0, 4, pause=True, lead=256, ahead=0, joins=True)
 
     # Links 0 and 3 trail link 1 by ten symbols around a frame boundary
     second = case.cursor + 13 * 30

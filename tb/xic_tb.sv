@@ -4,7 +4,7 @@
 module xic_tb;
 
   localparam int LINKS = 6;
-  localparam int MAX_ARRIVALS = 32768;
+  localparam int MAX_ARRIVALS = 65536;
   localparam int MAX_OUTPUTS = 32768;
   localparam int MAX_ACCESSES = 4096;
   localparam int MAX_RESETS = 256;
@@ -515,14 +515,17 @@ module xic_tb;
     end
   end
 
-  // Every link of a join window must be in every aligned output inside it
+  // Every link of a join window must be in every aligned output inside it,
+  // and no link that the window keeps out
   // Fail once for each window, so that one short window does not hide the next.
   int join_groups [MAX_JOINS];
   int join_short [MAX_JOINS];
+  int join_extra [MAX_JOINS];
   initial begin
     for (int window = 0; window < MAX_JOINS; window++) begin
       join_groups[window] = 0;
       join_short[window] = 0;
+      join_extra[window] = 0;
     end
   end
 
@@ -532,6 +535,7 @@ module xic_tb;
         automatic int first = int'(join_mem[window][95:64]);
         automatic int last = int'(join_mem[window][63:32]);
         automatic logic [LINKS-1:0] links = join_mem[window][LINKS-1:0];
+        automatic logic [LINKS-1:0] out = join_mem[window][8 +: LINKS];
         if (cycle >= first && cycle <= last) begin
           join_groups[window] = join_groups[window] + 1;
           if ((links & ~dcd_valid) != '0) begin
@@ -539,6 +543,12 @@ module xic_tb;
               fail($sformatf("links %b deliver but are not joined in the aligned output (join window %0d, links %b, dcd valid %b)",
                              links & ~dcd_valid, window, links, dcd_valid));
             join_short[window] = join_short[window] + 1;
+          end
+          if ((out & dcd_valid) != '0) begin
+            if (join_extra[window] == 0)
+              fail($sformatf("links %b are joined in the aligned output but must stay out (join window %0d, out %b, dcd valid %b)",
+                             out & dcd_valid, window, out, dcd_valid));
+            join_extra[window] = join_extra[window] + 1;
           end
         end
       end
@@ -585,9 +595,9 @@ module xic_tb;
         fail($sformatf("link %0d: %0d expected outputs left", link, link_length[link] - link_head[link]));
     end
     for (int window = 0; window < join_count; window++) begin
-      $display("bench: join window %0d, links %b, cycles %0d to %0d: %0d aligned outputs, %0d short of links",
-               window, join_mem[window][LINKS-1:0], join_mem[window][95:64], join_mem[window][63:32],
-               join_groups[window], join_short[window]);
+      $display("bench: join window %0d, links %b, out %b, cycles %0d to %0d: %0d aligned outputs, %0d short of links, %0d with a link out",
+               window, join_mem[window][LINKS-1:0], join_mem[window][8 +: LINKS], join_mem[window][95:64],
+               join_mem[window][63:32], join_groups[window], join_short[window], join_extra[window]);
       if (join_groups[window] == 0) fail($sformatf("join window %0d has no aligned output", window));
     end
     $display("bench: %0d outputs checked, %0d accesses done, %0d resets", checked, accesses_done, resets_done);
