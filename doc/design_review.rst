@@ -244,7 +244,10 @@ Findings during the specification
        first fix a trailing tag 0 that came 9 to 12 cycles after the
        leader's 257th sample still stayed out while the lead stayed at 256,
        and a running lead of 256 with the trailing sample 12 cycles behind
-       overflowed.
+       overflowed. A link enabled while two others run, 256 symbols ahead
+       of the slower one in phase 12, overflows and stays out, both with
+       the reads 17 cycles behind that link after the start and with them
+       level after a pause.
      - serious
      - A link in lag whose frame is one before the read frame joins the
        read at position 0 on its tag 0 alone, and the tag check at position
@@ -258,12 +261,34 @@ Findings during the specification
        absorbs a running lead of 256 in every phase. A link in its first
        cycle in wait also holds the read at position 0, and the start on
        257 words in wait stays for a link that starts delivering late.
-     - test=skew with a lead of 256 in all 13 phases of the trailing tag 0
-       after the leader's 257th sample, at the start and on a late join,
-       and a running lead that moves from 256 symbols plus 12 cycles to 257
-     - not yet run; the bench on commit e2aaec8 runs the earlier cases,
-       whose test=skew expects the phase-9 start to stay out, and fails
-       there
+       The late join has no fix within 256 words and the two-word queue.
+       With the read of n decided x cycles after the slowest link's sample
+       n, a link enabled while others run must present its tag 0 of frame
+       f+1 no earlier than the decision of the read at (f, 0). If it comes
+       1 to 14 cycles earlier, its open state holds that read until 15
+       cycles after the tag 0. Earlier still, the link is in wait. Either
+       way every later read comes at least 15 cycles after its sample
+       n+256, 3 cycles more than the input register can wait, so its 258th
+       sample overflows at least 2 cycles before the read at (f+1, 0) is
+       decided. Reads are at least 13 cycles apart and every link delivers
+       every 13 cycles, so x never falls. The largest lead that joins is
+       3328 - x cycles (specification, Alignment, late join): 256 symbols
+       in phase 0 with x = 0, and 254 symbols and 9 cycles after a start
+       on frame-number samples (x = 17).
+     - test=skew: join windows 1 to 13 (a lead of 256 at the start in each
+       of the 13 phases of the trailing tag 0, the running retry after
+       each), windows 14, 15 and 22 (a link enabled while two run, kept out
+       at 256 symbols in phase 12 with x = 17 and x = 0, and at 254 symbols
+       and 10 cycles with x = 17), windows 21 and 23 (joined at 254 symbols
+       and 9 cycles with x = 17, and at 256 symbols in phase 0 with x = 0),
+       outputs bit-exact against the model and the leader's overflow count
+       read around its 258th sample; test=overflow (lead 257)
+     - open for the late join, which stays below the requirement's 256
+       symbols except in phase 0 with x = 0; the start passes in all 13
+       phases and every window as specified (signoff run signoff/xic.toml
+       -j 4 --only lock,design,bench,coverage,mutants on f12dfa1: bench 11
+       of 11, coverage 98.5% of lines and 97.9% of branches, mutants 29 of
+       30 and 19 of 20)
 
 Findings during implementation
 ------------------------------
