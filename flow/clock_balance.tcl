@@ -34,9 +34,10 @@ proc register_names {pins} {
 
 
 # Collect the delay points of the tree
-# The register roots, the clock gates and the SRAM clock pins are delay
-# points. A gate whose sinks lie on both sides of the spine is delayed at
-# its channel root instead.
+# The register roots and the clock gates are delay points. A gate whose
+# sinks lie on both sides of the spine is delayed at its channel root
+# instead. The SRAMs hang on their own leaf buffers and follow the
+# registers around them, so they are not delay points.
 proc clock_points {register_roots split_gates split_roots} {
     set points {}
     foreach root $register_roots {
@@ -55,38 +56,18 @@ proc clock_points {register_roots split_gates split_roots} {
         set output [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == output"]
         lappend points [list $root registers [register_names [clock_leaves [get_nets -of_objects $output]]]]
     }
-    foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
-        set pin [get_pins -of_objects $sram -filter "lib_pin_name == A_CLK"]
-        set drivers {}
-        foreach start [get_fanin -to [get_pins -of_objects $sram -filter "direction == input"] -startpoints_only -flat] {
-            if {[get_full_name $start] ne [get_full_name $pin]} {
-                lappend drivers [get_full_name $start]
-            }
-        }
-        lappend points [list $pin sram [list [get_full_name $pin]] $drivers]
-    }
     return $points
 }
 
-# Return the mean slow-corner latency of each point, the latest register
-# branch and, for an SRAM, its earliest driving register
+# Return the mean slow-corner latency of each point and the latest one
 proc branch_latencies {points} {
     set latencies [dict get [xic_sink_latencies clk_core] slow]
     set target 0.0
     set means {}
-    set earliest {}
     foreach point $points {
-        lassign $point pin kind names drivers
-        set first 1e9
-        foreach name $drivers {
-            if {[dict exists $latencies $name]} {
-                set first [expr {min($first, [dict get $latencies $name])}]
-            }
-        }
-        lappend earliest $first
         set sum 0.0
         set count 0
-        foreach name $names {
+        foreach name [lindex $point 2] {
             if {[dict exists $latencies $name]} {
                 set sum [expr {$sum + [dict get $latencies $name]}]
                 incr count
@@ -94,11 +75,9 @@ proc branch_latencies {points} {
         }
         set mean [expr {$sum / max($count, 1)}]
         lappend means $mean
-        if {$kind eq "registers"} {
-            set target [expr {max($target, $mean)}]
-        }
+        set target [expr {max($target, $mean)}]
     }
-    return [list $target $means $earliest]
+    return [list $target $means]
 }
 
 # Add stages ahead of a point
@@ -114,36 +93,26 @@ proc add_stages {pin count} {
 
 
 # Balance the points
-# Each point is held to the latest register branch at the slow corner, and
-# each SRAM 0.15 ns ahead of its drivers, because their input hold needs
-# it. An SRAM's clock wire scales less with corner than the buffered
-# register subtrees, and a lead of 0.10 ns fell to -0.017 ns at the fast
-# corner in the second full pass. The first round adds one buffer to each early point to measure a
-# stage there, the second closes most of the gap and later rounds the rest.
-# A measured stage is held between 0.08 and 0.2 ns, because a stage that
-# also sharpens a slow edge can read near zero. The update script
-# legalizes the new buffers and estimates their wires again, and the
-# prepare script runs before each change.
+# Each point is held to the latest branch at the slow corner. The first
+# round adds one buffer to each early point to measure a stage there, the
+# second closes most of the gap and later rounds the rest. A measured stage
+# is held between 0.08 and 0.2 ns, because a stage that also sharpens a slow
+# edge can read near zero. The update script legalizes the new buffers and
+# estimates their wires again, and the prepare script runs before each
+# change.
 proc balance_clock_points {points rounds prepare update} {
-    set sram_lead 0.15
     set delay_cells 0
     set stage_delays [lrepeat [llength $points] 0.10]
     set damping 0.7
-    lassign [branch_latencies $points] target means earliest
+    lassign [branch_latencies $points] target means
     for {set round 1} {$round <= $rounds} {incr round} {
         uplevel #0 $prepare
         set added {}
-        foreach point $points mean $means first $earliest stage_delay $stage_delays {
-            lassign $point pin kind
-            if {$kind eq "sram"} {
-                set gap [expr {min($target, $first) - $sram_lead - $mean}]
-                set count [expr {$round < 3 ? 0 : max(0, int(floor($gap / $stage_delay)))}]
-            } else {
-                set gap [expr {$target - $mean}]
-                set count [expr {$round == 1 ? ($gap > $stage_delay / 2.0) : max(0, int(floor($damping * $gap / $stage_delay + 0.3)))}]
-            }
+        foreach point $points mean $means stage_delay $stage_delays {
+            set gap [expr {$target - $mean}]
+            set count [expr {$round == 1 ? ($gap > $stage_delay / 2.0) : max(0, int(floor($damping * $gap / $stage_delay + 0.3)))}]
             if {$count > 0} {
-                add_stages $pin $count
+                add_stages [lindex $point 0] $count
                 incr delay_cells $count
             }
             lappend added $count
@@ -152,7 +121,7 @@ proc balance_clock_points {points rounds prepare update} {
         set damping [expr {$round >= 2 ? 1.0 : 0.7}]
         uplevel #0 $update
         set previous $means
-        lassign [branch_latencies $points] target means earliest
+        lassign [branch_latencies $points] target means
         puts [format "clock balance round %d: latest branch %.3f ns, %d delay buffers added" $round $target $inserted]
         if {!$inserted && $round >= 3} {
             break
@@ -169,28 +138,4 @@ proc balance_clock_points {points rounds prepare update} {
         set stage_delays $measured
     }
     puts "clock balance: $delay_cells delay buffers"
-
-    # Take a stage back from an SRAM that ended behind its drivers
-    uplevel #0 $prepare
-    set removed 0
-    foreach point $points mean $means first $earliest {
-        lassign $point pin kind
-        if {$kind ne "sram" || $mean <= $first} {
-            continue
-        }
-        set clock_pin [sta::sta_to_db_pin $pin]
-        set stage_net [$clock_pin getNet]
-        set driver [[$stage_net getFirstOutput] getInst]
-        if {![string match clock_delay* [$driver getName]] || [llength [$stage_net getITerms]] != 2} {
-            continue
-        }
-        set input_net [[$driver findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $input_net
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $stage_net
-        incr removed
-    }
-    uplevel #0 $update
-    puts "clock balance: $removed delay buffers taken back from SRAMs"
 }

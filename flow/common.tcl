@@ -28,6 +28,13 @@ set macro_halo 10.08
 # Signal layers
 set signal_layers Metal2-Metal5
 
+# Clock layers
+# Every clock net that drives only buffers and gates is routed on Metal4
+# (vertical) and Metal5 (horizontal), where the wire has a quarter of the
+# resistance of Metal2. Nets into register and SRAM clock pins stay on the
+# signal layers.
+set clock_layers Metal4-Metal5
+
 # Placement
 set place_density 0.60
 
@@ -54,6 +61,10 @@ set rc_scales {
 }
 
 # Scale the platform's layer and wire values for each corner
+# The clock estimate takes Metal5 for horizontal and Metal4 for vertical
+# wire, as the clock layers above, in place of the platform's clock value,
+# which is Metal2's. The upper clock nets also carry a double-width rule,
+# so the estimate reads their resistance high.
 proc xic_scale_rc {} {
     global platform_dir rc_scales
     set file [open $platform_dir/setRC.tcl]
@@ -64,16 +75,22 @@ proc xic_scale_rc {} {
         foreach line $lines {
             if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
                 set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * [dict get $scale layer_c]}] -corner $corner
+                set layer_r($layer) $r
+                set layer_c($layer) $c
                 incr scaled
             } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
                 set_wire_rc -signal -resistance [expr {$r * [dict get $scale signal_r]}] \
                     -capacitance [expr {$c * [dict get $scale signal_c]}] -corner $corner
                 incr scaled
-            } elseif {[regexp {^set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
-                set_wire_rc -clock -resistance $r -capacitance [expr {$c * [dict get $scale clock_c]}] -corner $corner
-                incr scaled
             }
         }
+        if {![info exists layer_r(Metal4)] || ![info exists layer_r(Metal5)]} {
+            error "setRC.tcl gives no values for Metal4 and Metal5"
+        }
+        set clock_c [dict get $scale clock_c]
+        set_wire_rc -clock -h_resistance $layer_r(Metal5) -h_capacitance [expr {$layer_c(Metal5) * $clock_c}] \
+            -v_resistance $layer_r(Metal4) -v_capacitance [expr {$layer_c(Metal4) * $clock_c}] -corner $corner
+        incr scaled
     }
     if {$scaled != 2 * 7} {
         error "setRC.tcl gave $scaled layer and wire values for two corners, not 14"
@@ -240,6 +257,82 @@ proc xic_clock_report {stage} {
     }
     close $file
     puts "clk_core SRAMs clocked after a driving register: $late_srams"
+}
+
+# Find the input pins of a clock tree from its port, through buffers,
+# inverters and clock gates
+proc xic_clock_tree_pins {port} {
+    set pins {}
+    set pending [list [[ord::get_db_block] findNet $port]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lappend pins $iterm
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Print and save the worst slew at the pins of each clock tree, by corner,
+# over every tree pin and over the register, latch and SRAM clock pins
+proc xic_clock_slews {stage {limit 0.150}} {
+    global flow_build
+    set report $flow_build/reports/${stage}_clock_slew.rpt
+    set file [open $report w]
+    foreach clock {clk_core clk_cfg} {
+        set pins [xic_clock_tree_pins $clock]
+        foreach corner {slow fast} {
+            set scene [list [sta::find_scene $corner]]
+            foreach kind {tree sink} {
+                set worst($kind) 0.0
+                set worst_pin($kind) ""
+                set over($kind) 0
+                set count($kind) 0
+            }
+            foreach iterm $pins {
+                set inst [$iterm getInst]
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                set vertex [lindex [$pin vertices] 0]
+                set slew 0.0
+                foreach edge {rise fall} {
+                    set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scene max 0 4])}]
+                }
+                set kinds tree
+                if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+                    lappend kinds sink
+                }
+                foreach kind $kinds {
+                    incr count($kind)
+                    if {$slew > $limit} {
+                        incr over($kind)
+                    }
+                    if {$slew > $worst($kind)} {
+                        set worst($kind) $slew
+                        set worst_pin($kind) [get_full_name $pin]
+                    }
+                }
+            }
+            foreach kind {tree sink} {
+                set summary [format "%s %s: worst %s pin slew %.1f ps at %s, %d of %d pins over %.0f ps" $clock $corner \
+                    $kind [expr {$worst($kind) * 1e3}] $worst_pin($kind) $over($kind) $count($kind) [expr {$limit * 1e3}]]
+                puts $summary
+                puts $file $summary
+            }
+        }
+    }
+    close $file
 }
 
 # Fill the rows, route in detail and repair antennas

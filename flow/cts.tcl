@@ -6,7 +6,7 @@ xic_read 3_place.odb
 set block [ord::get_db_block]
 file mkdir $flow_build/reports
 set_dont_use $repair_dont_use
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Floorplan points of the tree
 set dbu [$block getDbUnitsPerMicron]
@@ -30,10 +30,29 @@ set band_offset [expr {($strip_y1 - $spine_y1) / 2.0}]
 set upper_y [expr {$spine_centre + $band_offset}]
 set lower_y [expr {$spine_centre - $band_offset}]
 
+# Take the SRAM clock pins off their nets
+# Each SRAM gets a buffer of its own once the register trees are built, so
+# it is kept out of the sink lists. Its source is clk_core or the clock
+# gate that drove it.
+set sram_sources {}
+foreach master $sram_masters {
+    foreach inst [xic_macros $master] {
+        set clock_pin [$inst findITerm A_CLK]
+        set driver [[$clock_pin getNet] getFirstOutput]
+        set source clk_core
+        if {$driver ne "NULL"} {
+            set source [[$driver getInst] getName]
+        }
+        dict set sram_sources [$inst getName] $source
+        $clock_pin disconnect
+    }
+}
+puts "SRAM clock pins taken off their nets: [dict size $sram_sources]"
+
 # Sort the clk_core sinks into the four half bands
 # Each sink goes to the band on its side of the spine centre line and the
-# half on its side of the die centre. Clock gates and SRAMs are kept apart
-# from the registers, so that each can be delayed on its own.
+# half on its side of the die centre. Clock gates are kept apart from the
+# registers, so that each can be delayed on its own.
 set regions {left_upper left_lower right_upper right_lower}
 foreach region $regions {
     set registers($region) {}
@@ -45,14 +64,14 @@ foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == inpu
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set region [expr {$x < $centre_x ? "left" : "right"}]_[expr {$y < $spine_centre ? "lower" : "upper"}]
-    if {[regexp {^(sg13g2_slgcp|RM_IHPSG13)} [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
         lappend macros($region) $pin
     } else {
         lappend registers($region) $pin
     }
 }
 foreach region $regions {
-    puts "clock region $region: [llength $registers($region)] registers, [llength $macros($region)] gates and SRAMs"
+    puts "clock region $region: [llength $registers($region)] registers, [llength $macros($region)] gates"
 }
 
 # Insert one clock buffer and return its output net
@@ -75,10 +94,12 @@ proc clock_buffer {name net location {loads {}}} {
 # Carry the trunk unloaded to the die centre
 # The die centre lies on the middle tap SRAM pair, so the centre buffer
 # sits at the centre x just above the spine keep-out, and the trunk runs
-# along the bottom row of the upper band.
+# along the bottom row of the upper band. On Metal5 at double width a
+# sg13g2_buf_16 drives half the trunk with a sharp edge, so one repeater
+# halfway is enough.
 set trunk_y [expr {$spine_y2 + $macro_halo + $row_height}]
 set net [clock_buffer clock_trunk_0 clk_core [list [expr {$core_x1 + 20.0}] $spine_centre]]
-set trunk_stages 3
+set trunk_stages 2
 for {set stage 1} {$stage < $trunk_stages} {incr stage} {
     set x [expr {$core_x1 + ($centre_x - $core_x1) * $stage / $trunk_stages}]
     set net [clock_buffer clock_trunk_$stage $net [list $x $trunk_y]]
@@ -93,8 +114,10 @@ set right_net [clock_buffer clock_right $centre_net [list $right_channel $spine_
     [concat $registers(right_upper) $macros(right_upper) $registers(right_lower) $macros(right_lower)]]
 
 # Split each channel into the upper and lower band
-# Each band tap feeds a register root and, seven at most to a buffer, the
-# clock gates and SRAMs of its half band.
+# Each band tap feeds a register root beside it and a buffer beside each
+# clock gate of its half band, so that the long wire to a gate is an
+# upper clock net on Metal4 and Metal5 and the gate's own pin sees a short
+# one.
 set register_nets {}
 set register_roots {}
 foreach side {left right} net [list $left_net $right_net] x [list $left_channel $right_channel] {
@@ -105,10 +128,25 @@ foreach side {left right} net [list $left_net $right_net] x [list $left_channel 
         set register_net [clock_buffer clock_${region}_registers $tap [list $x $y] $registers($region)]
         lappend register_nets $register_net
         lappend register_roots [get_pins -of_objects [get_nets $register_net] -filter "direction == output"]
-        for {set first 0} {$first < [llength $macros($region)]} {incr first 7} {
-            clock_buffer clock_${region}_gates_$first $tap [list $x $y] [lrange $macros($region) $first [expr {$first + 6}]]
+        foreach gate_pin $macros($region) {
+            set box [[[sta::sta_to_db_pin $gate_pin] getInst] getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            clock_buffer clock_${region}_gate $tap $location [list $gate_pin]
         }
     }
+}
+
+# Buffer each clock gate's output
+# The sg13g2_slgcp_1 drives a weak edge, so a buffer right after it carries
+# the gated tree, and its output net is the root of that tree.
+set gate_roots {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set box [[sta::sta_to_db_inst $gate] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set gated_net [get_full_name [get_nets -of_objects $output]]
+    set root_net [clock_buffer clock_gated $gated_net $location [get_pins -of_objects [get_nets $gated_net] -filter "direction == input"]]
+    dict set gate_roots [get_full_name $gate] $root_net
 }
 
 # Split the gated branches at the spine
@@ -129,7 +167,7 @@ set gated_nets {}
 set split_roots {}
 set split_gates {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set output [get_pins -of_objects [get_nets [dict get $gate_roots [get_full_name $gate]]] -filter "direction == output"]
     set gate_box [[sta::sta_to_db_inst $gate] getBBox]
     set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0 / $dbu}]
     set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2.0 / $dbu}]
@@ -176,18 +214,30 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
         $gate_name [llength $near] [llength $far] $channel]
 }
 
+# Drive clk_cfg from a buffer at its pin
+# The port's own driver is a sg13g2_buf_4, too weak for the wire into the
+# register port.
+set cfg_net [clock_buffer clock_cfg_root clk_cfg [list [expr {$core_x1 + 20.0}] $spine_centre] \
+    [get_pins -of_objects [get_nets clk_cfg] -filter "direction == input"]]
+
 # Build the register subtrees, the trees behind the lane clock gates and clk_cfg
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
-# take at most 8 sinks.
+# take at most 8 sinks. The tree builder sizes its wires for a slew of
+# 100 ps, so that the slow corner stays under the 150 ps limit, and the
+# upper nets are long Metal4 and Metal5 wires, so buffers stand 300 um apart.
+# The tree builder skips a net that a buffer of its own list drives, so
+# it builds with sg13g2_buf_8 alone and the roots above are sg13g2_buf_16.
 puts "clock gates: [llength [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]], [llength $split_gates] split at the spine"
+configure_cts_characterization -max_slew 0.100
 clock_tree_synthesis \
-    -clk_nets [concat $register_nets $gated_nets clk_cfg] \
+    -clk_nets [concat $register_nets $gated_nets $cfg_net] \
     -root_buf sg13g2_buf_8 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -buf_list sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 100 \
-    -distance_between_buffers 200 \
+    -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sg13g2_buf_8 \
+    -distance_between_buffers 300 \
     -apply_ndr none \
     -repair_clock_nets
 report_cts -out_file $flow_build/reports/4_cts_tree.rpt
@@ -235,6 +285,83 @@ foreach inst [$block getInsts] {
     puts "clock net [$net getName]: [llength $loads] loads split over $groups buffers"
 }
 
+# Give each SRAM clock pin its own buffer
+# The buffer sits beside the clock pin, outside the keep-out, and is fed
+# from the net above the leaf buffer nearest the pin, so the SRAM clock
+# takes as many stages as the registers around it and tracks them across
+# corners. The alignment SRAMs hang on the register tree of their half
+# band, and the tap SRAMs on the tree behind their clock gate.
+proc clock_leaf_buffers {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set drives_sink 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                # The tree builder's dummy loads drive nothing.
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                set drives_sink 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$drives_sink && $driver ne "NULL"} {
+            lappend leaves [$driver getInst]
+        }
+    }
+    return $leaves
+}
+
+foreach master $sram_masters {
+    foreach sram [xic_macros $master] {
+        set source [dict get $sram_sources [$sram getName]]
+        set sram_box [$sram getBBox]
+        set pin_box [[$sram findITerm A_CLK] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        if {$source eq "clk_core"} {
+            set region [expr {$pin_x < $centre_x ? "left" : "right"}]_[expr {$pin_y < $spine_centre ? "lower" : "upper"}]
+            set root_net [$block findNet [lindex $register_nets [lsearch $regions $region]]]
+        } else {
+            set root_net [$block findNet [dict get $gate_roots $source]]
+        }
+        set best ""
+        set best_distance 1e12
+        foreach leaf [clock_leaf_buffers $root_net] {
+            set parent [[$leaf findITerm A] getNet]
+            if {[llength [$parent getITerms]] > $fanout_limit} {
+                continue
+            }
+            set box [$leaf getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf buffer with a free load below [$root_net getName] for [$sram getName]"
+        }
+        set parent [[$best findITerm A] getNet]
+        set offset [expr {$macro_halo + $row_height}]
+        set y [expr {$pin_y < ([$sram_box yMin] + [$sram_box yMax]) / 2.0 / $dbu ? $pin_y - $offset : $pin_y + $offset}]
+        [$sram findITerm A_CLK] connect $parent
+        insert_buffer -buffer_cell [[$best getMaster] getName] -net [$parent getName] \
+            -load_pins [get_pins [$sram getName]/A_CLK] -location [list $pin_x $y] \
+            -buffer_name clock_sram -net_name clock_sram_net
+        puts [format "SRAM %s: own buffer at (%.1f, %.1f), beside leaf %s %.0f um away" \
+            [$sram getName] $pin_x $y [$best getName] $best_distance]
+    }
+}
+
 # Legalize the clock buffers
 detailed_placement
 check_placement -verbose
@@ -247,6 +374,7 @@ set ::clock_tree_built 1
 read_sdc $constraints_dir/xic_func.sdc
 set_propagated_clock [all_clocks]
 xic_clock_report 4_cts_unbalanced
+xic_clock_slews 4_cts_unbalanced
 
 # Balance the branches on placement estimates
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -286,11 +414,35 @@ if {$unconnected} {
     error "$unconnected supply pins have no net"
 }
 
+# Route the trunk and arms at double width and spacing
+# The rule is set after the repairs, which stop on a clock net that carries
+# one (ODB-0445). Metal1 to Metal3 get it too, for the climb from the
+# buffer pins.
+set tech [ord::get_db_tech]
+set tech_dbu [$tech getDbUnitsPerMicron]
+set widths {}
+set spacings {}
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    lappend widths $name [expr {2.0 * [$layer getWidth] / $tech_dbu}]
+    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $tech_dbu}]
+}
+create_ndr -name clock_double -width $widths -spacing $spacings
+set ruled 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk_[0-9]+|centre|left|right|(left|right)_(upper|lower))[0-9]*$} [$inst getName]]} {
+        assign_ndr -ndr clock_double -net [[[$inst findITerm X] getNet] getName]
+        incr ruled
+    }
+}
+puts "clock nets at double width and spacing: $ruled"
+
 xic_write 4_cts
 write_def $flow_build/4_cts.def
 
 # Report the tree and timing at both corners
 estimate_parasitics -placement
 xic_clock_report 4_cts
+xic_clock_slews 4_cts
 xic_timing_summary 4_cts
 report_design_area

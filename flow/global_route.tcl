@@ -9,10 +9,10 @@ set reports $flow_build/reports
 file mkdir $reports
 set_dont_use $repair_dont_use
 
-# Route signals on Metal2 to Metal5
+# Route signals on Metal2 to Metal5 and the upper clock nets on Metal4 and Metal5
 # Metal2 and Metal3 carry the pin access and most of the short wires, so
 # their capacity is cut hardest to keep detailed routing short.
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -26,6 +26,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 # stages of the first balance.
 estimate_parasitics -global_routing
 xic_clock_report 5_1_grt_unbalanced
+xic_clock_slews 5_1_grt_unbalanced
 set register_roots {}
 set split_roots {}
 set split_gates {}
@@ -100,5 +101,6 @@ xic_write 5_1_grt
 # Report timing and the tree on the routes
 estimate_parasitics -global_routing
 xic_clock_report 5_1_grt
+xic_clock_slews 5_1_grt
 xic_timing_summary 5_1_grt
 report_design_area
