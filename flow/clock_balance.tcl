@@ -93,24 +93,27 @@ proc add_stages {pin count} {
 
 
 # Balance the points
-# Each point is held to the latest branch at the slow corner. The first
-# round adds one buffer to each early point to measure a stage there, the
-# second closes most of the gap and later rounds the rest. A measured stage
-# is held between 0.08 and 0.2 ns, because a stage that also sharpens a slow
-# edge can read near zero. The update script legalizes the new buffers and
+# Each point is held to the latest branch at the slow corner as it stands
+# before the first round, so that a point that overshoots does not raise
+# the target for the rest. The first round adds one buffer to each early
+# point to measure a stage there, and later rounds add only whole stages
+# that fit in the gap. A measured stage is held between 0.08 and 0.2 ns,
+# because a stage that also sharpens a slow edge can read near zero. The update script legalizes the new buffers and
 # estimates their wires again, and the prepare script runs before each
 # change.
 proc balance_clock_points {points rounds prepare update} {
     set delay_cells 0
     set stage_delays [lrepeat [llength $points] 0.10]
-    set damping 0.7
     lassign [branch_latencies $points] target means
+    foreach point $points mean $means {
+        puts [format "clock point %s: %.3f ns, %.3f ns before the latest" [get_full_name [lindex $point 0]] $mean [expr {$target - $mean}]]
+    }
     for {set round 1} {$round <= $rounds} {incr round} {
         uplevel #0 $prepare
         set added {}
         foreach point $points mean $means stage_delay $stage_delays {
             set gap [expr {$target - $mean}]
-            set count [expr {$round == 1 ? ($gap > $stage_delay / 2.0) : max(0, int(floor($damping * $gap / $stage_delay + 0.3)))}]
+            set count [expr {$round == 1 ? ($gap > $stage_delay / 2.0) : max(0, int(floor($gap / $stage_delay)))}]
             if {$count > 0} {
                 add_stages [lindex $point 0] $count
                 incr delay_cells $count
@@ -118,11 +121,10 @@ proc balance_clock_points {points rounds prepare update} {
             lappend added $count
         }
         set inserted [tcl::mathop::+ 0 {*}$added]
-        set damping [expr {$round >= 2 ? 1.0 : 0.7}]
         uplevel #0 $update
         set previous $means
-        lassign [branch_latencies $points] target means
-        puts [format "clock balance round %d: latest branch %.3f ns, %d delay buffers added" $round $target $inserted]
+        lassign [branch_latencies $points] latest means
+        puts [format "clock balance round %d: latest branch %.3f ns, %d delay buffers added" $round $latest $inserted]
         if {!$inserted && $round >= 3} {
             break
         }

@@ -285,6 +285,31 @@ proc xic_clock_tree_pins {port} {
     return $pins
 }
 
+# Mark every net of the clock trees as a clock net
+# Parasitic estimation and the global router take the clock wire values
+# and layers only for nets of type CLOCK, and inserted buffers leave their
+# new nets as signals.
+proc xic_mark_clock_nets {} {
+    set marked 0
+    foreach port {clk_core clk_cfg} {
+        set nets [list [[ord::get_db_block] findNet $port]]
+        foreach iterm [xic_clock_tree_pins $port] {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+        foreach net [lsort -unique $nets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                $net setSigType CLOCK
+                incr marked
+            }
+        }
+    }
+    puts "clock nets marked: $marked"
+}
+
 # Print and save the worst slew at the pins of each clock tree, by corner,
 # over every tree pin and over the register, latch and SRAM clock pins
 proc xic_clock_slews {stage {limit 0.150}} {

@@ -74,6 +74,19 @@ foreach region $regions {
     puts "clock region $region: [llength $registers($region)] registers, [llength $macros($region)] gates"
 }
 
+# Centre a buffer on a point
+# insert_buffer puts a buffer with given loads at their centroid, whatever
+# its location, so the point is set again here.
+proc clock_place {name location} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    lassign $location x y
+    $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 # Insert one clock buffer and return its output net
 proc clock_buffer {name net location {loads {}}} {
     # Nets get their own suffix, because a Verilog netlist can't give a net
@@ -87,6 +100,7 @@ proc clock_buffer {name net location {loads {}}} {
         lappend arguments -net $net
     }
     set buffer [get_full_name [insert_buffer {*}$arguments]]
+    clock_place $buffer $location
     set output [[[ord::get_db_block] findInst $buffer] findITerm X]
     return [[$output getNet] getName]
 }
@@ -220,7 +234,73 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 set cfg_net [clock_buffer clock_cfg_root clk_cfg [list [expr {$core_x1 + 20.0}] $spine_centre] \
     [get_pins -of_objects [get_nets clk_cfg] -filter "direction == input"]]
 
-# Build the register subtrees, the trees behind the lane clock gates and clk_cfg
+xic_mark_clock_nets
+
+# Split pins into groups of at most a given size and span, halving along
+# the longer side
+proc clock_groups {pins size span} {
+    set points {}
+    foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {[llength $pins] <= $size && $width + $height <= $span || [llength $pins] == 1} {
+        return [list $pins]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+    set second [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    return [concat [clock_groups $first $size $span] [clock_groups $second $size $span]]
+}
+
+# Build a tree on a net by halving its sinks
+# Each level groups at most 8 loads and gives each group a buffer at its
+# centroid. Leaf groups span at most 100 um (width plus height) and take
+# sg13g2_buf_8. The levels above take sg13g2_buf_16 and span at most
+# 800 um, so that the root does not drive the whole region's wire alone.
+proc clock_halving_tree {net} {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set span 100.0
+    set cell sg13g2_buf_8
+    while {1} {
+        set groups [clock_groups $loads 8 $span]
+        if {[llength $groups] == 1 || [llength $groups] == [llength $loads]} {
+            break
+        }
+        set next {}
+        foreach group $groups {
+            set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $group \
+                -buffer_name clock_branch -net_name clock_branch_net]
+            lappend next [get_pins -of_objects $buffer -filter "direction == input"]
+        }
+        puts "clock tree level on $net: [llength $loads] loads in [llength $next] groups"
+        set loads $next
+        set span 800.0
+        set cell sg13g2_buf_16
+    }
+}
+
+# Build the clk_cfg tree and the smallest register subtrees by halving
+# The tree builder clusters no leaves on a net of 200 sinks or fewer, and
+# then drives flip-flops over long leaf wires (267 ps of slew at the slow
+# corner on the register port).
+clock_halving_tree $cfg_net
+set built_nets {}
+foreach net $register_nets {
+    if {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] <= 200} {
+        clock_halving_tree $net
+    } else {
+        lappend built_nets $net
+    }
+}
+
+# Build the register subtrees and the trees behind the lane clock gates
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
 # take at most 8 sinks. The tree builder sizes its wires for a slew of
 # 100 ps, so that the slow corner stays under the 150 ps limit, and the
@@ -230,7 +310,7 @@ set cfg_net [clock_buffer clock_cfg_root clk_cfg [list [expr {$core_x1 + 20.0}] 
 puts "clock gates: [llength [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]], [llength $split_gates] split at the spine"
 configure_cts_characterization -max_slew 0.100
 clock_tree_synthesis \
-    -clk_nets [concat $register_nets $gated_nets $cfg_net] \
+    -clk_nets [concat $built_nets $gated_nets] \
     -root_buf sg13g2_buf_8 \
     -buf_list sg13g2_buf_8 \
     -sink_clustering_enable \
@@ -241,6 +321,17 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 report_cts -out_file $flow_build/reports/4_cts_tree.rpt
+
+# Put each gate's output buffer back beside its gate
+# The tree builder leaves the driver of each tree at the centroid of its
+# sinks, which hung a long wire on the weak gate output (485 ps of slew at
+# the slow corner).
+dict for {gate root_net} $gate_roots {
+    set inst [$block findInst $gate]
+    set buffer [[[[$inst findITerm GCLK] getNet] get1stSignalInput 0] getInst]
+    set box [$inst getBBox]
+    clock_place [$buffer getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 
 # Split the clock nets over the fanout limit
 # The tree builder can leave a root driving more than 8 first-level
@@ -350,17 +441,21 @@ foreach master $sram_masters {
         if {$best eq ""} {
             error "no leaf buffer with a free load below [$root_net getName] for [$sram getName]"
         }
+        dict set sram_roots [$sram getName] $root_net
         set parent [[$best findITerm A] getNet]
         set offset [expr {$macro_halo + $row_height}]
         set y [expr {$pin_y < ([$sram_box yMin] + [$sram_box yMax]) / 2.0 / $dbu ? $pin_y - $offset : $pin_y + $offset}]
         [$sram findITerm A_CLK] connect $parent
-        insert_buffer -buffer_cell [[$best getMaster] getName] -net [$parent getName] \
+        set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -net [$parent getName] \
             -load_pins [get_pins [$sram getName]/A_CLK] -location [list $pin_x $y] \
-            -buffer_name clock_sram -net_name clock_sram_net
+            -buffer_name clock_sram -net_name clock_sram_net]
+        clock_place [get_full_name $buffer] [list $pin_x $y]
         puts [format "SRAM %s: own buffer at (%.1f, %.1f), beside leaf %s %.0f um away" \
             [$sram getName] $pin_x $y [$best getName] $best_distance]
     }
 }
+
+xic_mark_clock_nets
 
 # Legalize the clock buffers
 detailed_placement
@@ -373,13 +468,76 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $constraints_dir/xic_func.sdc
 set_propagated_clock [all_clocks]
+
+# Strengthen the clock buffers whose loads see a slow edge
+# The tree builder sizes with sg13g2_buf_8 alone, and a few of its nets
+# still reach 150 to 175 ps at the slow corner. Their drivers become
+# sg13g2_buf_16, which keeps their loads under 120 ps.
+set scene [list [sta::find_scene slow]]
+set weak {}
+foreach clock {clk_core clk_cfg} {
+    foreach iterm [xic_clock_tree_pins $clock] {
+        set vertex [lindex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+        set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
+        set output [[$iterm getNet] getFirstOutput]
+        if {$slew > 0.120 && $output ne "NULL" && [[[$output getInst] getMaster] getName] eq "sg13g2_buf_8"} {
+            dict set weak [[$output getInst] getName] 1
+        }
+    }
+}
+foreach name [dict keys $weak] {
+    replace_cell [get_cells $name] sg13g2_buf_16
+}
+puts "clock buffers strengthened: [dict size $weak]"
+detailed_placement
+estimate_parasitics -placement
 xic_clock_report 4_cts_unbalanced
 xic_clock_slews 4_cts_unbalanced
+
+# Lift each SRAM that trails a driver by one level
+# A sibling of the nearest leaf can trail a driver on another leaf by up
+# to 0.03 ns. Such an SRAM buffer is fed from the net one level up, which
+# puts it one buffer stage ahead at every corner.
+set latencies [xic_sink_latencies clk_core]
+set lifted 0
+dict for {name root_net} $sram_roots {
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set starts {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_full_name $start] ne "$name/A_CLK"} {
+            lappend starts [get_full_name $start]
+        }
+    }
+    set late 0
+    dict for {corner pins} $latencies {
+        foreach start $starts {
+            if {[dict exists $pins $start] && [dict get $pins $start] < [dict get $pins $name/A_CLK]} {
+                set late 1
+            }
+        }
+    }
+    if {!$late} {
+        continue
+    }
+    set input [[[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst] findITerm A]
+    set above [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    if {[$above getNet] eq "NULL" || [llength [[$above getNet] getITerms]] > $fanout_limit} {
+        continue
+    }
+    set net [$above getNet]
+    $input disconnect
+    $input connect $net
+    incr lifted
+}
+puts "SRAM buffers lifted one level: $lifted"
+estimate_parasitics -placement
+xic_clock_report 4_cts_sram_order
 
 # Balance the branches on placement estimates
 source [file join [file dirname [info script]] clock_balance.tcl]
 set points [clock_points $register_roots $split_gates $split_roots]
 balance_clock_points $points 8 {} {
+    xic_mark_clock_nets
     detailed_placement
     estimate_parasitics -placement
 }

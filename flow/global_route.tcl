@@ -60,6 +60,7 @@ balance_clock_points $points 4 {
     global_route -start_incremental
     detailed_placement
 } {
+    xic_mark_clock_nets
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
