@@ -50,25 +50,36 @@ foreach master $sram_masters {
 puts "SRAM clock pins taken off their nets: [dict size $sram_sources]"
 
 # Sort the clk_core sinks into the four half bands
-# Each sink goes to the band on its side of the spine centre line and the
-# half on its side of the die centre. Clock gates are kept apart from the
-# registers, so that each can be delayed on its own.
+# Each sink goes to the band on its side of the spine centre line. Clock
+# gates go to the half on their side of the die centre, and are kept apart
+# from the registers, so that each can be delayed on its own. The
+# ungated registers of a band are halved at their median x, so that the
+# four register subtrees are of a size and depth (the gated lanes left
+# 1,053 registers in one half band and 200 in another).
 set regions {left_upper left_lower right_upper right_lower}
 foreach region $regions {
     set registers($region) {}
     set macros($region) {}
 }
+set band_registers(upper) {}
+set band_registers(lower) {}
 foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set region [expr {$x < $centre_x ? "left" : "right"}]_[expr {$y < $spine_centre ? "lower" : "upper"}]
+    set band [expr {$y < $spine_centre ? "lower" : "upper"}]
     if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-        lappend macros($region) $pin
+        lappend macros([expr {$x < $centre_x ? "left" : "right"}]_$band) $pin
     } else {
-        lappend registers($region) $pin
+        lappend band_registers($band) [list $x $pin]
     }
+}
+foreach band {upper lower} {
+    set sorted [lsort -real -index 0 $band_registers($band)]
+    set half [expr {[llength $sorted] / 2}]
+    set registers(left_$band) [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set registers(right_$band) [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
 }
 foreach region $regions {
     puts "clock region $region: [llength $registers($region)] registers, [llength $macros($region)] gates"
