@@ -13,7 +13,7 @@ index 9ed02df..8e86ddf 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 627d393..fb2b88c 100644
+index 9262fa6..0ebbcf6 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -28,20 +28,40 @@ FLAG_SET = 2
@@ -79,7 +79,7 @@ index 627d393..fb2b88c 100644
          self.timeline = Timeline(origin, first_symbol)
          self.arrivals = []
          self.accesses = []
-@@ -146,7 +168,8 @@ class Case:
+@@ -147,7 +169,8 @@ class Case:
  
      def access(self, we, addr, data=0, at=None, anchor=None, hold=0, asap=False,
                 after_reset_start=False, model_after_reset=None, maybe=False,
@@ -89,7 +89,7 @@ index 627d393..fb2b88c 100644
          if anchor is None:
              start = self.cursor if at is None else at
              if at is not None and at < self.cursor and not asap:
-@@ -155,12 +178,16 @@ class Case:
+@@ -156,12 +179,16 @@ class Case:
          else:
              start = None
              self.cursor = max(self.cursor, anchor + 40 + spacing)
@@ -108,7 +108,7 @@ index 627d393..fb2b88c 100644
          }
          self.accesses.append(entry)
          return entry["index"]
-@@ -235,9 +262,17 @@ class Case:
+@@ -236,9 +263,17 @@ class Case:
                  entry["index"], starts[entry["index"]], entry["we"], entry["addr"], entry["data"],
                  landing=entry["landing"], anchor=entry["anchor"] if starts[entry["index"]] is None else None,
                  maybe=entry["maybe"], after_reset=None if after is None else index_map[after],
@@ -127,7 +127,7 @@ index 627d393..fb2b88c 100644
      def run_model(self, variant, starts):
          resets, index_map = self._model_resets(starts)
          arrivals = [a[:5] for a in self.arrivals]
-@@ -269,6 +304,7 @@ class Case:
+@@ -270,6 +305,7 @@ class Case:
          self.result = nominal
          self._compare(results, resets)
          self._checks(results)
@@ -135,9 +135,9 @@ index 627d393..fb2b88c 100644
          self._check_joins(nominal)
          say("%s: %d arrivals, %d reads, %d outputs, %d accesses, model %.1f s" % (
              self.name, len(self.arrivals), len(nominal.reads), len(self.expected),
-@@ -341,6 +377,27 @@ class Case:
-                                    "outputs, first at cycle %d" % (window, sorted(wanted), left, len(short),
-                                                                     len(groups), short[0] + 1))
+@@ -349,6 +385,27 @@ class Case:
+                                    "outputs, first at cycle %d" % (window, sorted(barred), inside, len(extra),
+                                                                     len(groups), extra[0] + 1))
  
 +    def _check_edges(self, results):
 +        # Hold each judged read to the bench's rule with the model's own edges.
@@ -163,7 +163,7 @@ index 627d393..fb2b88c 100644
      def _checks(self, results):
          for entry in self.accesses:
              if entry["we"]:
-@@ -388,7 +445,13 @@ class Case:
+@@ -396,7 +453,13 @@ class Case:
              values = [0, 0, 0, 0]
              count = 0
              check = entry["check"]
@@ -178,7 +178,7 @@ index 627d393..fb2b88c 100644
                  if isinstance(check, tuple):
                      flags |= FLAG_RANGE
                      values[0], values[1] = check[1], check[2]
-@@ -409,8 +472,10 @@ class Case:
+@@ -417,8 +480,10 @@ class Case:
              word = (word << 32) | entry["data"]
              word = (word << 32) | entry["mask"]
              word = (word << 16) | (entry["reset"] if entry["after_reset_start"] else 0)
@@ -190,7 +190,7 @@ index 627d393..fb2b88c 100644
              accesses.append(word)
          emit("accesses.hex", 288, accesses)
  
-@@ -1288,9 +1353,402 @@ def case_reset_min():
+@@ -1318,9 +1383,402 @@ def case_reset_min():
      return case
  
  
@@ -594,7 +594,7 @@ index 627d393..fb2b88c 100644
  
  
 diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
-index 562c0bd..f9e4b38 100644
+index 08bbdba..c4162d2 100644
 --- a/tb/xic_tb.sv
 +++ b/tb/xic_tb.sv
 @@ -17,6 +17,7 @@ module xic_tb;
@@ -755,7 +755,7 @@ index 562c0bd..f9e4b38 100644
              if (group_cycle.exists(key)) begin
                if (group_cycle[key] != cycle)
                  fail($sformatf("link %0d symbol %0d came out at cycle %0d, other links at %0d", link, n,
-@@ -584,6 +655,9 @@ module xic_tb;
+@@ -594,6 +665,9 @@ module xic_tb;
        if (link_head[link] != link_length[link])
          fail($sformatf("link %0d: %0d expected outputs left", link, link_length[link] - link_head[link]));
      end
@@ -763,5 +763,5 @@ index 562c0bd..f9e4b38 100644
 +      if ((int'(access_mem[index][255:240]) & FLAG_EDGE) != 0) judge_edge(index);
 +    end
      for (int window = 0; window < join_count; window++) begin
-       $display("bench: join window %0d, links %b, cycles %0d to %0d: %0d aligned outputs, %0d short of links",
-                window, join_mem[window][LINKS-1:0], join_mem[window][95:64], join_mem[window][63:32],
+       $display("bench: join window %0d, links %b, out %b, cycles %0d to %0d: %0d aligned outputs, %0d short of links, %0d with a link out",
+                window, join_mem[window][LINKS-1:0], join_mem[window][8 +: LINKS], join_mem[window][95:64],
