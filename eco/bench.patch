@@ -13,7 +13,7 @@ index 9ed02df..8e86ddf 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 9262fa6..0ebbcf6 100644
+index 9262fa6..0e7ac57 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -28,20 +28,40 @@ FLAG_SET = 2
@@ -190,7 +190,7 @@ index 9262fa6..0ebbcf6 100644
              accesses.append(word)
          emit("accesses.hex", 288, accesses)
  
-@@ -1318,9 +1383,402 @@ def case_reset_min():
+@@ -1318,9 +1383,404 @@ def case_reset_min():
      return case
  
  
@@ -306,6 +306,8 @@ index 9262fa6..0ebbcf6 100644
 +    case.load_taps(range(model.LINKS), strong)
 +    for link in range(model.LINKS):
 +        case.write(model.ERASE_THRESHOLD + link, controlled[link][0], asap=True, spacing=BULK_SPACING)
++    for link in range(model.LINKS):
++        case.read(model.ERASE_THRESHOLD + link, check=[controlled[link][0]])
 +    case.write(model.LINK_ENABLE, 0x3F)
 +
 +    first = frame_start(frame) - 4
