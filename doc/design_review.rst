@@ -410,8 +410,8 @@ These cases were worked through and hold:
        samples on a region corner), c2 and d of lanes 0 to 2, 4 and 5
        against the model
      - passes on the RTL: lanes 0 to 2, 4 and 5 bit for bit while link 3 is
-       erased over 40 symbols (run test=erase of eco-bench 7246af7 with eco-rtl
-       d9acf14)
+       erased over 40 symbols (run test=erase of eco-bench 06366a4 with eco-rtl
+       e2a822d)
    * - F5
      - The access edge of a threshold or count access was tied to no port
        event, so a symbol whose address edge fell inside the transfer, or a
@@ -429,7 +429,7 @@ These cases were worked through and hold:
      - passes on the RTL: threshold writes from 9 edges before to 3 after the
        address edge, count reads from 3 before to 2 after and count clears from
        4 before to 2 after the counting edge (run test=erase of eco-bench
-       7246af7 with eco-rtl d9acf14)
+       06366a4 with eco-rtl e2a822d)
    * - F6
      - The threshold copy of cycle -3 acts at the edge that begins its
        cycle, every other step at the edge that ends it, and the text did
@@ -441,8 +441,8 @@ These cases were worked through and hold:
        one edge before and at the address edge
      - passes on the RTL: a write one edge before the address edge applies to
        the symbol and one at it does not, and inside each window the RTL
-       answers as from the fourth edge (run test=erase of eco-bench 7246af7
-       with eco-rtl d9acf14)
+       answers as from the fourth edge (run test=erase of eco-bench 06366a4
+       with eco-rtl e2a822d)
    * - F7
      - rst_cfg_n asserted before the request level has passed the core's
        synchronizer drops the access, which the text said the core
@@ -455,8 +455,8 @@ These cases were worked through and hold:
        an ERASE_COUNT clear and of an ERASE_THRESHOLD write, each followed by
        a read back
      - passes on the RTL: 32 resets from 0 to 31 core cycles after cfg_req for
-       each of the two accesses (run test=erase of eco-bench 7246af7 with
-       eco-rtl d9acf14)
+       each of the two accesses (run test=erase of eco-bench 06366a4 with
+       eco-rtl e2a822d)
    * - F8
      - "Every test case of the base is also a case of the final revision"
        fails at 0xD0 to 0xD5. A base read there expects zero and gets the
@@ -467,11 +467,12 @@ These cases were worked through and hold:
      - base regression on the final netlist with thresholds at reset,
        decoder outputs and every other register read bit for bit, and a
        check of the ERASE_THRESHOLD reset value
-     - on the RTL, the ten base runs that do not access 0xD0 to 0xD5 pass on
-       their base cases except test=skew, which fails as in the base (R3), and
-       test=regport of the final revision reads 0x0003FFFF at reset (final
-       bench of eco-bench 7246af7 with eco-rtl d9acf14); not yet run on a
-       netlist
+     - the ten base runs that do not access 0xD0 to 0xD5 pass on the RTL on
+       their base cases, and test=regport of the final revision reads
+       0x0003FFFF at reset (final bench of eco-bench 06366a4 with eco-rtl
+       e2a822d). On the RTL as Yosys reads it, which the mutant check runs,
+       test=regport fails, because writes to ERASE_THRESHOLD of links 1 to 5
+       leave a value that no write gave; not yet run on a netlist
    * - F9
      - The erase flag of symbol n is replaced in cycle 7 of symbol n+1, but
        the updates from symbols n+1 to n+3 still need it.
@@ -481,8 +482,8 @@ These cases were worked through and hold:
      - tap update run with erasures on one link, tap reads of every lane at
        symbol n+5 against the model
      - passes on the RTL: 48 tap reads of every lane bit for bit after a burst
-       of 16 erasures and a single one (run test=erase of eco-bench 7246af7
-       with eco-rtl d9acf14)
+       of 16 erasures and a single one (run test=erase of eco-bench 06366a4
+       with eco-rtl e2a822d)
    * - F10
      - The magnitude of each axis error was limited to 127, against the
        plain L1 rule of the requirements. With a threshold of 130, T_I of
