@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/checks.mk
+include eco/final.mk
 
 # Regenerate the testbench cases from the model
 cases:
