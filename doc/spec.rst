@@ -852,14 +852,14 @@ An erased symbol is kept out of tap adaptation in two ways:
   of that tap are then zero, and the tap keeps its value. The other tap of
   the word is updated as in the base.
 
-The erase flag of a lane is set in cycle 7 and replaced in cycle 7 of the
-next symbol, so it cannot serve the later updates. The flag of symbol n
-therefore goes to the LMS unit with d(n), and the unit keeps the erase flags
-of every link for the last four symbols beside its history of final
-decisions. The update from symbol n reads the flags of symbols n-3 to n. The
-remodulation history holds d_l(n) unchanged. The update offsets, the write
-schedule and the cancellation of an update by a register-port tap write are
-those of the base.
+The erase flag of a lane is set in cycle 7 and replaced in cycle 7 of the next
+symbol, so it cannot serve the later updates. The flag of symbol n therefore
+goes to the LMS unit with d(n). The unit keeps its own history of the final
+decisions of every link for the last four symbols, and it stores an erased
+d_l(n) there with its joined bit cleared, so the update from symbol n sees the
+flags of symbols n-3 to n. The remodulation history of the lanes holds d_l(n)
+unchanged. The update offsets, the write schedule and the cancellation of an
+update by a register-port tap write are those of the base.
 
 Timing in the slot
 ~~~~~~~~~~~~~~~~~~
@@ -918,14 +918,15 @@ the threshold copy and h counts the axes with T of 2048 or above. The sum fits
 for h = 0, 1 and 2 from its threshold copy. Those adders start from the copy,
 not from the sum register, so they take no part in the reserve.
 
-In cycle 6 the range decode of T, which the slicer already makes, selects U
-on each axis and W. One row of full adders reduces UI, UQ and W to a sum and
-a carry vector, cI enters the free low bit of the carry vector and cQ
-becomes the carry input. The generate and propagate signals of five 4-bit
-groups over bits 0 to 18 (the carry input counted in the lowest group) are
-registered. So are the two values that the outgoing joined bit takes for a
-carry of 0 and of 1 into bit 19. Cycle 7 combines the five groups into that
-carry, and the carry selects the outgoing joined bit.
+In cycle 6 the range decode of T, which the slicer already makes, selects U on
+each axis and W. One row of full adders reduces UI, UQ and W to a sum and a
+carry vector, cI enters the free low bit of the carry vector and cQ becomes
+the carry input. The generate and propagate signals of five carry groups over
+bits 0 to 18 are registered, and so are the two values that the outgoing
+joined bit takes for a carry of 0 and of 1 into bit 19. The groups hold bits 0
+to 3, 4 to 7, 8 to 11, 12 to 15 and 16 to 18, and the carry input is counted
+in the lowest group. Cycle 7 combines the five groups into that carry, and the
+carry selects the outgoing joined bit.
 
 The base keeps its reserve on cycles 6 and 7 (see Timing budgets), and the
 drop spends part of it. At the slow corner a gate of the kit's library
