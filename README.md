@@ -81,6 +81,15 @@ estimated 31,000 cells, so the outline was derived from the measured netlist.
 | `make own-checks` | skew, SRAM clock order, slot cycle reserve, TopMetal2, outline, floorplan and four-state checks |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make cases` | regenerates tests/cases from the reference model |
+| `make final-sources` | copies the base sources to build/final/src, applies the final drop's patches in eco/ and regenerates the copy's cases |
+| `make final-function` | `signoff run` of signoff/xic_final.toml with lock, design, bench, coverage and mutants on that copy |
+
+The final revision leaves rtl/, model/, tb/ and tests/ as the base has them,
+so make rebuilds the base unchanged. Its RTL, model and testbench changes are
+patches in eco/ (rtl.patch, model.patch and bench.patch), and
+build/final/design.json names the patched copy. The patched testbench runs
+from the checkout's root like the base one, so it reads its cases from
+build/final/src/tests/cases, where `make final-sources` writes them.
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`. Build output goes
 to build/, which may be a link to a cache folder. `make signoff` takes about
