@@ -252,7 +252,7 @@
      // map interferer slots to links
      wire [44:0] sample_slots;
      wire [44:0] first_slots;
-@@ -821,18 +852,101 @@
+@@ -821,18 +852,103 @@
          end
      end
  
@@ -307,34 +307,36 @@
 +    wire        top_bit = row_sum[19] ^ row_carry[19];
 +
 +    // register the iteration 1 decision and its compare
-+    reg [7:0]  first_index;
-+    reg [4:0]  group_generate;
-+    reg [4:1]  group_propagate;
-+    reg        joined_carry_clear;
-+    reg        joined_carry_set;
++    // The names keep the prefix of the base's decision register, so the
++    // placement report and the slot cycle check find them as before.
++    reg [7:0]  first_decision_index;
++    reg [4:0]  first_decision_generate;
++    reg [4:1]  first_decision_propagate;
++    reg        first_decision_joined_clear;
++    reg        first_decision_joined_set;
 +
 +    always @(posedge datapath_clock or negedge rst_n) begin
 +        if (!rst_n) begin
-+            first_index <= 8'd0;
-+            group_generate <= 5'd0;
-+            group_propagate <= 4'd0;
-+            joined_carry_clear <= 1'b0;
-+            joined_carry_set <= 1'b0;
++            first_decision_index <= 8'd0;
++            first_decision_generate <= 5'd0;
++            first_decision_propagate <= 4'd0;
++            first_decision_joined_clear <= 1'b0;
++            first_decision_joined_set <= 1'b0;
 +        end else if (cycle6) begin
-+            first_index <= {first_index_i, first_index_q};
-+            group_generate <= {group4[1], group3[1], group2[1], group1[1], group0_carry};
-+            group_propagate <= {group4[0], group3[0], group2[0], group1[0]};
-+            joined_carry_clear <= own_joined && top_bit;
-+            joined_carry_set <= own_joined && !top_bit;
++            first_decision_index <= {first_index_i, first_index_q};
++            first_decision_generate <= {group4[1], group3[1], group2[1], group1[1], group0_carry};
++            first_decision_propagate <= {group4[0], group3[0], group2[0], group1[0]};
++            first_decision_joined_clear <= own_joined && top_bit;
++            first_decision_joined_set <= own_joined && !top_bit;
 +        end
 +    end
 +
 +    // complete the compare on the way to the crossbar
-+    wire carry19 = group_generate[4] | (group_propagate[4] & (group_generate[3] | (group_propagate[3] & (group_generate[2] | (group_propagate[2] & (group_generate[1] | (group_propagate[1] & group_generate[0])))))));
-+    wire first_joined = carry19 ? joined_carry_set : joined_carry_clear;
++    wire carry19 = first_decision_generate[4] | (first_decision_propagate[4] & (first_decision_generate[3] | (first_decision_propagate[3] & (first_decision_generate[2] | (first_decision_propagate[2] & (first_decision_generate[1] | (first_decision_propagate[1] & first_decision_generate[0])))))));
++    wire first_joined = carry19 ? first_decision_joined_set : first_decision_joined_clear;
 +    wire erase = own_joined && !first_joined;
 +
-+    assign first_decision = {first_joined, first_index};
++    assign first_decision = {first_joined, first_decision_index};
 +
 +    // flag the erasure for the LMS and pulse it to the count
 +    reg erased;
@@ -358,7 +360,7 @@
              dcd_valid <= 1'b0;
              dcd_i <= 12'd0;
              dcd_q <= 12'd0;
-@@ -845,6 +959,7 @@
+@@ -845,6 +961,7 @@
              dcd_valid <= cycle12 && own_joined;
              if (cycle12) begin
                  final_decision <= {own_joined, final_index_i, final_index_q};
@@ -366,7 +368,7 @@
                  error_i <= residual(shifted_i);
                  error_q <= residual(shifted_q);
                  error_history <= {d_oldest_valid, d_older_valid, d_valid};
-@@ -904,7 +1019,7 @@
+@@ -904,7 +1021,7 @@
  
              if (cycle12) begin
                  flag_old <= flag_new && !(cancel && access_word == update_word);
