@@ -422,7 +422,7 @@
      output reg [5:0]   adapt_enable,
      output reg [23:0]  step_shift,
      output reg [5:0]   status_clear,
-+    output reg [107:0] erase_thresholds,
++    output     [107:0] erase_thresholds,
  
      input      [5:0]   run_state,
      input              running,
@@ -451,43 +451,47 @@
              default: register_value = 32'd0;
          endcase
      end
-@@ -207,6 +212,11 @@
+@@ -207,6 +212,13 @@
  
      wire        tap_finished = |(tap_done & tap_request);
      wire        status_address = address >= 8'hc8 && address <= 8'hcd;
 +    wire        threshold_address = address >= 8'hd0 && address <= 8'hd5;
 +    wire        count_address = address >= 8'hd8 && address <= 8'hdd;
 +
-+    // A count clear takes effect at the access edge, like every other write.
++    // A threshold write and a count clear take effect at the access edge,
++    // like every other write.
++    wire        threshold_write = state == DECODE && !tap_valid && request_write && threshold_address;
 +    wire        count_clear = state == DECODE && !tap_valid && request_write && count_address;
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n)
-@@ -257,6 +267,7 @@
-             adapt_enable <= 6'd0;
-             step_shift <= 24'h444444;
-             status_clear <= 6'd0;
-+            erase_thresholds <= {6{18'h3ffff}};
-         end else begin
-             status_clear <= 6'd0;
-             case (state)
-@@ -285,6 +296,8 @@
-                             step_shift <= request_data[23:0];
-                         if (request_write && status_address)
-                             status_clear[status_link] <= 1'b1;
-+                        if (request_write && threshold_address)
-+                            erase_thresholds[18*status_link +: 18] <= request_data[17:0];
-                     end
-                 end
-                 TAP: begin
-@@ -304,4 +317,25 @@
+@@ -304,4 +316,44 @@
          end
      end
  
++    // hold the threshold of each link
++    // Keep one register per link with its own write enable. Yosys turns an
++    // indexed part-select write into the 108-bit bus into a select at a
++    // negative offset, which Verilator reads as unknown.
++    genvar link;
++    generate
++        for (link = 0; link < 6; link = link + 1) begin : g_threshold
++            reg [17:0] threshold;
++
++            always @(posedge clk or negedge rst_n) begin
++                if (!rst_n)
++                    threshold <= 18'h3ffff;
++                else if (threshold_write && status_link == link)
++                    threshold <= request_data[17:0];
++            end
++
++            assign erase_thresholds[18*link +: 18] = threshold;
++        end
++    endgenerate
++
 +    // count the erasures of each link
 +    // The clear wins over an erasure at its access edge, and the count
 +    // saturates at 0xFFFFFF.
-+    genvar link;
 +    generate
 +        for (link = 0; link < 6; link = link + 1) begin : g_erase_count
 +            reg [23:0] count;
