@@ -233,5 +233,7 @@ Records
   extraction, and the scales that the flow uses since
 * third_full_pass.rst: the third pass with the scaled estimates and the
   clock balance on global routes
+* final_threshold_write.rst: the final revision's mutant baseline, and the
+  per-link threshold registers that made it pass
 * signoff.csv: the main sign-off figures of the second full pass, written
   by ``signoff run --record``, against which later runs are compared
