@@ -297,14 +297,16 @@ proc clock_halving_tree {net} {
     }
 }
 
-# Build the clk_cfg tree and the smallest register subtrees by halving
+# Build the clk_cfg tree and the smaller register subtrees by halving
 # The tree builder clusters no leaves on a net of 200 sinks or fewer, and
 # then drives flip-flops over long leaf wires (267 ps of slew at the slow
-# corner on the register port).
+# corner on the register port). On the lower band's two subtrees of about
+# 400 sinks over 1,800 um it left one sg13g2_buf_16 driving nine loads
+# over 1,700 um (425 ps of slew), so those are halved too.
 clock_halving_tree $cfg_net
 set built_nets {}
 foreach net $register_nets {
-    if {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] <= 200} {
+    if {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] <= 500} {
         clock_halving_tree $net
     } else {
         lappend built_nets $net
