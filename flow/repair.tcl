@@ -71,7 +71,7 @@ xic_read_spef $spef
 repair_figures 5_3_repair_before
 
 # Reopen the routes
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -88,6 +88,55 @@ global_route -start_incremental
 # changed nets keep an estimate.
 estimate_parasitics -global_routing
 xic_read_spef $spef
+
+# Drive the clock sinks that read a slow edge
+# The tree is built on estimates, and a sink can read over 130 ps at the
+# slow corner on the extraction (two clk_cfg pins on an upper branch 830 um
+# away in the fourth pass). On clk_cfg, which has no skew limit, such sinks
+# get a buffer beside them, so that the long wire drives one buffer input
+# on the clock layers. On clk_core a stage would make the latest sinks
+# later, so the leaf driver becomes a sg13g2_buf_16 instead.
+xic_clock_slews 5_3_repair_before
+set scene [list [sta::find_scene slow]]
+array set slow_sinks {}
+foreach clock {clk_core clk_cfg} {
+    foreach iterm [xic_clock_tree_pins $clock] {
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
+        if {$slew > 0.130} {
+            dict lappend slow_sinks($clock) [[$iterm getNet] getName] $iterm
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach {clock nets} [array get slow_sinks] {
+    dict for {net iterms} $nets {
+        set driver [[[$block findNet $net] getFirstOutput] getInst]
+        if {$clock eq "clk_core"} {
+            if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+                replace_cell [get_cells [$driver getName]] sg13g2_buf_16
+                puts "clock net $net: driver [$driver getName] becomes sg13g2_buf_16 for [llength $iterms] slow sinks"
+            }
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set location [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location -buffer_name clock_leaf -net_name clock_leaf_net \
+            -load_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        puts "clock net $net: [llength $iterms] slow sinks get a buffer beside them"
+    }
+}
+xic_mark_clock_nets
 
 # Repair slew, capacitance and fanout
 # The test pin nets are freed, as in placement, because the resizer leaves
