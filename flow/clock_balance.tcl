@@ -95,9 +95,9 @@ proc add_stages {pin count} {
 # Balance the points
 # Each point is held to the latest branch at the slow corner as it stands
 # before the first round, so that a point that overshoots does not raise
-# the target for the rest. The first round adds one buffer to each early
-# point to measure a stage there, and later rounds add only whole stages
-# that fit in the gap. A measured stage is held between 0.08 and 0.2 ns,
+# the target for the rest. The first round adds one buffer to each point
+# more than one and a half stages early, to measure a stage there, and
+# later rounds add only whole stages that fit in the gap. A measured stage is held between 0.08 and 0.2 ns,
 # because a stage that also sharpens a slow edge can read near zero. The update script legalizes the new buffers and
 # estimates their wires again, and the prepare script runs before each
 # change.
@@ -113,7 +113,7 @@ proc balance_clock_points {points rounds prepare update} {
         set added {}
         foreach point $points mean $means stage_delay $stage_delays {
             set gap [expr {$target - $mean}]
-            set count [expr {$round == 1 ? ($gap > $stage_delay / 2.0) : max(0, int(floor($gap / $stage_delay)))}]
+            set count [expr {$round == 1 ? ($gap > 1.5 * $stage_delay) : max(0, int(floor($gap / $stage_delay)))}]
             if {$count > 0} {
                 add_stages [lindex $point 0] $count
                 incr delay_cells $count

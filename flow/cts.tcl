@@ -391,8 +391,9 @@ foreach inst [$block getInsts] {
 # The buffer sits beside the clock pin, outside the keep-out, and is fed
 # from the net above the leaf buffer nearest the pin, so the SRAM clock
 # takes as many stages as the registers around it and tracks them across
-# corners. The alignment SRAMs hang on the register tree of their half
-# band, and the tap SRAMs on the tree behind their clock gate.
+# corners. Leaves whose next net up has a free load come first, so that
+# the SRAM can be lifted by exactly one level below. The alignment SRAMs hang on the register trees of their band,
+# and the tap SRAMs on the tree behind their clock gate.
 proc clock_leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
@@ -430,29 +431,33 @@ foreach master $sram_masters {
         set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
         set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
         if {$source eq "clk_core"} {
-            set region [expr {$pin_x < $centre_x ? "left" : "right"}]_[expr {$pin_y < $spine_centre ? "lower" : "upper"}]
-            set root_net [$block findNet [lindex $register_nets [lsearch $regions $region]]]
+            set band [expr {$pin_y < $spine_centre ? "lower" : "upper"}]
+            set root_nets [lmap side {left right} {$block findNet [lindex $register_nets [lsearch $regions ${side}_$band]]}]
         } else {
-            set root_net [$block findNet [dict get $gate_roots $source]]
+            set root_nets [list [$block findNet [dict get $gate_roots $source]]]
         }
         set best ""
         set best_distance 1e12
-        foreach leaf [clock_leaf_buffers $root_net] {
+        foreach leaf [concat {*}[lmap root_net $root_nets {clock_leaf_buffers $root_net}]] {
             set parent [[$leaf findITerm A] getNet]
             if {[llength [$parent getITerms]] > $fanout_limit} {
                 continue
             }
             set box [$leaf getBBox]
             set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+            set above [$parent getFirstOutput]
+            if {$above eq "NULL" || [llength [[[[$above getInst] findITerm A] getNet] getITerms]] > $fanout_limit} {
+                set distance [expr {$distance + 1e6}]
+            }
             if {$distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
             }
         }
         if {$best eq ""} {
-            error "no leaf buffer with a free load below [$root_net getName] for [$sram getName]"
+            error "no leaf buffer with a free load for [$sram getName]"
         }
-        dict set sram_roots [$sram getName] $root_net
+        dict set sram_trees [$sram getName] $root_nets
         set parent [[$best findITerm A] getNet]
         set offset [expr {$macro_halo + $row_height}]
         set y [expr {$pin_y < ([$sram_box yMin] + [$sram_box yMax]) / 2.0 / $dbu ? $pin_y - $offset : $pin_y + $offset}]
@@ -505,45 +510,6 @@ estimate_parasitics -placement
 xic_clock_report 4_cts_unbalanced
 xic_clock_slews 4_cts_unbalanced
 
-# Lift each SRAM that trails a driver by one level
-# A sibling of the nearest leaf can trail a driver on another leaf by up
-# to 0.03 ns. Such an SRAM buffer is fed from the net one level up, which
-# puts it one buffer stage ahead at every corner.
-set latencies [xic_sink_latencies clk_core]
-set lifted 0
-dict for {name root_net} $sram_roots {
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set starts {}
-    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-        if {[get_full_name $start] ne "$name/A_CLK"} {
-            lappend starts [get_full_name $start]
-        }
-    }
-    set late 0
-    dict for {corner pins} $latencies {
-        foreach start $starts {
-            if {[dict exists $pins $start] && [dict get $pins $start] < [dict get $pins $name/A_CLK]} {
-                set late 1
-            }
-        }
-    }
-    if {!$late} {
-        continue
-    }
-    set input [[[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst] findITerm A]
-    set above [[[[$input getNet] getFirstOutput] getInst] findITerm A]
-    if {[$above getNet] eq "NULL" || [llength [[$above getNet] getITerms]] > $fanout_limit} {
-        continue
-    }
-    set net [$above getNet]
-    $input disconnect
-    $input connect $net
-    incr lifted
-}
-puts "SRAM buffers lifted one level: $lifted"
-estimate_parasitics -placement
-xic_clock_report 4_cts_sram_order
-
 # Balance the branches on placement estimates
 source [file join [file dirname [info script]] clock_balance.tcl]
 set points [clock_points $register_roots $split_gates $split_roots]
@@ -552,6 +518,81 @@ balance_clock_points $points 8 {} {
     detailed_placement
     estimate_parasitics -placement
 }
+xic_clock_report 4_cts_balanced
+
+# Return the SRAMs clocked after one of their driving registers at either corner
+proc late_srams {names} {
+    set latencies [xic_sink_latencies clk_core]
+    set late {}
+    foreach name $names {
+        set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            set start [get_full_name $start]
+            dict for {corner pins} $latencies {
+                if {$start ne "$name/A_CLK" && [dict exists $pins $start] && [dict get $pins $start] < [dict get $pins $name/A_CLK]} {
+                    lappend late $name
+                }
+            }
+        }
+    }
+    return [lsort -unique $late]
+}
+
+# Hang each late SRAM beside the earliest leaf near its pin
+# The leaves of a tree spread by a few tens of ps, so a sibling of the
+# nearest leaf can trail a driver on another leaf. Among the leaves within
+# 200 um of the pin, the net above the one whose registers are clocked
+# first gives the SRAM a lead without an extra stage.
+set latencies [dict get [xic_sink_latencies clk_core] slow]
+set moved 0
+foreach name [late_srams [dict keys $sram_trees]] {
+    set clock_pin [[$block findInst $name] findITerm A_CLK]
+    set input [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm A]
+    set pin_box [$clock_pin getBBox]
+    set best ""
+    set best_time 1e9
+    foreach leaf [concat {*}[lmap root_net [dict get $sram_trees $name] {clock_leaf_buffers $root_net}]] {
+        set box [$leaf getBBox]
+        set distance [expr {double(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / $dbu}]
+        set parent [[$leaf findITerm A] getNet]
+        if {$distance > 200.0 || ($parent ne [$input getNet] && [llength [$parent getITerms]] > $fanout_limit)} {
+            continue
+        }
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $latencies $sink] && [dict get $latencies $sink] < $best_time} {
+                set best $parent
+                set best_time [dict get $latencies $sink]
+            }
+        }
+    }
+    if {$best ne "" && $best ne [$input getNet]} {
+        $input disconnect
+        $input connect $best
+        incr moved
+    }
+}
+puts "SRAM buffers moved beside an earlier leaf: $moved"
+estimate_parasitics -placement
+
+# Lift each SRAM that still trails a driver by one level
+# Its buffer is fed from the net one level up, which puts it a buffer
+# stage ahead at every corner.
+set lifted 0
+foreach name [late_srams [dict keys $sram_trees]] {
+    set input [[[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst] findITerm A]
+    set above [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    if {[llength [[$above getNet] getITerms]] > $fanout_limit} {
+        puts "SRAM $name: no free load one level up"
+        continue
+    }
+    set net [$above getNet]
+    $input disconnect
+    $input connect $net
+    incr lifted
+}
+puts "SRAM buffers lifted: $lifted"
+estimate_parasitics -placement
 xic_clock_report 4_cts_before_repair
 xic_timing_summary 4_cts_before_repair
 
