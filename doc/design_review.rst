@@ -113,7 +113,10 @@ Findings of the first review
        unit in its band); with the balance repeated on global routes,
        0.560 ns there and 0.897 ns slow, 0.351 ns fast extracted (run third
        full pass), where the SRAMs lead their drivers by up to 0.38 ns at
-       the slow corner
+       the slow corner; with the tree on Metal4 and Metal5 and the SRAMs on
+       their own buffers, 0.365 ns slow and 0.151 ns fast after the tree
+       and 0.429 / 0.157 ns on global routes (run clock tree rework), not
+       yet extracted
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
@@ -145,7 +148,9 @@ Findings of the first review
      - sign-off hold passes in every mode and corner of the second and
        third passes; the SRAM order failed by 0.017 ns at the fast corner in
        the second pass and passes at both corners in the third (worst
-       +0.050 ns, flow SPEF at sign-off's scale)
+       +0.050 ns, flow SPEF at sign-off's scale); with the SRAMs on their
+       own buffers the lane 1 tap SRAM trails a driver by 1 to 2 ps after
+       the tree (run clock tree rework), so the order is open again
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor

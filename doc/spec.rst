@@ -579,6 +579,49 @@ skew limit, about 0.1 ns is allowed for the trunk, 0.3 ns for the subtrees
 and 0.2 ns for the gated branches. Each SRAM is clocked no later than the
 registers that drive it.
 
+The trunk has two sg13g2_buf_16 stages and a centre buffer. From the centre
+one arm runs to each of the two channels between the tap SRAM pairs, where
+it splits into the upper and the lower band. The trunk, the arms and the
+band taps are routed on Metal4 and Metal5 at twice the default width and
+spacing. Every other clock net that drives only buffers and gates is routed
+on Metal4 and Metal5 at the default width, and the nets into register and
+SRAM clock pins on the signal layers. Each band tap feeds one register
+subtree and a buffer beside each clock gate of its half band. The ungated
+registers of a band are halved at their median x, so that the four register
+subtrees have a similar depth. A buffer beside each clock gate output drives
+the gated subtree, because the gate's own output is weak. Each SRAM clock
+pin has its own buffer beside the pin, fed from the same net as the nearest
+register leaf buffer, so the SRAM clock follows the registers around it at
+every corner. An SRAM that would still be clocked after one of its driving
+registers is fed from one level higher. clk_cfg is driven by a buffer at its
+pin and a tree of at most eight loads per buffer.
+
+The slew at every pin of both trees (buffer, gate and clock pins) must be at
+most 150 ps at the slow and the fast corner.
+
+The insertion delay of clk_core is budgeted at 3.0 ns at the slow corner
+and 1.3 ns at the fast corner, well under half the period (3.76 ns). With 5%
+derate on each side, a path between branches that part at the die centre
+loses about a tenth of the insertion below the centre, which is 0.25 ns at
+the budget. The budget leaves about 0.45 ns at the slow corner over the
+global-route figures below for detailed routing and extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (run record Clock tree rework)
+     - insertion delay, slow
+     - insertion delay, fast
+     - skew, slow / fast
+   * - clock tree stage, placement estimates (30698a7)
+     - 1.80 to 2.17 ns
+     - 0.76 to 0.91 ns
+     - 0.365 / 0.151 ns
+   * - global routing, after its balance (de20950)
+     - 2.13 to 2.56 ns
+     - 0.85 to 1.01 ns
+     - 0.429 / 0.157 ns
+
 Modes
 -----
 

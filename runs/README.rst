@@ -206,6 +206,17 @@ A dash means the figure was not measured in that run.
      - -
      - 56% utilization, each lane's LMS increment register in its lane's
        tile
+   * - clock tree rework
+     - d84a7d7, placement of the third full pass, tree of 30698a7, global
+       route on the tree of de20950
+     - clock tree, global routing once
+     - -0.193 (tree), -4.532 (global route before repair)
+     - -0.99, -1117.28
+     - +0.149, +0.177
+     - 0
+     - -
+     - clk_core skew 0.365 ns after the tree, 0.429 ns on global routes
+       (slow), every clock pin under 150 ps
 
 Records
 -------
@@ -233,5 +244,7 @@ Records
   extraction, and the scales that the flow uses since
 * third_full_pass.rst: the third pass with the scaled estimates and the
   clock balance on global routes
+* clock_tree_rework.rst: the clock tree on Metal4 and Metal5 with its own
+  SRAM clock buffers, on the third pass's placement, runs clock tree rework
 * signoff.csv: the main sign-off figures of the second full pass, written
   by ``signoff run --record``, against which later runs are compared
