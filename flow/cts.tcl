@@ -346,7 +346,7 @@ dict for {gate root_net} $gate_roots {
 
 # Split the clock nets over the fanout limit
 # The tree builder can leave a root driving more than 8 first-level
-# buffers (16 on clk_cfg). Each group of at most 8 loads, taken in x order,
+# buffers. Each group of at most 8 loads, taken in x order,
 # gets a buffer of its own, so every sink of the net gains the same stage.
 set fanout_limit 8
 foreach inst [$block getInsts] {
@@ -392,8 +392,9 @@ foreach inst [$block getInsts] {
 # from the net above the leaf buffer nearest the pin, so the SRAM clock
 # takes as many stages as the registers around it and tracks them across
 # corners. Leaves whose next net up has a free load come first, so that
-# the SRAM can be lifted by exactly one level below. The alignment SRAMs hang on the register trees of their band,
-# and the tap SRAMs on the tree behind their clock gate.
+# the SRAM can be lifted by exactly one level below. The alignment SRAMs
+# hang on the register trees of their band, and the tap SRAMs on the tree
+# behind their clock gate.
 proc clock_leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
