@@ -115,7 +115,7 @@ Findings of the first review
        full pass), where the SRAMs lead their drivers by up to 0.38 ns at
        the slow corner; with the tree on Metal4 and Metal5 and the SRAMs on
        their own buffers, 0.365 ns slow and 0.151 ns fast after the tree
-       and 0.429 / 0.157 ns on global routes (run clock tree rework), not
+       and 0.417 / 0.167 ns on global routes (run clock tree rework), not
        yet extracted
    * - B2
      - The cell limit is twice the estimate and the command's skew figure

@@ -603,7 +603,7 @@ The insertion delay of clk_core is budgeted at 3.0 ns at the slow corner
 and 1.3 ns at the fast corner, well under half the period (3.76 ns). With 5%
 derate on each side, a path between branches that part at the die centre
 loses about a tenth of the insertion below the centre, which is 0.25 ns at
-the budget. The budget leaves about 0.45 ns at the slow corner over the
+the budget. The budget leaves about 0.55 ns at the slow corner over the
 global-route figures below for detailed routing and extraction.
 
 .. list-table::
@@ -617,10 +617,10 @@ global-route figures below for detailed routing and extraction.
      - 1.80 to 2.17 ns
      - 0.76 to 0.91 ns
      - 0.365 / 0.151 ns
-   * - global routing, after its balance (de20950)
-     - 2.13 to 2.56 ns
-     - 0.85 to 1.01 ns
-     - 0.429 / 0.157 ns
+   * - global routing, after its balance (30698a7)
+     - 2.01 to 2.43 ns
+     - 0.81 to 0.97 ns
+     - 0.417 / 0.167 ns
 
 Modes
 -----

@@ -207,15 +207,14 @@ A dash means the figure was not measured in that run.
      - 56% utilization, each lane's LMS increment register in its lane's
        tile
    * - clock tree rework
-     - d84a7d7, placement of the third full pass, tree of 30698a7, global
-       route on the tree of de20950
-     - clock tree, global routing once
-     - -0.193 (tree), -4.532 (global route before repair)
-     - -0.99, -1117.28
-     - +0.149, +0.177
+     - d84a7d7, placement of the third full pass, flow 30698a7
+     - clock tree, global routing before its repair
+     - -0.193 (tree), -5.655 (global route before repair)
+     - -0.99, -1186.59
+     - +0.149, +0.187
      - 0
      - -
-     - clk_core skew 0.365 ns after the tree, 0.429 ns on global routes
+     - clk_core skew 0.365 ns after the tree, 0.417 ns on global routes
        (slow), every clock pin under 150 ps
 
 Records

@@ -140,9 +140,9 @@ sg13g2_buf_8 clocked it 5 to 27 ps later.
 Global routing
 --------------
 
-The global-route stage ran once, on the tree of de20950, with the clock
-layers and the double-width rule. It left no overflow (8,299,072 um of
-wire)::
+The global-route stage ran on the trees of de20950 and of 30698a7, with the
+clock layers and the double-width rule. On the tree of de20950 it left no
+overflow (8,299,072 um of wire)::
 
     Total          2017333        897655           44.50%             0 /  0 /  0
     clk_core slow: 8623 sinks, insertion delay 1.995 to 2.428 ns, skew 0.432 ns
@@ -155,3 +155,46 @@ The balance on the routes added 15 delay buffers, which gave 2.128 to
 The earliest sinks are the tap SRAMs of lanes 0 and 4, which that tree had
 lifted by one level before its balance and which lead their drivers by
 0.24 ns on the routes. Without them the spread is 0.30 ns.
+
+On the tree of 30698a7, where the SRAM order is set after the balance,
+global routing again left no overflow, and the balance on the routes gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - clk_core insertion delay
+     - 2.009 to 2.427 ns
+     - 0.805 to 0.972 ns
+   * - clk_core skew (limit 0.6 ns)
+     - 0.417 ns
+     - 0.167 ns
+   * - worst clock-tree pin slew
+     - 147 ps
+     - under 80 ps
+   * - setup WNS before repair
+     - -5.655 ns
+     - +3.276 ns
+   * - hold WNS before repair
+     - +0.187 ns
+     - +0.036 ns
+
+The setup misses before repair are the data paths that the third pass also
+showed at this point (-4.538 ns there, led by the LMS increment wire into
+lane 2), not the clock. The earliest sink is again the lane 0 tap SRAM,
+lifted by one level.
+
+What is open
+------------
+
+* The lane 1 tap SRAM is clocked 1 to 2 ps after one of its drivers at
+  both corners, because no net one level up has a free load. B4 is open
+  until it is moved.
+* A lifted SRAM leads its drivers by a whole stage (0.24 ns on the routes
+  at the slow corner) and sets the earliest arrival, which costs about
+  0.1 ns of skew.
+* The repair at the end of the global-route stage was still running when
+  this record was written, so setup and hold after repair on the routes,
+  detailed routing and the extracted skew were not measured.
