@@ -195,6 +195,7 @@ What is open
 * A lifted SRAM leads its drivers by a whole stage (0.24 ns on the routes
   at the slow corner) and sets the earliest arrival, which costs about
   0.1 ns of skew.
-* The repair at the end of the global-route stage was still running when
-  this record was written, so setup and hold after repair on the routes,
-  detailed routing and the extracted skew were not measured.
+* Both global-route runs ended during the setup repair that follows the
+  balance, with no message in their logs, while a third large session ran
+  on the machine, so the cause was not found. Setup and hold after repair
+  on the routes, detailed routing and the extracted skew were not measured.
