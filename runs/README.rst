@@ -206,6 +206,16 @@ A dash means the figure was not measured in that run.
      - -
      - 56% utilization, each lane's LMS increment register in its lane's
        tile
+   * - clock tree rework
+     - d84a7d7, placement of the third full pass, flow 30698a7
+     - clock tree, global routing before its repair
+     - -0.193 (tree), -5.655 (global route before repair)
+     - -0.99, -1186.59
+     - +0.149, +0.187
+     - 0
+     - -
+     - clk_core skew 0.365 ns after the tree, 0.417 ns on global routes
+       (slow), every clock pin under 150 ps
 
 Records
 -------
@@ -235,5 +245,7 @@ Records
   clock balance on global routes
 * final_threshold_write.rst: the final revision's mutant baseline, and the
   per-link threshold registers that made it pass
+* clock_tree_rework.rst: the clock tree on Metal4 and Metal5 with its own
+  SRAM clock buffers, on the third pass's placement, runs clock tree rework
 * signoff.csv: the main sign-off figures of the second full pass, written
   by ``signoff run --record``, against which later runs are compared
