@@ -79,12 +79,14 @@ xic_timing_summary 5_1_grt_before_repair
 # rebuffer chains are kept here, because on global routes they carry long
 # wires. Removing them cost 0.39 ns in the second full pass, and in the
 # third it took the repair's -0.44 ns to -1.83 ns and then stopped global
-# routing with GRT-0228.
+# routing with GRT-0228. The setup repair takes out no buffer either: in
+# the fourth pass it stopped with GRT-0228 (an edge usage of 65535) in the
+# iteration in which its eleventh buffer was removed.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 set route_hold_margin 0.10
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -149,9 +149,11 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # Hold comes last so that setup repair can't undo it. The test pins are
 # freed for hold, because sign-off times the scan data pins in every mode.
 # Sign-off reads the lane scan data paths about 0.11 ns worse at the slow
-# corner than this session does, so the margin here is 0.15 ns.
+# corner than this session does, so the margin here is 0.15 ns. As on
+# global routes, the setup repair takes out no buffer, because a removal
+# inside incremental routing stopped the global-route stage with GRT-0228.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 set repair_hold_margin 0.15
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $repair_hold_margin -verbose
