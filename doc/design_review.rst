@@ -320,7 +320,8 @@ Findings during implementation
      - function checks on a9acc5b, a flattened read of the RTL that keeps
        seven drivers of the word
      - function checks pass (bench 11 of 11, mutants 29 of 30 and 19 of
-       20); not yet routed
+       20); routed in the fourth full pass, whose global routes hold no
+       path from u_lms.update_word among the worst
    * - I2
      - The LMS increment register of each lane is placed with the LMS
        unit, so the cycle given to the wire across the die carries no wire,
@@ -330,8 +331,59 @@ Findings during implementation
      - serious
      - Placement holds each of those registers to its lane's tile.
      - the placement stage's band report
-     - from the next placement; the third full pass was placed before the
-       pattern matched the registers' names
+     - the fourth full pass places 204 of them above the spine and 756
+       below, none outside its tile
+   * - I3
+     - The read spacing counter of the alignment control drives the read
+       decision of all six alignment units along the north strip
+       (u_align_ctrl.spacing[0] to u_align3.state[4], -0.134 ns in the
+       sign-off of the third pass).
+     - minor
+     - Each alignment unit registers whether the next cycle can take a
+       read and combines it with read_go, a registered control that every
+       unit already uses, so the decode and its strip-wide net leave the
+       path. The behaviour is unchanged cycle by cycle.
+     - bench, the placement and route stages' worst paths
+     - bench passes (function checks on f12dfa1); no spacing path among
+       the worst of the fourth pass
+   * - I4
+     - One register selects the LMS source of all 64 tap bits of a lane,
+       and the repairs strung 27 sg13g2_buf_1 (3.92 ns) from it into
+       sram_data in the third pass.
+     - minor
+     - Four kept copies, one per 16-bit tap.
+     - synthesized netlist (four registers per lane), bench
+     - passes (function checks on f12dfa1); the longest buffer chain of
+       the fourth pass's global routes (31 buffers) lies on a 20 um net in
+       lane 5, not on this select
+   * - I5
+     - The tap SRAM data outputs drive a long wire into their capture
+       registers, 73.82 fF against the macro's 64 fF in the third pass.
+     - serious
+     - The capture register of every SRAM data output is placed beside
+       its pin before the repairs.
+     - sign-off electrical check
+     - placed in the fourth pass (576 registers); not yet signed off
+   * - I6
+     - A scan data input breaks the Metal2 antenna rule (net2052, 254
+       against 200) after the last antenna round, which was never checked
+       after its own routing.
+     - minor
+     - Each antenna round is routed and checked again, up to four rounds,
+       with diodes at a 20% ratio margin.
+     - sign-off antenna check
+     - not yet routed in the fourth pass
+   * - I7
+     - The clk_cfg tree was built to the fanout limit only, and ten clock
+       pins read up to 263.55 ps at the typical corner against 150 ps.
+     - serious
+     - clk_cfg has a root buffer at its pin and a tree built by halving,
+       and the repair after routing buffers any clk_cfg sink over 130 ps
+       at the slow corner beside it.
+     - the flow's clock slew reports, sign-off clocks check
+     - two clk_cfg pins still read 1.58 ns at slow on the fourth pass's
+       global routes (an upper branch 830 um away); the repair after
+       routing is to buffer them
 
 Final drop
 ----------
@@ -340,9 +392,10 @@ The final drop changes the recursion in cycles 6 and 7, the LMS and the
 register map, so its specification (Final drop in the specification, Final
 revision in the interface) gets the same review as the plan. The review was
 made by a reviewer who had no part in the drop and was given only the
-requirements and that specification. The drop's RTL, its testbench cases and
-a trial netlist are not written yet, so every covering run below that is new
-is marked as not yet run.
+requirements and that specification. The drop's RTL, model and testbench
+changes were written after the review as patches to the base (see the
+README), and rows whose covering run has not been made are marked as not
+yet run.
 
 These cases were worked through and hold:
 
