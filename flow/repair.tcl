@@ -99,6 +99,22 @@ xic_read_spef $spef
 xic_clock_slews 5_3_repair_before
 set scene [list [sta::find_scene slow]]
 array set slow_sinks {}
+
+# Start the detailed placer with every cell locked
+# insert_buffer legalizes its buffer with the detailed placer, which stops
+# with a floating-point exception (signal 8 in pointOffMacro) when it has
+# not run in this session.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 foreach clock {clk_core clk_cfg} {
     foreach iterm [xic_clock_tree_pins $clock] {
         if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
