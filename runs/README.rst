@@ -216,6 +216,27 @@ A dash means the figure was not measured in that run.
      - -
      - clk_core skew 0.365 ns after the tree, 0.417 ns on global routes
        (slow), every clock pin under 150 ps
+   * - fourth full pass
+     - current RTL (f12dfa1 bench), flow 34c261b to c846a6e, 14 threads
+     - detailed route; repair after routing started again after a stop
+     - -0.529 (placement), -0.406 (tree), -0.811 (global route), -0.152
+       (detailed route, extraction at sign-off's scale, before repair)
+     - -28.35, -1.20, -47.72, -0.41
+     - -0.688, +0.149, +0.287, +0.101 (fast -0.139)
+     - 0
+     - 0
+     - 60% utilization at global route, skew 0.398 ns after the tree,
+       0.422 ns on global routes and 0.494 ns extracted (slow)
+   * - CI dry runs
+     - 7288b5d and 5534a19
+     - placement, function checks beside it
+     - -0.529
+     - -28.35
+     - -0.688
+     - -
+     - -
+     - ci: 4 passed, 0 failed in both, the same placed figures as the
+       fourth pass
 
 Records
 -------
@@ -247,5 +268,7 @@ Records
   per-link threshold registers that made it pass
 * clock_tree_rework.rst: the clock tree on Metal4 and Metal5 with its own
   SRAM clock buffers, on the third pass's placement, runs clock tree rework
+* fourth_full_pass.rst: the RTL meant for sign-off with the rebuilt clock
+  tree, the SRAM output registers and the stops met on the way
 * signoff.csv: the main sign-off figures of the second full pass, written
   by ``signoff run --record``, against which later runs are compared

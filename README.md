@@ -10,20 +10,25 @@ clk_core at 133 MHz, in an outline four times as wide as it is tall.
 
 ![Routed base revision](runs/route.png)
 
-The block is **not signed off**. The base revision has been taken twice from
-RTL through scan, clock tree, routing and GDS, and the sign-off command has
-been run on the second full pass (RTL 67be7dc) in every mode and corner, DRC
-aside. That pass misses setup, skew and part of the electrical limits. The
-flow's parasitic estimates were then found to read long nets 1.3 to 1.5 times
-too light. The third full pass (RTL d84a7d7), with estimates scaled to the
-routed extraction, a 1.0 ns slew limit for the repairs and the clock balance
-repeated on global routes, ends at -0.134 ns of setup with hold and recovery
-met in sign-off, which was run on it without DRC. It misses setup by that
-figure, five SRAM output loads, one antenna net, the clock-pin slew of ten
-sinks at the typical corner (worst u_cfg_port.cfg_rdata[13]), and 0.897 ns of
-skew at the slow corner in the own check. Every miss stands in
-signoff/pending with its figure, and the causes and next fixes are in the run
-records.
+The block is **not signed off**. The base revision has been taken three
+times from RTL through scan, clock tree, routing and GDS, and the sign-off
+command was run on the second and third full passes, DRC aside. The third
+pass (RTL d84a7d7) ended at -0.134 ns of setup with five SRAM output loads,
+one antenna net, ten clk_cfg clock pins over the slew limit at the typical
+corner and 0.897 ns of skew at the slow corner in the own check. The fourth
+full pass takes the RTL meant for sign-off (the alignment rule for a lead of
+256 in every start phase, the registered read spacing copies and the LMS
+select copies) with a rebuilt clock tree, SRAM output registers at their
+pins and the repairs described in its run record. It was routed at commit
+1ce2cf5 with no overflow and no router DRC markers, and its repair after
+routing, GDS, views and sign-off had not finished when these figures were
+taken, so the targets below still quote the third pass where the fourth has
+no figure yet. Every miss stands in signoff/pending with its figure.
+
+The final revision (reliability-gated remodulation) is specified in the
+specification (Final drop) and the interface (Final revision), reviewed, and
+written as patches in eco/. Its function checks pass; its layout has not
+been made.
 
 ## RTL freeze and outline
 
@@ -33,9 +38,12 @@ message records it. Since the freeze the lane holds its tap read half in a
 register (67be7dc, after a sign-off setup miss), a link in lag joins the
 read on its tag 0 (d84a7d7, design review R3), and each lane keeps its own
 copy of the LMS update word (dde83ba and a9acc5b, design review I1, after
-the sign-off setup miss of the second pass). The second full pass is of
-67be7dc and the third of d84a7d7. The current RTL is placed in CI (run CI
-placement) but not yet routed.
+the sign-off setup miss of the second pass), a lead of exactly 256 starts in
+all 13 phases of the trailing tag 0 with a one-cycle hold of the leader's
+next sample (9bd0941 and e2aaec8, design review R3), each alignment unit
+registers its own copy of the read spacing (ed59fe7, I3), and each lane has
+four copies of its LMS source select (5422765, I4). The second full pass is
+of 67be7dc, the third of d84a7d7 and the fourth of the current RTL.
 The outline was fixed at that freeze from the
 scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
 and 4:1): a core of 3,703.68 by 926.10 um (245 rows by 7,716 sites) and a die
@@ -47,17 +55,18 @@ and is repeated by `scripts/outline.tcl`.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
-| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.7% and 98.1% | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on a50cdd2 (run record Mutant survivors) and on a9acc5b |
+| bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.53% and 97.88% | function checks on f12dfa1 (current RTL and bench) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on f12dfa1 |
 | clk_core setup, slow corner | 0 ns after extraction | -0.134 ns, 16 of 18,466 endpoints, 0.666 ns in all; recovery passes (second pass: -3.03 ns, recovery -1.42 ns) | third full pass, sign-off without DRC |
 | hold, all modes and corners | 0 ns | passes | second and third full pass, sign-off |
-| clk_core skew, every sink | 0.6 ns | 0.858 ns slow, 0.442 ns fast (sign-off's SPEF); 0.897 ns slow, 0.351 ns fast (flow SPEF at sign-off's scale) | second full pass and third full pass, own skew checks |
+| clk_core skew, every sink | 0.6 ns | 0.422 ns slow, 0.193 ns fast on global routes (fourth pass, not yet extracted); third pass 0.897 ns slow, 0.351 ns fast on the flow's SPEF at sign-off's scale | fourth and third full pass |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.30 to 2.72 ns slow, 0.94 to 1.13 ns fast on global routes (third pass 3.66 to 4.22 ns slow routed) | fourth full pass |
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (second pass, sign-off's SPEF), 4.340 and 3.613 ns (third pass, flow SPEF) | second and third full pass, `make check-slot-cycles` |
-| placed setup, slow corner | trial target -0.38 ns | -0.192 ns (67be7dc), -0.317 ns (d84a7d7), then on scaled estimates -0.223 ns (d84a7d7) and -0.357 ns (current RTL), no register outside its band | band placement, lead 256 placement, third full pass, CI placement |
+| placed setup, slow corner | trial target -0.38 ns | -0.529 ns, TNS -28.35, no register outside its band (third pass -0.223 ns) | fourth full pass and the CI dry run on 7288b5d |
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
 | synthesized logic cells | about 31,000 (estimate) | 77,592 cells after buffer removal, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check on the second full pass |
-| global-route overflow | 0 | 0 | second full pass |
-| routing DRC, antennas | 0 | 0 router markers and sign-off routing passes; 1 net over the antenna ratio (net2052, 254 against 200) | third full pass, sign-off |
+| global-route overflow | 0 | 0 | fourth full pass (and the second and third) |
+| routing DRC, antennas | 0 | fourth pass after detailed routing: 0 router markers, 0 nets over the antenna ratio in the flow's check after one repair round (third pass: 1 net over in sign-off, net2052, 254 against 200) | fourth full pass route stage, third full pass sign-off |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
 | slew, capacitance, fanout | kit limits | 5 tap SRAM data outputs over the capacitance limit (73.82 fF against 64), slew and fanout pass (second pass: 63 slew and 40 capacitance pins) | third full pass, sign-off |
 | IR drop | 3% per rail | passes | second and third full pass, sign-off |
@@ -92,8 +101,37 @@ from the checkout's root like the base one, so it reads its cases from
 build/final/src/tests/cases, where `make final-sources` writes them.
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`. Build output goes
-to build/, which may be a link to a cache folder. `make signoff` takes about
-three hours on eight threads.
+to build/, which may be a link to a cache folder. Every stage runs at 14
+threads (XIC_THREADS), fixed so that the results repeat: the CI dry run on
+7288b5d placed the fourth pass's database to the last figure.
+
+## Runtime
+
+The flow stages of the fourth full pass took these times at 14 threads on
+the 15-core machine, with other runs beside them for most of the pass, so
+they are upper bounds. The sign-off command's times are those of its last
+full runs at eight parallel checks.
+
+| stage | time |
+|---|---|
+| synthesis | 207 s |
+| floorplan, scan, macros, pins, grid, blockages | about 30 s |
+| placement | 1,239 s (3,474 s in the third pass, before the wide nets were pre-buffered) |
+| clock tree | 642 s |
+| global route with balance and repair | 2,913 s |
+| detailed route with one antenna round | 2,996 s |
+| repair after routing | not finished in the fourth pass when this table was written (third pass 5,991 s at 8 threads) |
+| final database, GDS and views | about 10 minutes (third pass) |
+| sign-off command without DRC | about 17 minutes (third pass) |
+| sign-off DRC | 8,977 s (first pass) |
+| scan shift and own checks | about 5 minutes |
+
+`make signoff` from a clean checkout therefore takes about 3.5 hours to the
+views and 6 hours in all, most of the rest in the kit's DRC deck, which runs
+beside the other sign-off checks. CI took about 29 minutes on 7288b5d with the
+function checks beside the placement (against the 20 minutes aimed
+at), most of it the placement stage, on a machine that also ran the fourth
+pass.
 
 ## Tools
 
