@@ -115,8 +115,10 @@ Findings of the first review
        full pass), where the SRAMs lead their drivers by up to 0.38 ns at
        the slow corner; with the tree on Metal4 and Metal5 and the SRAMs on
        their own buffers, 0.365 ns slow and 0.151 ns fast after the tree
-       and 0.417 / 0.167 ns on global routes (run clock tree rework), not
-       yet extracted
+       and 0.417 / 0.167 ns on global routes (run clock tree rework); in
+       the fourth full pass 0.494 ns slow and 0.284 ns fast on the routed
+       extraction at sign-off's scale, within the limit but not yet
+       measured on sign-off's SPEF
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
@@ -150,7 +152,9 @@ Findings of the first review
        the second pass and passes at both corners in the third (worst
        +0.050 ns, flow SPEF at sign-off's scale); with the SRAMs on their
        own buffers the lane 1 tap SRAM trails a driver by 1 to 2 ps after
-       the tree (run clock tree rework), so the order is open again
+       the tree (run clock tree rework), so the order is open again; on
+       the fourth pass's routed extraction four tap SRAMs trail a driver,
+       lane 0 by 0.138 ns slow and 0.048 ns fast
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor
