@@ -66,6 +66,16 @@ session of its own.
      - +0.101 / -0.139
      - 2.81 to 3.30 / 1.35 to 1.64 ns, skew 0.494 / 0.284 ns
      - 2,996 s
+   * - repair after routing (c846a6e), extraction at sign-off's scale
+     - +0.037 / 0.00
+     - +0.193 / +0.039
+     - -
+     - 2,569 s
+   * - final database (6_final report)
+     - +0.037 / 0.00
+     - +0.244 / +0.069
+     - 2.10 to 2.65 / 0.94 to 1.20 ns, skew 0.546 / 0.263 ns
+     - 276 s
 
 Placement
 ---------
@@ -157,7 +167,22 @@ Repair after routing
 The first attempt stopped with signal 8 in the detailed placer when
 insert_buffer legalized the clk_cfg leaf buffer, because the placer had not
 run in that session. It now runs once with every cell locked first
-(c846a6e), and the stage was started again.
+(c846a6e), and the stage was started again. The second attempt added one
+clk_cfg leaf buffer, repaired 1,243 cells and resized 188, routed them with
+one antenna round (13 nets) to 0 markers and 0 antenna nets, and ends with
+setup met on the extraction at sign-off's scale::
+
+    slow: setup WNS 0.037 ns TNS 0.00 ns, hold WNS 0.193 ns TNS 0.00 ns
+    fast: setup WNS 2.623 ns TNS 0.00 ns, hold WNS 0.039 ns TNS 0.00 ns
+    5_3_repair slow: 0/0/1 pins over the slew / capacitance / fanout limit
+
+The final database is at 60% utilization with 0 nets over the antenna
+ratio. Its clock report reads 0.546 ns of skew slow and 0.263 ns fast, and
+the same four tap SRAMs trail a driver (lane 0 by 0.135 ns slow, 0.048 ns
+fast). The separate clock report on the route stage's extraction (above)
+read 0.7 ns more insertion delay at slow than the final stage's own report;
+the two sessions were not compared further, and the own skew check on
+sign-off's SPEF, which decides, has not run.
 
 Runtime
 -------
@@ -171,9 +196,9 @@ in the README's runtime table.
 Open
 ----
 
-* The repair after routing, the final database, GDS, views, the sign-off
-  command and the own checks had not finished on this pass when this record
-  was written, so nothing here is signed off.
+* The sign-off command was started on the final database without DRC,
+  coverage and mutants at landing (SIGNOFF_TEXT); the scan shift and the
+  own checks have not run, so nothing here is signed off.
 * Four tap SRAMs are clocked after a driving register on the routed
   extraction (design review B4).
 * 88 clk_core tree pins read over 150 ps at the slow corner, the worst at

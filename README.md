@@ -19,11 +19,13 @@ corner and 0.897 ns of skew at the slow corner in the own check. The fourth
 full pass takes the RTL meant for sign-off (the alignment rule for a lead of
 256 in every start phase, the registered read spacing copies and the LMS
 select copies) with a rebuilt clock tree, SRAM output registers at their
-pins and the repairs described in its run record. It was routed at commit
-1ce2cf5 with no overflow and no router DRC markers, and its repair after
-routing, GDS, views and sign-off had not finished when these figures were
-taken, so the targets below still quote the third pass where the fourth has
-no figure yet. Every miss stands in signoff/pending with its figure.
+pins and the repairs described in its run record. It was routed with no overflow and no router DRC
+markers, and after the repair (commit c846a6e) it meets setup (+0.037 ns)
+and hold (+0.193 ns slow, +0.039 ns fast) on the flow's extraction at
+sign-off's scale, with 0 antenna nets and skew 0.546 ns slow and 0.263 ns
+fast in the final stage's report. Its sign-off was started at landing and
+its own checks have not run, so the targets below quote the third pass
+where sign-off's figure is needed. Every miss stands in signoff/pending with its figure.
 
 The final revision (reliability-gated remodulation) is specified in the
 specification (Final drop) and the interface (Final revision), reviewed, and
@@ -57,10 +59,10 @@ and is repeated by `scripts/outline.tcl`.
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
 | bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.53% and 97.88% | function checks on f12dfa1 (current RTL and bench) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on f12dfa1 |
-| clk_core setup, slow corner | 0 ns after extraction | -0.134 ns, 16 of 18,466 endpoints, 0.666 ns in all; recovery passes (second pass: -3.03 ns, recovery -1.42 ns) | third full pass, sign-off without DRC |
+| clk_core setup, slow corner | 0 ns after extraction | +0.037 ns, TNS 0 on the flow's extraction at sign-off's scale (fourth pass, not yet signed off); -0.134 ns in sign-off of the third pass | fourth full pass repair stage; third full pass sign-off without DRC |
 | hold, all modes and corners | 0 ns | passes | second and third full pass, sign-off |
-| clk_core skew, every sink | 0.6 ns | 0.422 ns slow, 0.193 ns fast on global routes (fourth pass, not yet extracted); third pass 0.897 ns slow, 0.351 ns fast on the flow's SPEF at sign-off's scale | fourth and third full pass |
-| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.30 to 2.72 ns slow, 0.94 to 1.13 ns fast on global routes (third pass 3.66 to 4.22 ns slow routed) | fourth full pass |
+| clk_core skew, every sink | 0.6 ns | 0.546 ns slow, 0.263 ns fast in the fourth pass's final report (flow extraction), not yet on sign-off's SPEF; third pass 0.897 ns slow | fourth and third full pass |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.10 to 2.65 ns slow, 0.94 to 1.20 ns fast in the final report (third pass 3.66 to 4.22 ns slow routed) | fourth full pass |
 | slot cycle 6 and 7 reserve | 1.5 ns | 3.735 and 2.021 ns routed (second pass, sign-off's SPEF), 4.340 and 3.613 ns (third pass, flow SPEF) | second and third full pass, `make check-slot-cycles` |
 | placed setup, slow corner | trial target -0.38 ns | -0.529 ns, TNS -28.35, no register outside its band (third pass -0.223 ns) | fourth full pass and the CI dry run on 7288b5d |
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
@@ -120,14 +122,16 @@ full runs at eight parallel checks.
 | clock tree | 642 s |
 | global route with balance and repair | 2,913 s |
 | detailed route with one antenna round | 2,996 s |
-| repair after routing | not finished in the fourth pass when this table was written (third pass 5,991 s at 8 threads) |
+| repair after routing | 2,569 s (third pass 5,991 s at 8 threads) |
+| final database | 276 s |
+| GDS | 36 s |
 | final database, GDS and views | about 10 minutes (third pass) |
 | sign-off command without DRC | about 17 minutes (third pass) |
 | sign-off DRC | 8,977 s (first pass) |
 | scan shift and own checks | about 5 minutes |
 
-`make signoff` from a clean checkout therefore takes about 3.5 hours to the
-views and 6 hours in all, most of the rest in the kit's DRC deck, which runs
+`make signoff` from a clean checkout therefore takes about 3 hours to the
+views and 5.5 hours in all, most of the rest in the kit's DRC deck, which runs
 beside the other sign-off checks. CI took about 29 minutes on 7288b5d with the
 function checks beside the placement (against the 20 minutes aimed
 at), most of it the placement stage, on a machine that also ran the fourth
