@@ -197,7 +197,7 @@ Open
 ----
 
 * The sign-off command was started on the final database without DRC,
-  coverage and mutants at landing (SIGNOFF_TEXT); the scan shift and the
+  coverage and mutants at landing, and its result is not in this record; the scan shift and the
   own checks have not run, so nothing here is signed off.
 * Four tap SRAMs are clocked after a driving register on the routed
   extraction (design review B4).
