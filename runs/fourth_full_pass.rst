@@ -184,6 +184,28 @@ read 0.7 ns more insertion delay at slow than the final stage's own report;
 the two sessions were not compared further, and the own skew check on
 sign-off's SPEF, which decides, has not run.
 
+Sign-off
+--------
+
+The sign-off command was run on the final database in a clone at bcaaa1d
+(flow files of c846a6e) without DRC, coverage and mutants. Setup, hold,
+recovery, the electrical limits and antennas pass; each of those checks
+failed only on its pending row from the third pass, which the command asks
+to remove::
+
+    FAIL  antenna      1 of 2 items passed, 142 s
+            fail pending/*: nothing fails under the pending row xic:antenna: remove the row
+    FAIL  slack        57 of 58 items passed, 353 s
+            fail pending/*: nothing fails under the pending row xic:slack: remove the row
+    FAIL  parasitics   0 of 3 items passed, 345 s
+            fail slow_1p08V_125C: 5 of 98417 loaded nets have no or partial parasitics (unrouted or open?): clock_right_net14679, clock_left_upper_net14680, clock_right_lower_net14694, clock_right_upper_net14688, clock_trunk_0_net14675
+
+The five nets are the trunk, arm and tap nets that carry the double-width
+rule, which the flow's extraction annotates in full. Until the cause is
+found, the slack figures stand with that row open, since those nets' delay
+in sign-off's timing is not from extracted wires. The checks still running
+at landing are listed in the README.
+
 Runtime
 -------
 
@@ -196,9 +218,9 @@ in the README's runtime table.
 Open
 ----
 
-* The sign-off command was started on the final database without DRC,
-  coverage and mutants at landing, and its result is not in this record; the scan shift and the
-  own checks have not run, so nothing here is signed off.
+* The sign-off of the final database without DRC, coverage and mutants
+  (below) leaves the parasitics row open, and the scan shift and the own
+  checks have not run, so nothing here is signed off.
 * Four tap SRAMs are clocked after a driving register on the routed
   extraction (design review B4).
 * 88 clk_core tree pins read over 150 ps at the slow corner, the worst at

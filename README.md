@@ -23,9 +23,14 @@ pins and the repairs described in its run record. It was routed with no overflow
 markers, and after the repair (commit c846a6e) it meets setup (+0.037 ns)
 and hold (+0.193 ns slow, +0.039 ns fast) on the flow's extraction at
 sign-off's scale, with 0 antenna nets and skew 0.546 ns slow and 0.263 ns
-fast in the final stage's report. Its sign-off was started at landing and
-its own checks have not run, so the targets below quote the third pass
-where sign-off's figure is needed. Every miss stands in signoff/pending with its figure.
+fast in the final stage's report. In its sign-off without DRC, coverage and
+mutants, setup, hold, the electrical limits and antennas pass, and five clock
+trunk and arm nets with the double-width rule have no parasitics in
+sign-off's extraction. Its own checks (scan shift, skew and SRAM clock order
+on sign-off's SPEF) have not run, and DRC has not run since the first pass.
+Sign-off's clocks, constrained, exceptions, sdc, routing, gatesim, rtl,
+power, ir, lvs, goals and faults checks of the fourth pass had not ended
+when this was written. Every miss stands in signoff/pending with its figure.
 
 The final revision (reliability-gated remodulation) is specified in the
 specification (Final drop) and the interface (Final revision), reviewed, and
@@ -59,7 +64,7 @@ and is repeated by `scripts/outline.tcl`.
 | throughput | 13 cycles per symbol per link | 13.00 | bench, test=workload |
 | bench runs, coverage | all pass, 90% lines and branches | 11 of 11, 98.53% and 97.88% | function checks on f12dfa1 (current RTL and bench) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks on f12dfa1 |
-| clk_core setup, slow corner | 0 ns after extraction | +0.037 ns, TNS 0 on the flow's extraction at sign-off's scale (fourth pass, not yet signed off); -0.134 ns in sign-off of the third pass | fourth full pass repair stage; third full pass sign-off without DRC |
+| clk_core setup, slow corner | 0 ns after extraction | passes in sign-off of the fourth pass (every mode and corner, hold and recovery too); +0.037 ns on the flow's extraction; 5 clock trunk and arm nets lack sign-off parasitics, so the figure stands with that row | fourth full pass, sign-off without DRC |
 | hold, all modes and corners | 0 ns | passes | second and third full pass, sign-off |
 | clk_core skew, every sink | 0.6 ns | 0.546 ns slow, 0.263 ns fast in the fourth pass's final report (flow extraction), not yet on sign-off's SPEF; third pass 0.897 ns slow | fourth and third full pass |
 | clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.10 to 2.65 ns slow, 0.94 to 1.20 ns fast in the final report (third pass 3.66 to 4.22 ns slow routed) | fourth full pass |
@@ -68,9 +73,9 @@ and is repeated by `scripts/outline.tcl`.
 | utilization | 51% at the outline | 51.0% at the outline, 57.0% routed | frozen outline, second full pass |
 | synthesized logic cells | about 31,000 (estimate) | 77,592 cells after buffer removal, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check on the second full pass |
 | global-route overflow | 0 | 0 | fourth full pass (and the second and third) |
-| routing DRC, antennas | 0 | fourth pass after detailed routing: 0 router markers, 0 nets over the antenna ratio in the flow's check after one repair round (third pass: 1 net over in sign-off, net2052, 254 against 200) | fourth full pass route stage, third full pass sign-off |
+| routing DRC, antennas | 0 | 0 router markers; sign-off's antenna check passes | fourth full pass, sign-off without DRC |
 | TopMetal2 shapes | none | none | second full pass, `make check-top-metal2` |
-| slew, capacitance, fanout | kit limits | 5 tap SRAM data outputs over the capacitance limit (73.82 fF against 64), slew and fanout pass (second pass: 63 slew and 40 capacitance pins) | third full pass, sign-off |
+| slew, capacitance, fanout | kit limits | sign-off's electrical check passes (third pass: 5 tap SRAM data outputs over the capacitance limit) | fourth full pass, sign-off without DRC |
 | IR drop | 3% per rail | passes | second and third full pass, sign-off |
 | DRC, LVS | clean, no waiver | LVS passes on all three passes; DRC passes on the first (SRAMs as the kit's black boxes, density not checked) and was not run on the second or third | first, second and third full pass, sign-off |
 | scan chains | 8 balanced, shift through each | 8 chains of 1,086 or 1,087, shift passes | second full pass, `make scan-shift` |
