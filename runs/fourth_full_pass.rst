@@ -203,8 +203,14 @@ to remove::
 The five nets are the trunk, arm and tap nets that carry the double-width
 rule, which the flow's extraction annotates in full. Until the cause is
 found, the slack figures stand with that row open, since those nets' delay
-in sign-off's timing is not from extracted wires. The checks still running
-at landing are listed in the README.
+in sign-off's timing is not from extracted wires. The clocks check passes the clock-pin
+slew at every corner and fails the clk_cfg port skew::
+
+    fail port_skew/func/slow_1p08V_125C/clk_cfg: 0.64259 ns (at most 0.6), u_cfg_port.cfg_hold_addr[3]$_DFFE_PP_/CLK at 1.484, mean 0.8417; 1 of 76 port registers over
+
+The constrained, exceptions and sdc checks pass. The routing, gatesim, rtl,
+power, ir, lvs, goals and faults checks had not ended when this record was
+written.
 
 Runtime
 -------

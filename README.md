@@ -28,9 +28,10 @@ mutants, setup, hold, the electrical limits and antennas pass, and five clock
 trunk and arm nets with the double-width rule have no parasitics in
 sign-off's extraction. Its own checks (scan shift, skew and SRAM clock order
 on sign-off's SPEF) have not run, and DRC has not run since the first pass.
-Sign-off's clocks, constrained, exceptions, sdc, routing, gatesim, rtl,
-power, ir, lvs, goals and faults checks of the fourth pass had not ended
-when this was written. Every miss stands in signoff/pending with its figure.
+Sign-off's clocks check passes the clock-pin slew and fails only the clk_cfg
+port skew (0.643 ns against 0.6 at u_cfg_port.cfg_hold_addr[3]); its
+routing, gatesim, rtl, power, ir, lvs, goals and faults checks had not
+ended when this was written. Every miss stands in signoff/pending with its figure.
 
 The final revision (reliability-gated remodulation) is specified in the
 specification (Final drop) and the interface (Final revision), reviewed, and
