@@ -3,6 +3,10 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
+# SIGNOFF_RECORD=1 writes the sign-off figures of both levels to
+# runs/signoff.csv (--record), for a run whose route changed them
+SIGNOFF_RECORD ?=
+signoff_flags := $(if $(SIGNOFF_RECORD),--record)
 
 .PHONY: all ci cases function early check-floorplan signoff signoff-base signoff-final clean
 
@@ -51,7 +55,7 @@ signoff:
 
 signoff-base: views
 	@failed=0; \
-	signoff run signoff/xic.toml -j $(SIGNOFF_CORES) --out build/signoff/xic || failed=$$((failed+1)); \
+	signoff run signoff/xic.toml -j $(SIGNOFF_CORES) $(signoff_flags) --out build/signoff/xic || failed=$$((failed+1)); \
 	$(MAKE) --no-print-directory scan-shift || failed=$$((failed+1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed+1)); \
 	echo "signoff-base: $$failed of 3 parts failed"; \
@@ -61,12 +65,12 @@ signoff-final: final-sources
 	$(MAKE) --no-print-directory final-views
 	@failed=0; \
 	final_flow=$(XIC_FINAL_BUILD)/flow; \
-	signoff run signoff/xic_final.toml -j $(SIGNOFF_CORES) --out build/signoff/xic_final || failed=$$((failed+1)); \
+	signoff run signoff/xic_final.toml -j $(SIGNOFF_CORES) $(signoff_flags) --out build/signoff/xic_final || failed=$$((failed+1)); \
 	$(MAKE) --no-print-directory check-frozen XIC_FROZEN_FINAL=$$final_flow/results/6_final.odb \
 	    XIC_CHECKS_BUILD=$(XIC_FINAL_BUILD)/checks || failed=$$((failed+1)); \
 	$(MAKE) --no-print-directory scan-shift XIC_FLOW_BUILD=$$final_flow SCAN_SHIFT_BUILD=$(XIC_FINAL_BUILD)/scan_shift \
 	    || failed=$$((failed+1)); \
-	$(MAKE) --no-print-directory own-checks XIC_FLOW_BUILD=$$final_flow XIC_DESIGN_JSON=$(XIC_FINAL_BUILD)/design.json \
+	$(MAKE) --no-print-directory own-checks XIC_REVISION=final XIC_FLOW_BUILD=$$final_flow XIC_DESIGN_JSON=$(XIC_FINAL_BUILD)/design.json \
 	    XIC_SIGNOFF_OUT=build/signoff/xic_final XIC_CHECKS_BUILD=$(XIC_FINAL_BUILD)/checks || failed=$$((failed+1)); \
 	echo "signoff-final: $$failed of 4 parts failed"; \
 	test $$failed -eq 0
