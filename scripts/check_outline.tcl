@@ -49,13 +49,32 @@ set tolerance [expr {4.0 * $row_height / $core_height}]
 result aspect [expr {abs($aspect - 4.0) <= $tolerance}] \
     [format "core %.3f to 1, die %.3f to 1, 4 to 1 within %.3f" $aspect [expr {$die_width_found / $die_height_found}] $tolerance]
 
+# Measure the scan netlist's utilization at the outline
+# The scan-replaced database of the same revision holds the netlist before
+# placement adds ties and the repairs add buffers.
+if {![info exists ::env(XIC_CHECK_SCAN_ODB)] || $::env(XIC_CHECK_SCAN_ODB) eq ""} {
+    error "XIC_CHECK_SCAN_ODB names no scan-replaced database"
+}
+set scan_odb $::env(XIC_CHECK_SCAN_ODB)
+if {![file exists $scan_odb]} {
+    error "scan-replaced database $scan_odb not found"
+}
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db $scan_odb
+set scan_area [xic_utilization [[$scan_db getChip] getBlock]]
+set scan_utilization [dict get $scan_area percent]
+result netlist [expr {abs($scan_utilization - $utilization_target) <= $utilization_netlist_tolerance}] \
+    [format "%s scan netlist %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %.0f%% within %.1f points" \
+        $utilization_revision $scan_utilization [dict get $scan_area cells] [dict get $scan_area macros] \
+        [dict get $scan_area core] $utilization_target $utilization_netlist_tolerance]
+
 # Measure the utilization
 set area [xic_utilization $block]
 set utilization [dict get $area percent]
 result utilization [expr {$utilization >= $utilization_lowest && $utilization <= $utilization_highest}] \
-    [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), outline target %.0f%%, allowed %.1f to %.1f%%" \
+    [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), %s target %.0f%%, allowed %.1f to %.1f%%" \
         $utilization [dict get $area cells] [dict get $area macros] [dict get $area core] \
-        $utilization_target $utilization_lowest $utilization_highest]
+        $utilization_revision $utilization_target $utilization_lowest $utilization_highest]
 
 puts "$failures checks failed"
 if {$failures} {

@@ -7,6 +7,9 @@ XIC_FINAL_GDS ?= $(XIC_FLOW_BUILD)/results/6_final.gds
 XIC_SPEF_SLOW ?= $(XIC_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 XIC_SPEF_FAST ?= $(XIC_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 XIC_XCHECK_NETLIST ?= $(XIC_FLOW_BUILD)/results/ihp-sg13g2/xic/base/1_2_yosys.v
+XIC_SCAN_ODB ?= $(XIC_FLOW_BUILD)/2_scan.odb
+# base or final: the utilization targets of scripts/utilization.tcl
+XIC_REVISION ?= base
 
 xic_own_checks := check-skew-slow check-skew-fast check-sram-order-slow check-sram-order-fast \
 	check-slot-cycles check-top-metal2 check-outline check-floorplan-final xcheck-rtl xcheck-netlist
@@ -50,11 +53,12 @@ check-top-metal2:
 
 # Outline and utilization
 check-outline:
-	$(call xic_check,$@,XIC_CHECK_ODB=$(XIC_FINAL_ODB) $(FLOW_OPENROAD) -exit scripts/check_outline.tcl)
+	$(call xic_check,$@,XIC_CHECK_ODB=$(XIC_FINAL_ODB) XIC_CHECK_SCAN_ODB=$(XIC_SCAN_ODB) XIC_REVISION=$(XIC_REVISION) \
+		$(FLOW_OPENROAD) -exit scripts/check_outline.tcl)
 
 # Floorplan targets on the final database
 check-floorplan-final:
-	$(call xic_check,$@,XIC_CHECK_ODB=$(XIC_FINAL_ODB) $(FLOW_OPENROAD) -exit scripts/check_floorplan.tcl)
+	$(call xic_check,$@,XIC_CHECK_ODB=$(XIC_FINAL_ODB) XIC_REVISION=$(XIC_REVISION) $(FLOW_OPENROAD) -exit scripts/check_floorplan.tcl)
 
 # Frozen outline, pins, macros and grid against the base revision
 XIC_FROZEN_BASE ?= $(XIC_FLOW_BUILD)/results/6_final.odb

@@ -155,7 +155,7 @@ name = "tall_die"
 build = "XIC_FAULT_ODB=build/flow/results/6_final.odb openroad -no_init -no_splash -exit tests/faults/stretch_die.tcl"
 command = "make check-outline"
 says = "FAIL  die"
-needs = ["build/flow/results/6_final.odb"]
+needs = ["build/flow/results/6_final.odb", "build/flow/2_scan.odb"]
 
 [[fault]]
 name = "lowered_alignment_sram"
