@@ -284,29 +284,7 @@ foreach net [$block getNets] {
     }
 }
 puts "repair: $ruled double-width clock nets routed afresh"
-
-# Route the changed nets globally
-# The repairs put about 1,150 cells into the routed design, and the eight
-# double-width nets are routed afresh among them, so the incremental global
-# route can end with a few gcells over capacity (GRT-0116 stopped the fifth
-# pass here). The detailed router resolves such overflow against the real
-# tracks; the stage counts its DRC violations, and sign-off's routing and
-# DRC checks judge the result. The overflow is reported here.
-file delete -force $reports/5_3_congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
-set overflow 0
-set gcells 0
-if {[file exists $reports/5_3_congestion.rpt]} {
-    set file [open $reports/5_3_congestion.rpt]
-    foreach line [split [read $file] \n] {
-        if {[regexp {overflow:([0-9]+)} $line -> count]} {
-            incr overflow $count
-            incr gcells
-        }
-    }
-    close $file
-}
-puts "repair: incremental global route over capacity in $gcells gcells, total overflow $overflow"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
 # Route the changed nets
 xic_detailed_route 5_3_repair repair
