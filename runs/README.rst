@@ -269,6 +269,28 @@ A dash means the figure was not measured in that run.
      - 0
      - 0 router markers, 0 DRC deck markers
      - 60.5% utilization
+   * - fifth full pass
+     - make signoff on 7f40b8d (flow files of 174ca87), 7 threads
+     - detailed route; the repair after routing stopped on congestion
+       (GRT-0116, then DRT-0352 with the congestion allowed)
+     - -1.980 (global route), -0.757 (detailed route extraction)
+     - -103.92, -13.79
+     - +0.138 (fast +0.009) on the detailed route extraction
+     - 0 after 29 iterations
+     - 0 router markers after detailed routing
+     - 59% utilization after global routing
+   * - final global route
+     - final 4_cts.odb of make signoff on 7f40b8d, 7 threads, then three
+       trials at 4 threads
+     - global route: no convergence with the base's settings, without the
+       double-width rule, or with more Metal2 capacity
+     - -
+     - -
+     - -
+     - 2,608 after 5 iterations, 5,451 after 50 without the rule, all in
+       the middle third of the core
+     - -
+     - 59.8% utilization after the tree
 
 Records
 -------
@@ -308,5 +330,10 @@ Records
 * final_frozen_floorplan.rst: the final revision through the clock tree on
   the base's outline, pins, macros and grid, with the comparison that shows
   them equal, and its unfinished global route
+* fifth_full_pass.rst: make signoff on 7f40b8d up to detailed routing, and
+  the two stops of its repair after routing on global-route congestion
+* final_global_route.rst: the final revision's global route on the frozen
+  floorplan, the trials without the double-width rule and with more Metal2
+  capacity, and where the overflow lies
 * signoff.csv: the main sign-off figures of the repair rework (73f03c2),
   written by ``signoff run --record``, against which later runs are compared

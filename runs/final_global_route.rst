@@ -1,0 +1,114 @@
+Final revision: global route on the frozen floorplan
+=====================================================
+
+The final revision was taken from its clock-tree database into global
+routing twice with the base's scripts and settings, and three scratch
+trials on the same database looked for the cause. None of them cleared the
+overflow, so the final revision has no routed database yet.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - settings
+     - outcome
+   * - earlier final run, 4 threads
+     - clock tree of the helper-built final (60.8% utilization)
+     - base flow (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15)
+     - stopped after 114 minutes of congestion iterations; GRT-0273 took
+       the double-width rule off clock_centre_net14639
+   * - ``make signoff`` on 7f40b8d, final level, 7 threads
+     - 4_cts.odb of the final at 7 threads (59.8% utilization, skew 0.402
+       ns slow)
+     - base flow
+     - pin access 11 minutes; 50 congestion iterations, then GRT-0273 on
+       clock_centre_net14640, 50 more, then GRT-0273 on
+       clock_right_lower_net14657, stopped in the third round after 98
+       minutes
+   * - trial a, 4 threads
+     - the same 4_cts.odb
+     - base flow, 5 congestion iterations, congestion allowed
+     - overflow 2,608 (Metal2 281, Metal3 413, Metal4 635, Metal5 1,279)
+       in 1,709 gcells, wirelength 9,465,012 um
+   * - trial b, 4 threads
+     - the same 4_cts.odb
+     - base flow without the double-width rule on the eight trunk and arm
+       nets, 50 iterations, congestion allowed
+     - overflow 5,451 in 3,142 gcells, wirelength 10,160,229 um: the
+       iterations made it worse
+   * - trial c, 4 threads
+     - the same 4_cts.odb
+     - Metal2 adjustment 0.45 instead of 0.65, 50 iterations
+     - no convergence in 50 iterations; GRT-0273 on clock_centre_net14640
+       and a second round; stopped
+
+The base's own global route on the same floorplan (fifth full pass) ended
+with no overflow after 29 iterations, 95,330 nets and 8,474,961 um of wire.
+
+Where the overflow is
+---------------------
+
+Trial a's congestion report, summed in tiles of 300 by 100 um (x to the
+right, y upwards, overflow per tile):
+
+::
+
+     y    x: 0  300  600  900 1200 1500 1800 2100 2400 2700 ...
+    900      0    0    0    0    0    0    7   41    9    0
+    800      0    0    0    0    2    6   30   86    0    0
+    700      0    0    0    0   14   62   38  130    0    0
+    600      0    0    0    0   17   65   55  159    0    0
+    500      0    0    0    1   25   66   48  155    0    0
+    400      0    0    0    2   33  138  401  205    0    0
+    300      0    0    0    1    7   72  250   47    0    0
+    200      0    0    0    0    2    0   12    6    0    0
+
+All of it lies in the middle third of the core, the column of lanes 2
+and 3, which also holds the shared LMS unit, the alignment controller and
+much of the register block. 947 of the 1,709 gcells have no capacity left
+on their layer (a net routed over the middle tap SRAM pair or an
+alignment SRAM, which block Metal2 to Metal4), and 687 of those are
+vertical: nets from the upper band to the lower band that find no room in
+the channels beside the middle tap SRAM pair. Trial b's report has the
+same shape, larger.
+
+Placement half-perimeter wirelength of the signal nets (4_cts.odb, pin
+centres):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+   * - all signal nets
+     - 4,795,277 um
+     - 5,234,493 um (+9.2%)
+   * - nets that cross the spine in the middle column
+     - 283 nets, 264,573 um
+     - 299 nets, 316,270 um
+   * - nets on a register of the register block
+     - 38,535 um
+     - 81,533 um
+
+Diagnosis
+---------
+
+The drop adds about 5% of cells and 9% of wire, and the added wire runs
+to and from the shared units in the middle column (threshold registers and
+erasure counters in the register block, erasure flags into the LMS unit and
+the other lanes). The base already needed 29 iterations there. The double-
+width clock nets are not the cause (trial b), and more Metal2 capacity is
+not enough (trial c).
+
+What the next final run takes
+-----------------------------
+
+The frozen floorplan leaves placement as the lever: keep the drop's
+per-link registers and counters with their own lanes (placement regions,
+or the RTL's counters in the lane), and lower the placement density of the
+middle column, both judged at global route before any detailed route.

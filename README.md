@@ -31,8 +31,18 @@ stands in signoff/pending with its figure and cause, and the block has not
 yet been rebuilt from a clean checkout by one `make signoff`. The clock
 tree and placement stages have changed since 73f03c2 (halving buffers at
 their loads, the centre trunk net at default width, smaller leaf buffers
-on the wide nets), each checked by a stage trial in the run record, so the
-next rebuild gives figures of its own.
+on the wide nets), each checked by a stage trial in the run record.
+
+The fifth full pass, `make signoff` on 7f40b8d with both revisions side by
+side at 7 threads, took those stages to detailed routing (0 overflow, 0
+router markers, setup -0.757 ns on the routed extraction), and then its
+repair after routing stopped twice on congestion in the middle third of
+the core: the incremental global route after 1,150 repair cells and the
+eight re-routed double-width clock nets ended over capacity (GRT-0116),
+and with that allowed the detailed router refused the congested guides in
+its first antenna round (DRT-0352). So that pass has no final database and
+no sign-off, and every sign-off figure below is still the repair rework's
+(run record Fifth full pass).
 
 The final revision (reliability-gated remodulation) is specified in the
 specification (Final drop) and the interface (Final revision), reviewed, and
@@ -42,9 +52,14 @@ Its layout starts from a copy of the base's frozen floorplan database
 (outline, rows, tracks, macros, pins and grid, shown equal item by item)
 and has been taken through the clock tree: placement at -0.427 ns and 58.9%
 utilization, 60.8% after the tree (run record Final revision on the frozen
-floorplan). Its global route did not clear overflow in 114 minutes and was
-stopped, so the final revision has no routed database, views or sign-off
-yet.
+floorplan). Its global route does not clear overflow with the base's
+settings: in the fifth pass it was stopped after 98 minutes, and trials
+without the double-width clock rule and with more Metal2 capacity did not
+converge either. All of the overflow lies in the middle third of the core,
+where the drop adds 9% of wire to and from the shared units (run record
+Final revision: global route on the frozen floorplan). The final revision
+has no routed database, views or sign-off, and release 1.0 has not been
+made.
 
 ## RTL freeze and outline
 
@@ -81,7 +96,7 @@ and is repeated by `scripts/outline.tcl`.
 | SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | 4 tap SRAMs trail at slow (lane 0 by 0.135 ns), 2 at fast (lane 0 by 0.048 ns) | repair rework (73f03c2), `make check-sram-order-slow`, `check-sram-order-fast` |
 | slot cycle 6 and 7 reserve | 1.5 ns | 4.279 and 3.460 ns on sign-off's SPEF | repair rework (73f03c2), `make check-slot-cycles` |
 | placed setup, slow corner | trial target -0.38 ns | -0.522 ns, TNS -28.49, 56.1% utilization, no register outside its band (fourth pass -0.529 ns at 57.0%) | CI dry run on 5ec7cbc (7 threads, wide-net leaves as sg13g2_buf_2) |
-| utilization | 51% at the outline | 51.0% at the outline; 60.5% routed, over the own check's bound of 60% | frozen outline; repair rework (73f03c2), `make check-outline` |
+| utilization | 51% at the outline | 51.0% at RTL freeze, 51.9% for the current scan netlist (the check allows 2 points); 60.5% routed, over the own check's bound of 60% | `make check-outline` on 7f40b8d for the netlist; repair rework (73f03c2) for the routed figure |
 | synthesized logic cells | about 31,000 (estimate) | 77,592 cells after buffer removal, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check on the second full pass |
 | global-route overflow | 0 | 0 | fourth full pass (and the second and third) |
 | routing DRC, antennas | 0 | 0 router markers; sign-off's routing and antenna checks pass | repair rework (73f03c2), sign-off without DRC |
@@ -100,11 +115,11 @@ The final revision's targets, as far as its layout has gone:
 | bench runs, coverage | all pass, 90% lines and branches | 12 of 12, 99.12% and 98.59% | final function checks on b87b5fc |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final function checks on b87b5fc |
 | synthesized logic cells | 33,500 (estimate), 83,850 at the base's measured ratio of 2.50 | 82,103 | final synthesis, run Final revision on the frozen floorplan |
-| utilization at the outline | about 55% | 53.6% after scan, 58.9% placed, 60.8% after the clock tree | run Final revision on the frozen floorplan (4 threads) |
+| utilization at the outline | about 55% | 53.5% for the scan netlist, 59.8% after the clock tree at 7 threads (own check: 53 to 57% for the netlist, at most 64% placed or routed); 58.9% placed and 60.8% after the tree at 4 threads | `make check-outline XIC_REVISION=final` on the fifth pass's final 4_cts.odb (7f40b8d); run Final revision on the frozen floorplan |
 | outline, pins, macros and grid frozen | no difference | 0 differences in every class (547 outline, 1,182 pin, 12 macro and 64,836 grid lines), the final's clock-tree database against the base's routed one | `make check-frozen` on 94c8fcd |
 | placed setup, slow corner | trial target -0.38 ns | -0.522 ns, TNS -28.49, 56.1% utilization, no register outside its band (fourth pass -0.529 ns at 57.0%) | CI dry run on 5ec7cbc (7 threads, wide-net leaves as sg13g2_buf_2) |
 | slot cycles 6 and 7 | the base's 1.5 ns reserve may be spent | 0.409 and 1.931 ns of slack after placement; not yet measured routed | run Final revision on the frozen floorplan |
-| global route | no overflow | stopped after 114 minutes with overflow left | run Final revision on the frozen floorplan |
+| global route | no overflow | no convergence: stopped after 98 minutes in the fifth pass (114 at 4 threads before); 2,608 overflow after 5 iterations in a trial, all in the middle third of the core | fifth full pass (7f40b8d); run Final revision: global route on the frozen floorplan |
 
 The run names refer to runs/README.rst. The design is about twice the
 estimated 31,000 cells, so the outline was derived from the measured netlist.
@@ -117,9 +132,9 @@ estimated 31,000 cells, so the outline was derived from the measured netlist.
 | `make function` | `signoff run` with lock, design, bench, coverage and mutants |
 | `make place` | synthesis and the project's floorplan, scan, macro, pin, grid, blockage and placement stages |
 | `make views` | the clock tree, global and detailed routing, the repair after routing, the final database, GDS and the hand-off views |
-| `make signoff` | rebuilds both revisions to their views side by side, then runs the sign-off command on xic and xic_final, the scan shift simulation and the own checks of each, and the frozen comparison |
+| `make signoff` | rebuilds both revisions to their views side by side, then runs the sign-off command on xic and xic_final, the scan shift simulation and the own checks of each, and the frozen comparison; with SIGNOFF_RECORD=1 both sign-off runs write their figures to runs/signoff.csv |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
-| `make own-checks` | skew, SRAM clock order, slot cycle reserve, TopMetal2, outline, floorplan and four-state checks |
+| `make own-checks` | skew, SRAM clock order, slot cycle reserve, TopMetal2, outline, floorplan and four-state checks; XIC_REVISION=final holds the outline and floorplan checks to the final drop's utilization target |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make final-sources` | copies the base sources to build/final/src, applies the final drop's patches in eco/ and regenerates the copy's cases |
@@ -205,13 +220,17 @@ full runs at eight parallel checks.
 
 At 14 threads the base's stages took about 3.2 hours to the views, and
 the sign-off command, whose DRC deck is the longest part, about 2.5 hours
-more. `make signoff` now runs both revisions side by side at 7 threads each;
-that run has not been made, so its time is not known, and the final
-revision has not yet passed global routing. CI took about 29 minutes on
+more. In the fifth pass, `make signoff` at 7 threads per level, the base
+took 794 s for the clock tree, 2,953 s for global routing and 7,240 s for
+detailed routing with two antenna rounds (beside the final level's global
+route and three trials), and its repair stopped after 9 and 45 minutes;
+placement took 1,273 s and synthesis 267 s in the CI dry run on 7f40b8d.
+No `make signoff` has finished, so its whole time is not known. CI took about 29 minutes on
 7288b5d with the function checks beside the placement (against the 20
 minutes aimed at), most of it the placement stage, on a machine that also
 ran the fourth pass, and about 28 minutes on 5ec7cbc at 7 threads (1,258 s
-of placement) beside a DRC run.
+of placement) beside a DRC run, and about 28 minutes on 7f40b8d (1,273 s of
+placement) beside the fifth pass's global routes.
 
 ## Tools
 
