@@ -109,8 +109,16 @@ attempts then stopped:
    attempt's line "over capacity in 0 gcells, total overflow 0" counted a
    file that did not exist; the change was reverted (2324dc2).
 
-The repair rework on the fourth pass's route (73f03c2) had passed the same
-step with 1,243 added cells. This pass's global route needed 29 iterations
+A diagnostic copy of the repair that leaves the double-width nets' wires
+in place, run on the same routed database, stopped at the same GRT-0116:
+the overflow comes from the repair's 2,910 changed nets, not from the
+eight clock nets. Two more copies with less derated capacity for the
+incremental route (Metal2, Metal3 and Metal4 to Metal5 at 0.5, 0.4 and
+0.15, and at 0.4, 0.3 and 0.1, against the flow's 0.65, 0.5 and 0.15)
+stopped at GRT-0116 as well, so the overflow is not a matter of margin.
+A changed net with no free path at all would explain it (as over an SRAM,
+where Metal2 to Metal4 have no capacity), but that net has not been found. The repair rework on the fourth pass's route (73f03c2)
+had passed the same step with 1,243 added cells. This pass's global route needed 29 iterations
 to clear and leaves less room in the middle column, where the final
 revision overflows too.
 
@@ -121,7 +129,7 @@ What the next pass takes
   that straddle the middle tap SRAM pair are the worst setup paths on global
   routes, and the repair's cells and the re-routed double-width nets have
   to fit there.
-* Find the congested gcells of the repair's incremental route before
-  choosing between routing the double-width nets first, fewer repair
-  buffers there, or lower placement density in that column.
+* The incremental route writes no congestion report, so its congested
+  gcells are still to be found; the choice is between fewer repair cells
+  in that column and lower placement density there.
 * The centre buffer's net needs repeaters (720 ps at the right arm).

@@ -40,7 +40,9 @@ repair after routing stopped twice on congestion in the middle third of
 the core: the incremental global route after 1,150 repair cells and the
 eight re-routed double-width clock nets ended over capacity (GRT-0116),
 and with that allowed the detailed router refused the congested guides in
-its first antenna round (DRT-0352). So that pass has no final database and
+its first antenna round (DRT-0352). Diagnostic copies of the repair that
+kept the clock nets' wires, or gave the incremental route more capacity,
+stopped at GRT-0116 too. So that pass has no final database and
 no sign-off, and every sign-off figure below is still the repair rework's
 (run record Fifth full pass).
 
