@@ -116,8 +116,10 @@ eight clock nets. Two more copies with less derated capacity for the
 incremental route (Metal2, Metal3 and Metal4 to Metal5 at 0.5, 0.4 and
 0.15, and at 0.4, 0.3 and 0.1, against the flow's 0.65, 0.5 and 0.15)
 stopped at GRT-0116 as well, so the overflow is not a matter of margin.
-A changed net with no free path at all would explain it (as over an SRAM,
-where Metal2 to Metal4 have no capacity), but that net has not been found. The repair rework on the fourth pass's route (73f03c2)
+A changed net with no free path at all would explain it, but after the
+incremental route (congestion allowed) no guide on Metal2 to Metal4 lies
+inside an SRAM and no guide is marked congested, so the overflowing gcells
+are still to be found. The repair rework on the fourth pass's route (73f03c2)
 had passed the same step with 1,243 added cells. This pass's global route needed 29 iterations
 to clear and leaves less room in the middle column, where the final
 revision overflows too.
