@@ -120,18 +120,16 @@ A changed net with no free path at all would explain it, but after the
 incremental route (congestion allowed) no guide on Metal2 to Metal4 lies
 inside an SRAM and no guide is marked congested, so the overflowing gcells
 are still to be found. The repair rework on the fourth pass's route (73f03c2)
-had passed the same step with 1,243 added cells. This pass's global route needed 29 iterations
-to clear and leaves less room in the middle column, where the final
-revision overflows too.
+had passed the same step with 1,243 added cells. This pass's global route
+needed 29 iterations to clear; where its repair overflows is not known.
 
 What the next pass takes
 ------------------------
 
-* Reach detailed routing with margin in the middle column: the in-lane nets
-  that straddle the middle tap SRAM pair are the worst setup paths on global
-  routes, and the repair's cells and the re-routed double-width nets have
-  to fit there.
-* The incremental route writes no congestion report, so its congested
-  gcells are still to be found; the choice is between fewer repair cells
-  in that column and lower placement density there.
+* Reach detailed routing with setup margin: the in-lane nets that straddle
+  the middle tap SRAM pair are the worst setup paths on global routes, and
+  the repair after routing then needs fewer cells.
+* Find the gcells over capacity in the repair's incremental route (it
+  writes no congestion report) before choosing between fewer repair cells
+  there and lower placement density.
 * The centre buffer's net needs repeaters (720 ps at the right arm).

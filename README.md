@@ -36,8 +36,7 @@ on the wide nets), each checked by a stage trial in the run record.
 The fifth full pass, `make signoff` on 7f40b8d with both revisions side by
 side at 7 threads, took those stages to detailed routing (0 overflow, 0
 router markers, setup -0.757 ns on the routed extraction), and then its
-repair after routing stopped twice on congestion in the middle third of
-the core: the incremental global route after 1,150 repair cells and the
+repair after routing stopped twice on global-route congestion: the incremental global route after 1,150 repair cells and the
 eight re-routed double-width clock nets ended over capacity (GRT-0116),
 and with that allowed the detailed router refused the congested guides in
 its first antenna round (DRT-0352). Diagnostic copies of the repair that
