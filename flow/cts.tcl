@@ -122,7 +122,47 @@ proc clock_buffer {name net location {loads {}}} {
 # along the bottom row of the upper band. On Metal5 at double width a
 # sg13g2_buf_16 drives half the trunk with a sharp edge, so one repeater
 # halfway is enough.
-set trunk_y [expr {$spine_y2 + $macro_halo + $row_height}]
+#
+# The power grid's horizontal Metal5 straps (2 um wide, every 15.12 um)
+# cross the rows, and one lay over the middle of the trunk's first row, so
+# that the trunk could not run on Metal5 above its buffer pins: global
+# routing took the centre net to the arms 1,400 um out of its way (run
+# record make signoff on 43c8851). The trunk's row is therefore the first
+# row above the spine keep-out whose middle lies at least 2 um from every
+# Metal5 strap, and the trunk is routed on that row's middle track before
+# global routing (global_route.tcl).
+set metal5_straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > [$box getDY]} {
+                lappend metal5_straps [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+            }
+        }
+    }
+}
+if {![llength $metal5_straps]} {
+    error "no horizontal Metal5 straps found"
+}
+proc strap_clearance {y straps} {
+    set clearance 1e9
+    foreach strap $straps {
+        lassign $strap y1 y2
+        set clearance [expr {min($clearance, $y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0.0))}]
+    }
+    return $clearance
+}
+set trunk_row [expr {int(floor(($spine_y2 + $macro_halo + $row_height - $core_y1) / $row_height))}]
+set trunk_y [expr {$core_y1 + ($trunk_row + 0.5) * $row_height}]
+while {[strap_clearance $trunk_y $metal5_straps] < 2.0} {
+    incr trunk_row
+    set trunk_y [expr {$core_y1 + ($trunk_row + 0.5) * $row_height}]
+}
+puts [format "trunk row %d, middle at %.2f um, %.2f um from the nearest Metal5 strap" \
+    $trunk_row $trunk_y [strap_clearance $trunk_y $metal5_straps]]
 set net [clock_buffer clock_trunk_0 clk_core [list [expr {$core_x1 + 20.0}] $spine_centre]]
 set trunk_stages 2
 for {set stage 1} {$stage < $trunk_stages} {incr stage} {
@@ -777,10 +817,13 @@ if {$unconnected} {
 # Route the trunk and arms at double width and spacing
 # The rule is set after the repairs, which stop on a clock net that carries
 # one (ODB-0445). Metal1 to Metal3 get it too, for the climb from the
-# buffer pins. The centre buffer's net to the two arms gets it too, now that
-# it runs along the trunk's row; while it turned down into the spine at
-# the centre, global routing took it with the rule by way of the south
-# edge (2.2 kohm), so it had kept the default width.
+# buffer pins. The nets along the trunk's row (the repeater's net to the
+# centre buffer and the centre buffer's net to the two arms) keep the
+# default width: they are routed on the row's middle Metal5 track before
+# global routing, at default width, so that the detailed router reads them
+# as drawn. With the rule, global routing took the centre net by way of
+# the south edge twice (2.2 kohm on one run, 2,859 um of wire on
+# 43c8851).
 set tech [ord::get_db_tech]
 set tech_dbu [$tech getDbUnitsPerMicron]
 set widths {}
@@ -793,7 +836,7 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 create_ndr -name clock_double -width $widths -spacing $spacings
 set ruled 0
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk_[0-9]+|centre|left|right|(left|right)_(upper|lower))[0-9]*$} [$inst getName]]} {
+    if {[regexp {^clock_(trunk_0|left|right|(left|right)_(upper|lower))[0-9]*$} [$inst getName]]} {
         assign_ndr -ndr clock_double -net [[[$inst findITerm X] getNet] getName]
         incr ruled
     }
