@@ -138,7 +138,8 @@ foreach net [$block getNets] {
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > [$box getDY]} {
+            # Straps, not the via pads (1.9 um long) on the rails
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > 100 * $dbu} {
                 lappend metal5_straps [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
             }
         }
