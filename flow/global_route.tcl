@@ -27,6 +27,10 @@ if {[info exists ::env(XIC_REVISION)] && $::env(XIC_REVISION) eq "final"} {
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
 puts "global route: Metal4 and Metal5 adjustment $upper_adjustment"
 
+# Draw the trunk's row nets on Metal5 (trunk_route.tcl)
+source [file join [file dirname [info script]] trunk_route.tcl]
+xic_route_trunk_nets
+
 # Route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
@@ -114,6 +118,7 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
+xic_check_trunk_nets 5_1_grt
 xic_write 5_1_grt
 
 # Report timing and the tree on the routes

@@ -318,6 +318,8 @@ global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rp
 
 # Route the changed nets
 xic_detailed_route 5_3_repair repair
+source [file join [file dirname [info script]] trunk_route.tcl]
+xic_check_trunk_nets 5_3_repair
 
 xic_write 5_3_repair
 

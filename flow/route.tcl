@@ -13,6 +13,8 @@ set_routing_layers -signal $signal_layers
 # The layers are those of global routing, Metal2 to Metal5, with Metal1
 # for pin access only.
 xic_detailed_route 5_2_route route
+source [file join [file dirname [info script]] trunk_route.tcl]
+xic_check_trunk_nets 5_2_route
 
 xic_write 5_2_route
 report_design_area

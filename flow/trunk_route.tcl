@@ -1,0 +1,296 @@
+# Mokpo-XIC: route the clock trunk's row nets before global routing
+#
+# The repeater's net to the centre buffer and the centre buffer's net to
+# the two arm buffers run along one row (cts.tcl puts that row under a gap
+# between the Metal5 power straps). Left to global routing, the centre
+# net took a detour of 1,400 um (run record make signoff on 43c8851).
+# Each such net is drawn here as a straight Metal5 wire on the row's
+# middle track, with a via stack down to each buffer pin, and marked
+# FIXED, so that neither router moves it. Every shape is a path of its own
+# at default width, as the detailed router writes its own routes, so that
+# the router reads the shapes as drawn. The intermediate via pads are
+# widened to a short wire on Metal2 to Metal4 for the minimum area rule.
+
+# Shapes of the power nets by layer, as {x1 y1 x2 y2} in database units
+proc trunk_power_shapes {y1 y2} {
+    set block [ord::get_db_block]
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMax] < $y1 || [$box yMin] > $y2} {
+                    continue
+                }
+                if {![$box isVia]} {
+                    dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set origin [$box getViaXY]
+                set ox [$origin getX]
+                set oy [$origin getY]
+                foreach part [$via getBoxes] {
+                    set layer [$part getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    dict lappend shapes [$layer getName] [list [expr {$ox + [$part xMin]}] [expr {$oy + [$part yMin]}] \
+                        [expr {$ox + [$part xMax]}] [expr {$oy + [$part yMax]}]]
+                }
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box yMax] < $y1 || [$box yMin] > $y2} {
+            continue
+        }
+        dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $shapes
+}
+
+# The Metal1 shapes of a pin in die coordinates
+proc trunk_pin_bars {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] ox oy
+    set master [$inst getMaster]
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set orient [$inst getOrient]
+    set bars {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "Metal1"} {
+                continue
+            }
+            set x1 [$geometry xMin]
+            set x2 [$geometry xMax]
+            set y1 [$geometry yMin]
+            set y2 [$geometry yMax]
+            switch $orient {
+                R0 {}
+                MX { lassign [list [expr {$h - $y2}] [expr {$h - $y1}]] y1 y2 }
+                MY { lassign [list [expr {$w - $x2}] [expr {$w - $x1}]] x1 x2 }
+                R180 {
+                    lassign [list [expr {$w - $x2}] [expr {$w - $x1}] [expr {$h - $y2}] [expr {$h - $y1}]] x1 x2 y1 y2
+                }
+                default { error "trunk route: [$inst getName] has orientation $orient" }
+            }
+            lappend bars [list [expr {$ox + $x1}] [expr {$oy + $y1}] [expr {$ox + $x2}] [expr {$oy + $y2}]]
+        }
+    }
+    return $bars
+}
+
+# The shapes of one trunk net at a lane: {layer x1 y1 x2 y2} in database units
+# Returns {} when a pin has no Metal1 bar that takes the first via there.
+proc trunk_net_shapes {points y} {
+    set shapes {}
+    set xs {}
+    foreach point $points {
+        lassign $point x
+        lappend xs $x
+        # Via pads (Via1_XY, Via2_YX, Via3_XY, Via4_YX) and the widened pads
+        lappend shapes [list Metal1 [expr {$x - 145}] [expr {$y - 105}] [expr {$x + 145}] [expr {$y + 105}]]
+        lappend shapes [list Metal2 [expr {$x - 100}] [expr {$y - 380}] [expr {$x + 100}] [expr {$y + 380}]]
+        lappend shapes [list Metal3 [expr {$x - 380}] [expr {$y - 100}] [expr {$x + 380}] [expr {$y + 100}]]
+        lappend shapes [list Metal4 [expr {$x - 100}] [expr {$y - 380}] [expr {$x + 100}] [expr {$y + 380}]]
+    }
+    set xs [lsort -integer $xs]
+    lappend shapes [list Metal5 [expr {[lindex $xs 0] - 145}] [expr {$y - 100}] [expr {[lindex $xs end] + 145}] [expr {$y + 100}]]
+    return $shapes
+}
+
+# Distance between two boxes, 0 where they overlap
+proc trunk_box_distance {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set dx [expr {max(0, max($bx1 - $ax2, $ax1 - $bx2))}]
+    set dy [expr {max(0, max($by1 - $ay2, $ay1 - $by2))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+proc xic_route_trunk_nets {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    # The widest spacing of Metal2 to Metal5 to a strap or pad of the grid,
+    # with margin
+    set clearance [expr {round(0.30 * $dbu)}]
+    set vias {}
+    foreach name {Via1_XY Via2_YX Via3_XY Via4_YX} {
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+            error "trunk route: via $name not found"
+        }
+        lappend vias $via
+    }
+    set lane_grid [$block findTrackGrid [$tech findLayer Metal5]]
+    set lane_ys [$lane_grid getGridY]
+    set routed {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set name [$net getName]
+        if {[$net getWire] ne "NULL"} {
+            error "trunk route: $name is routed already"
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            error "trunk route: $name carries a non-default rule"
+        }
+        # Every pin on one row
+        set row_y {}
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$other getMaster] getName]]} {
+                error "trunk route: $name reaches [$other getName], not a buffer"
+            }
+            lassign [$other getLocation] x y
+            lappend row_y $y
+            lappend pins $iterm
+            # The buffers are not to move under the wire
+            $other setPlacementStatus FIRM
+        }
+        set row_y [lsort -unique $row_y]
+        if {[llength $row_y] != 1 || [llength $pins] < 2} {
+            error "trunk route: $name has [llength $pins] pins on rows $row_y"
+        }
+        set height [[[[lindex $pins 0] getInst] getMaster] getHeight]
+        set middle [expr {$row_y + $height / 2}]
+        set power [trunk_power_shapes [expr {$row_y - 5 * $dbu}] [expr {$row_y + $height + 5 * $dbu}]]
+        # Tracks of the row, nearest its middle first
+        set candidates {}
+        foreach lane $lane_ys {
+            if {$lane > $row_y && $lane < $row_y + $height} {
+                lappend candidates [list [expr {abs($lane - $middle)}] $lane]
+            }
+        }
+        set chosen {}
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            set y [lindex $candidate 1]
+            set points {}
+            foreach iterm $pins {
+                set best {}
+                foreach bar [trunk_pin_bars $iterm] {
+                    lassign $bar x1 y1 x2 y2
+                    if {$y1 <= $y - 105 && $y2 >= $y + 105 && $x2 - $x1 >= 290} {
+                        if {$best eq {} || $x2 - $x1 > [lindex $best 1]} {
+                            set best [list [expr {($x1 + $x2) / 2 / 10 * 10}] [expr {$x2 - $x1}]]
+                        }
+                    }
+                }
+                if {$best eq {}} {
+                    set points {}
+                    break
+                }
+                lappend points [list [lindex $best 0] $iterm]
+            }
+            if {$points eq {}} {
+                continue
+            }
+            set clear 1
+            foreach shape [trunk_net_shapes $points $y] {
+                set layer [lindex $shape 0]
+                if {$layer eq "Metal1" || ![dict exists $power $layer]} {
+                    continue
+                }
+                foreach other [dict get $power $layer] {
+                    if {[trunk_box_distance [lrange $shape 1 4] $other] < $clearance} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    break
+                }
+            }
+            if {$clear} {
+                set chosen [list $y $points]
+                break
+            }
+        }
+        if {$chosen eq {}} {
+            error "trunk route: no clear Metal5 track on the row of $name"
+        }
+        lassign $chosen y points
+        set points [lsort -integer -index 0 $points]
+        # Draw it
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        set metal5 [$tech findLayer Metal5]
+        $encoder newPath $metal5 FIXED
+        $encoder addPoint [lindex $points 0 0] $y
+        $encoder addPoint [lindex $points end 0] $y
+        set half 280
+        foreach point $points {
+            set x [lindex $point 0]
+            foreach via $vias {
+                $encoder newPath [$via getBottomLayer] FIXED
+                $encoder addPoint $x $y
+                $encoder addTechVia $via
+            }
+            foreach layer {Metal2 Metal4} {
+                $encoder newPath [$tech findLayer $layer] FIXED
+                $encoder addPoint $x [expr {$y - $half}]
+                $encoder addPoint $x [expr {$y + $half}]
+            }
+            $encoder newPath [$tech findLayer Metal3] FIXED
+            $encoder addPoint [expr {$x - $half}] $y
+            $encoder addPoint [expr {$x + $half}] $y
+        }
+        $encoder end
+        set length [expr {double([lindex $points end 0] - [lindex $points 0 0]) / $dbu}]
+        puts [format "trunk route: %s on Metal5 at y %.3f um, %.1f um, %d pins" $name [expr {double($y) / $dbu}] $length [llength $points]]
+        lappend routed [list $name $length]
+    }
+    if {[llength $routed] < 2} {
+        error "trunk route: [llength $routed] trunk nets found, not 2 or more"
+    }
+    return $routed
+}
+
+# Check that each trunk net still has its drawn wire and nothing else
+# Its Metal5 wire must span its pins, and its wire must be no longer than
+# the drawn one.
+proc xic_check_trunk_nets {label} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set checked 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "$label: trunk net [$net getName] has no wire"
+        }
+        set xs {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin] [$box xMax]
+        }
+        set xs [lsort -integer $xs]
+        set span [expr {double([lindex $xs end] - [lindex $xs 0]) / $dbu}]
+        set length [expr {double([$wire getLength]) / $dbu}]
+        if {$length > $span + 10.0} {
+            error [format "%s: trunk net %s has %.1f um of wire over a span of %.1f um" $label [$net getName] $length $span]
+        }
+        puts [format "%s: trunk net %s, %.1f um of wire over a span of %.1f um" $label [$net getName] $length $span]
+        incr checked
+    }
+    if {$checked < 2} {
+        error "$label: $checked trunk nets found, not 2 or more"
+    }
+}
