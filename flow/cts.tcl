@@ -185,6 +185,42 @@ set left_net [clock_buffer clock_left $centre_net [list $left_channel $trunk_y] 
 set right_net [clock_buffer clock_right $centre_net [list $right_channel $trunk_y] \
     [concat $registers(right_upper) $macros(right_upper) $registers(right_lower) $macros(right_lower)]]
 
+# Hold the buffers along the trunk's row on that row
+# The legalizer moved the repeater and the centre buffer to the rows above
+# and below, out of the way of the cells there, so that the nets between
+# them left the row. Each is set on the nearest site of the row and made
+# FIRM, and the legalizer moves the other cells instead.
+set held 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk_[1-9][0-9]*|centre|left|right)[0-9]*$} [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x
+    set y [expr {round(($trunk_y - $row_height / 2) * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    set found {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+            set found $row
+            break
+        }
+    }
+    if {$found eq {}} {
+        error "no row at y [expr {double($y) / $dbu}] um holds [$inst getName]"
+    }
+    set site [[$found getSite] getWidth]
+    set origin [lindex [$found getOrigin] 0]
+    $inst setOrient [$found getOrient]
+    $inst setLocation [expr {$origin + round(double($x - $origin) / $site) * $site}] $y
+    $inst setPlacementStatus FIRM
+    incr held
+}
+if {$held != $trunk_stages + 2} {
+    error "held $held buffers on the trunk's row, not [expr {$trunk_stages + 2}]"
+}
+puts "clock buffers held on the trunk's row: $held"
+
 # Split each channel into the upper and lower band
 # Each band tap feeds a register root beside it and a buffer beside each
 # clock gate of its half band, so that the long wire to a gate is an

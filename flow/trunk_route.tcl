@@ -32,9 +32,7 @@ proc trunk_power_shapes {y1 y2} {
                 if {$via eq "NULL"} {
                     set via [$box getBlockVia]
                 }
-                set origin [$box getViaXY]
-                set ox [$origin getX]
-                set oy [$origin getY]
+                lassign [$box getViaXY] ox oy
                 foreach part [$via getBoxes] {
                     set layer [$part getTechLayer]
                     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
@@ -261,8 +259,8 @@ proc xic_route_trunk_nets {} {
 }
 
 # Check that each trunk net still has its drawn wire and nothing else
-# Its Metal5 wire must span its pins, and its wire must be no longer than
-# the drawn one.
+# Every wire shape must lie on the buffers' row, and the wire must be no
+# longer than the span of its pins and the via pads.
 proc xic_check_trunk_nets {label} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -277,17 +275,38 @@ proc xic_check_trunk_nets {label} {
             error "$label: trunk net [$net getName] has no wire"
         }
         set xs {}
+        set row [[$inst getBBox] yMin]
+        set top [[$inst getBBox] yMax]
         foreach iterm [$net getITerms] {
             set box [[$iterm getInst] getBBox]
             lappend xs [$box xMin] [$box xMax]
         }
         set xs [lsort -integer $xs]
         set span [expr {double([lindex $xs end] - [lindex $xs 0]) / $dbu}]
-        set length [expr {double([$wire getLength]) / $dbu}]
-        if {$length > $span + 10.0} {
-            error [format "%s: trunk net %s has %.1f um of wire over a span of %.1f um" $label [$net getName] $length $span]
+        set length 0
+        set shapes 0
+        set iterator [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                incr shapes
+                if {[$shape yMin] < $row || [$shape yMax] > $top} {
+                    error [format "%s: trunk net %s has a shape at y %.3f to %.3f um, off its row" $label [$net getName] \
+                        [expr {double([$shape yMin]) / $dbu}] [expr {double([$shape yMax]) / $dbu}]]
+                }
+                if {![$shape isVia]} {
+                    incr length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                }
+            }
         }
-        puts [format "%s: trunk net %s, %.1f um of wire over a span of %.1f um" $label [$net getName] $length $span]
+        set length [expr {double($length) / $dbu}]
+        if {!$shapes || $length > $span + 10.0} {
+            error [format "%s: trunk net %s has %d shapes and %.1f um of wire over a span of %.1f um" $label [$net getName] $shapes $length $span]
+        }
+        puts [format "%s: trunk net %s, %d shapes, %.1f um of wire over a span of %.1f um" $label [$net getName] $shapes $length $span]
         incr checked
     }
     if {$checked < 2} {
