@@ -12,7 +12,7 @@ XIC_SCAN_ODB ?= $(XIC_FLOW_BUILD)/2_scan.odb
 XIC_REVISION ?= base
 
 xic_own_checks := check-skew-slow check-skew-fast check-sram-order-slow check-sram-order-fast \
-	check-slot-cycles check-top-metal2 check-outline check-floorplan-final xcheck-rtl xcheck-netlist
+	check-slot-cycles check-top-metal2 check-outline check-floorplan-final check-trunk-route xcheck-rtl xcheck-netlist
 
 .PHONY: own-checks $(xic_own_checks)
 
@@ -59,6 +59,10 @@ check-outline:
 # Floorplan targets on the final database
 check-floorplan-final:
 	$(call xic_check,$@,XIC_CHECK_ODB=$(XIC_FINAL_ODB) XIC_REVISION=$(XIC_REVISION) $(FLOW_OPENROAD) -exit scripts/check_floorplan.tcl)
+
+# The flow's trunk route check on the layout and on two damaged copies
+check-trunk-route:
+	$(call xic_check,$@,XIC_CHECK_ODB=$(XIC_FINAL_ODB) $(FLOW_OPENROAD) -exit scripts/trunk_bad_inputs.tcl)
 
 # Frozen outline, pins, macros and grid against the base revision
 XIC_FROZEN_BASE ?= $(XIC_FLOW_BUILD)/results/6_final.odb
