@@ -118,6 +118,10 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
+# Draw the trunk's row nets again
+# The antenna repair above writes a wire for every net from its global
+# route and then destroys them all, the drawn ones too.
+xic_route_trunk_nets
 xic_check_trunk_nets 5_1_grt
 xic_write 5_1_grt
 

@@ -139,8 +139,18 @@ proc xic_route_trunk_nets {} {
         }
         set net [[$inst findITerm X] getNet]
         set name [$net getName]
+        # A wire or guides left by an earlier call or by the global router
+        # go: the global router's antenna repair destroyed the drawn wire
+        # of the centre net in the first run of this script (it writes and
+        # then drops a wire for every net), so the stage draws again after
+        # it.
         if {[$net getWire] ne "NULL"} {
-            error "trunk route: $name is routed already"
+            odb::dbWire_destroy [$net getWire]
+            puts "trunk route: $name had a wire, drawn again"
+        }
+        if {[llength [$net getGuides]]} {
+            puts "trunk route: $name had [llength [$net getGuides]] global route guides, removed"
+            $net clearGuides
         }
         if {[$net getNonDefaultRule] ne "NULL"} {
             error "trunk route: $name carries a non-default rule"
@@ -150,6 +160,14 @@ proc xic_route_trunk_nets {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set other [$iterm getInst]
+            # An antenna diode that a repair hung on the net goes: it would
+            # stand off the drawn wire, which reaches each buffer pin on
+            # Metal5 with the driver's diffusion already joined
+            if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
+                puts "trunk route: $name had the antenna diode [$other getName], removed"
+                odb::dbInst_destroy $other
+                continue
+            }
             if {![string match sg13g2_buf_* [[$other getMaster] getName]]} {
                 error "trunk route: $name reaches [$other getName], not a buffer"
             }
