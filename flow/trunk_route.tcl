@@ -276,6 +276,32 @@ proc xic_route_trunk_nets {} {
     return $routed
 }
 
+# Destroy every signal wire but the drawn trunk nets' wires
+# The global router's antenna repair writes a wire for each net from its
+# global route to check the ratios, and on the final revision it left
+# them in the database (86,038 nets), where the detailed router took them
+# as initial routing and stopped on 102 pins without an access point
+# (DRT-1231). On the base the same repair destroyed every wire, the drawn
+# centre net's too.
+proc xic_clear_global_wires {label} {
+    set block [ord::get_db_block]
+    set keep {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
+            lappend keep [[[$inst findITerm X] getNet] getName]
+        }
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $keep} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "$label: wires of $cleared nets destroyed, the drawn wires of [llength $keep] trunk nets kept"
+}
+
 # Check that each trunk net still has its drawn wire and nothing else
 # Every wire shape must lie on the buffers' row, and the wire must be no
 # longer than the span of its pins and the via pads.
