@@ -216,8 +216,12 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # could not fit their nets (GRT-0116). As on global routes, the setup
 # repair takes out no buffer, because a removal inside incremental routing
 # stopped the global-route stage with GRT-0228.
+#
+# The setup repair aims 0.05 ns above zero: routing the changed nets again
+# cost 0.031 ns on make signoff on 43c8851 (its setup step ended at
+# +0.004 ns and the final database read -0.027 ns).
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 set repair_hold_margin 0.06
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $repair_hold_margin -verbose
