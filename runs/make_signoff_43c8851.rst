@@ -140,6 +140,15 @@ double-width Metal5 wire, but nothing steers the routers into one.
 The next step is to route the trunk and arm nets by script in such a gap
 before the global route, and keep them fixed.
 
+Correction (trunk route run on 99ff8b7, The trunk's row): a later listing
+of the power net shapes of this run's 4_cts.odb found a VDD Metal5 strap
+2 um wide (y = 492.29 to 494.29 um) along the whole core over the middle
+of the trunk's row, one of the grid's horizontal Metal5 straps, which
+alternate VDD and VSS every 15.12 um. The pads listed above sit on the
+rails; the strap, which the listing above missed, is what leaves the row
+no Metal5 track above the buffer pins. The scratch wire below lay inside
+that strap.
+
 A scratch trial after the run took this run's base 4_cts.odb, wrote a
 wire for the centre net by script (a Metal5 segment at y = 493.495 um,
 the height of the pins' Metal1 bars, from the left arm's input at
