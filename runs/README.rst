@@ -487,6 +487,9 @@ Records
   build folder of f05f408), the first routing of the tree that lifts
   SRAMs: SRAM order passes, skew fails from the trunk net's detour; the
   final level's global route and its lane 2 slot flag net
+* trunk_route_99ff8b7.rst: the trunk's row under a gap of the Metal5
+  power straps, the trunk nets drawn on Metal5 before the global route,
+  and both revisions from the clock tree on
 * signoff.csv: the main sign-off figures of the fifth pass with its
   repair at a 0.06 ns hold margin (5b9253c), written by ``signoff run
   --record``, against which later runs are compared

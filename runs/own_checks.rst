@@ -49,6 +49,13 @@ check had not reported for the first full pass when this record was written.
        (tests/faults/scan_swap.tcl)
      - ``scan shift: chain 2 does not trace from scan_out[2] to scan_in[2]``
        and ``scan shift: FAIL, 2 chains differ from the list``
+   * - trunk route (added later, trunk route run on 99ff8b7)
+     - a scratch copy of the base's 4_cts.odb with the trunk nets drawn:
+       a 20 um Metal4 leg appended off the row, then the wire removed
+       (scripts/trunk_bad_inputs.tcl, which damages its own copies)
+     - ``trunk net clock_trunk_0_net14675 has a shape at y 476.965 to
+       497.165 um, off its row`` and ``... has no wire``; the undamaged
+       copy passes (3 of 3 cases as expected)
 
 Two checks also failed on real inputs of the first full pass. The floorplan
 check first traced the chain through the lockup latch as open (``scan_in[6]
