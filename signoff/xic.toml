@@ -158,6 +158,13 @@ says = "FAIL  die"
 needs = ["build/flow/results/6_final.odb", "build/flow/2_scan.odb"]
 
 [[fault]]
+name = "trunk_leg_off_row"
+build = "XIC_FAULT_ODB=build/flow/results/6_final.odb openroad -no_init -no_splash -exit tests/faults/trunk_leg.tcl"
+command = "make check-trunk-route"
+says = "off its row"
+needs = ["build/flow/results/6_final.odb"]
+
+[[fault]]
 name = "lowered_alignment_sram"
 build = "XIC_FAULT_ODB=build/flow/results/6_final.odb openroad -no_init -no_splash -exit tests/faults/move_macro.tcl"
 command = "make check-floorplan-final"
