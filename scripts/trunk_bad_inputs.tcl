@@ -7,6 +7,7 @@
 # exits non-zero unless all three cases end as expected.
 
 source [file join [file dirname [info script]] .. flow trunk_route.tcl]
+source [file join [file dirname [info script]] .. tests faults trunk_leg.tcl]
 read_db $::env(XIC_CHECK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -25,25 +26,7 @@ proc trunk_case {name expect_pass} {
 set expected [trunk_case layout 1]
 
 # The centre buffer's net, with a 20 um Metal4 leg appended off its row
-set centre {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_centre[0-9]*$} [$inst getName]]} {
-        set centre $inst
-    }
-}
-if {$centre eq {}} {
-    error "no centre buffer"
-}
-set net [[$centre findITerm X] getNet]
-set box [[$centre findITerm X] getBBox]
-set x [expr {([$box xMin] + [$box xMax]) / 2}]
-set y [expr {([$box yMin] + [$box yMax]) / 2}]
-set encoder [odb::dbWireEncoder]
-$encoder append [$net getWire]
-$encoder newPath [$tech findLayer Metal4] FIXED
-$encoder addPoint $x $y
-$encoder addPoint $x [expr {$y - 20000}]
-$encoder end
+set net [trunk_leg $block]
 incr expected [trunk_case leg_off_row 0]
 
 # The same net without its wire
