@@ -57,9 +57,13 @@ Base revision stages
      - 4_cts.odb
      - clock tree
    * - global_route, route, repair
-     - flow/global_route.tcl, flow/route.tcl, flow/repair.tcl
+     - flow/global_route.tcl, flow/route.tcl, flow/repair.tcl,
+       flow/trunk_route.tcl
      - 5_1_grt.odb, 5_2_route.odb, 5_3_repair.odb
-     - global and detailed routing, repair after routing
+     - global and detailed routing, repair after routing; the clock trunk's
+       row nets are drawn on Metal5 before global routing, drawn again
+       after the stage's antenna repair, and checked after each of the
+       three stages
    * - finish, gds, views
      - flow/finish.tcl, flow/gds.py, flow/views.tcl
      - results/6_final.odb, results/6_final.gds, views/
@@ -67,6 +71,15 @@ Base revision stages
 
 Scan replacement must run before the power grid is built, because
 scan_replace crashes on a database that has one.
+
+The global router's antenna repair writes a wire on every net from its
+global route to measure the ratios. On one run it destroyed all of them,
+the drawn trunk wires too, and on another it left them in 5_1_grt.odb,
+where the detailed router took them as initial routing and stopped on pins
+without an access point (DRT-1231). The global-route stage therefore draws
+the trunk nets again after that repair, and the route stage destroys every
+other signal wire before it routes (run record Trunk route run on
+99ff8b7).
 
 Final revision layout
 ---------------------

@@ -680,14 +680,19 @@ skew limit, about 0.1 ns is allowed for the trunk, 0.3 ns for the subtrees
 and 0.2 ns for the gated branches. Each SRAM is clocked no later than the
 registers that drive it.
 
-The trunk has two sg13g2_buf_16 stages and a centre buffer on the bottom
-row of the upper band. From the centre one net runs along that row to an
-arm buffer at each of the two channels between the tap SRAM pairs, and each
-arm splits through its channel into the upper and the lower band. The
-trunk, the centre net, the arms and the band taps have Metal4 and Metal5 as
-their routing layers and twice the default width and spacing (the global
-router still takes part of the centre net on Metal3, run record Clock
-centre net trials). Every other clock net that drives only buffers and gates is routed
+The trunk has two sg13g2_buf_16 stages and a centre buffer on one row of
+the upper band near the spine: the first row above the spine keep-out whose
+middle lies at least 2 um from the power grid's horizontal Metal5 straps.
+From the centre one net runs along that row to an arm buffer at each of the
+two channels between the tap SRAM pairs, and each arm splits through its
+channel into the upper and the lower band. The buffers on that row are held
+on it, and the two nets along it (from the second trunk stage to the centre
+buffer, and from the centre buffer to the arms) are drawn before global
+routing as one straight Metal5 wire each, at default width on the row's
+middle track, with a via stack to each pin, and kept fixed by both routers
+(run record Trunk route run on 99ff8b7). The first trunk net, the arms and
+the band taps have Metal4 and Metal5 as their routing layers and twice the
+default width and spacing. Every other clock net that drives only buffers and gates is routed
 on Metal4 and Metal5 at the default width, and the nets into register and
 SRAM clock pins on the signal layers. Each band tap feeds one register
 subtree and a buffer beside each clock gate of its half band. The ungated
