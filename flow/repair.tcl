@@ -87,6 +87,47 @@ set placement_status {}
 foreach inst [$block getInsts] {
     dict set placement_status [$inst getName] [$inst getPlacementStatus]
 }
+
+# Give the drawn trunk nets guides along their wires
+# The global-route stage leaves them without guides (trunk_route.tcl), and
+# the global router loads no guides at all from a database in which one
+# routed net has none, so that the incremental route below had nothing to
+# estimate from (EST-0005, trunk route run on 99ff8b7). Each wire segment
+# becomes a guide on its layer, with a Metal1 guide under each via stack.
+set trunk_guides 0
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {[$net getWire] eq "NULL" || [llength [$net getGuides]]} {
+        error "trunk net [$net getName] has no wire, or guides already"
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            set box [odb::Rect]
+            $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            set above [$tech findRoutingLayer [expr {min([$layer getRoutingLevel] + 1, 5)}]]
+            odb::dbGuide_create $net $layer $above $box 0
+            incr trunk_guides
+            if {[$layer getName] eq "Metal2"} {
+                odb::dbGuide_create $net [$tech findLayer Metal1] $layer $box 0
+                incr trunk_guides
+            }
+        }
+    }
+}
+puts "repair: $trunk_guides guides given to the drawn trunk nets"
 global_route -start_incremental
 
 # Estimate the nets that the repairs make on their global routes

@@ -60,6 +60,20 @@ been made.
   mutants, LVS and the rest); its DRC had not ended at the stop (run
   record make signoff on 43c8851). No layout yet passes both the SRAM
   order and the skew.
+- **Trunk route (in progress):** the trunk's row lay under one of the
+  power grid's horizontal Metal5 straps (2 um wide, every 15.12 um), so no
+  Metal5 track above the trunk buffers was free. Since 98a50e8 the
+  trunk's buffers stand on the first row whose middle is clear of the
+  straps, and since 4abe4b5 the two nets along that row are drawn as
+  straight Metal5 wires before global routing and kept fixed (939 and
+  1,242 um of wire, against 2,859 um routed for the centre net on
+  43c8851). Both revisions ran again from the clock tree (run record
+  Trunk route run on 99ff8b7). The base's global route gave insertion
+  delays of 1.837 to 2.283 ns at slow (skew 0.445 ns) on its estimates,
+  against 2.665 to 3.413 ns extracted on 43c8851, with no SRAM behind a
+  driver, and setup -0.818 ns after the stage's repair (-0.581 ns on
+  43c8851), worst on the alignment units' stored counts from the
+  alignment control's read frame. BASE_ROUTE_STATUS
 - **Final revision:** its function checks pass on f05f408 (16 of 16
   bench runs, 99.13% and 98.60% coverage, 29 of 30 and 19 of 20 mutants). In this run its global route cleared after 26 iterations and
   its detailed route to 0 violations, and its repair after routing reached
@@ -268,7 +282,7 @@ Earlier runs: at 14 threads with the machine to itself (fourth pass and
 repair rework) the base's stages took about 3.2 hours to the views. The
 frozen comparison of the routed base against itself takes 15 s on one
 thread, and its self-test 72 s on the routed base (406c96e). CI took
-1,487 s on 43c8851 (against the 20 minutes aimed at); about
+1,703 s on afdee63 (against the 20 minutes aimed at); about
 12.5 of the 21 minutes of placement go to its setup repair, which sets the
 placement that every later stage starts from.
 
