@@ -122,7 +122,15 @@ Findings of the first review
        check-skew-slow, check-skew-fast, run repair rework, 73f03c2);
        passes on the fifth pass with its repair at a 0.06 ns hold margin,
        at 0.469 ns slow and 0.210 ns fast on sign-off's SPEF (run fifth
-       full pass, 5b9253c)
+       full pass, 5b9253c); passes on make signoff on f05f408 at 0.512 ns
+       slow and 0.238 ns fast; fails on make signoff on 43c8851 at
+       0.747 ns slow (0.419 ns fast), from a detour of the centre buffer's
+       trunk net under a Metal5 power strap; with the trunk's row moved
+       under a gap of the straps and its nets drawn on Metal5 before
+       global routing, 0.514 ns slow and 0.275 ns fast on the flow's
+       unscaled extraction of the detailed route, before the repair after
+       routing (run Trunk route run on 99ff8b7), with no sign-off SPEF of
+       that layout yet, so the row is open
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
@@ -181,7 +189,12 @@ Findings of the first review
        on sign-off's SPEF every SRAM leads its drivers at both corners
        (worst +0.046 ns slow, +0.012 ns fast), while the clk_core skew at
        slow is 0.747 ns, from a detour of the centre buffer's trunk net
-       (run make signoff on 43c8851), so the row stays open
+       (run make signoff on 43c8851), so the row stays open; with the
+       trunk's row nets drawn on Metal5 (run Trunk route run on 99ff8b7)
+       all twelve SRAMs lead their drivers on the flow's unscaled
+       extraction of the base's detailed route (worst +0.070 ns slow,
+       +0.009 ns fast, before the repair after routing), and the row stays
+       open until sign-off's SPEF of a finished layout shows it
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor

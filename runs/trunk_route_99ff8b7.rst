@@ -60,6 +60,12 @@ Changes:
   scratch detailed route of that final 5_1_grt.odb with the wires so
   destroyed ran its first iteration past 10% with no DRT-1231 and was then
   stopped.
+- ec0cd08 (flow/repair.tcl): the repair after routing aims its setup
+  repair 0.05 ns above zero, the margin that routing the changed nets again
+  took on 43c8851 (setup step +0.004 ns, final database -0.027 ns).
+- 8397d7b (flow/repair.tcl): the repair after routing gives the drawn
+  trunk nets guides along their wires before its incremental global route
+  (below).
 - The flow checks each drawn net after the global route, the detailed
   route and the repair after routing (xic_check_trunk_nets: every shape on
   the buffers' row, wire length no more than the pins' span plus 10 um).
@@ -97,11 +103,41 @@ Base revision
        u_align0.stored[6] to [8] from u_align_ctrl.read_frame[1]; hold
        +0.261 / +0.100 ns; longest series buffer chain 36
      - 5_1_grt
-   * - detailed route
-     - ROUTE_RESULT
+   * - detailed route, 11,107 s
+     - 0 router violations; four antenna rounds (39, 4, 1 and 1 nets, the
+       last two the same signal net, net12578), then 0 nets over the
+       ratio; the stage's trunk check passed (939.1 and 1,241.6 um of
+       wire, every shape on the row); neither trunk net was in any antenna
+       report
      - 5_2_route
-   * - repair after routing
-     - REPAIR_RESULT
+   * - before the repair after routing, on the flow's extraction
+     - setup -0.299 ns (TNS -0.59 ns), hold +0.113 / +0.028 ns; 0 slew and
+       0 capacitance violations, 4 fanout
+     - 5_3_repair (its first lines)
+   * - own checks on 5_2_route.odb with the flow's extraction
+       (5_2_route.spef, read at both corners without sign-off's 12%
+       scale)
+     - skew 0.514 ns at slow (insertion 2.196 to 2.710 ns) and 0.275 ns at
+       fast (1.099 to 1.375 ns), both passing the 0.6 ns limit, against
+       0.747 / 0.419 ns on sign-off's SPEF of 43c8851; SRAM clock order
+       passes for all twelve SRAMs at both corners (worst margin +0.070 ns
+       at slow, +0.009 ns at fast, both u_align3.buffer.memory); the fast
+       insertion delay reads 1.375 ns against the 1.3 ns budget on this
+       unscaled extraction
+     - scripts/clock_skew.tcl, scripts/sram_clock_order.tcl, run by hand
+       on that database
+   * - repair after routing, first run (8397d7b's predecessor)
+     - stopped 6 minutes in with EST-0005: the global router loads no
+       guides from a database in which one routed net has none, and the
+       drawn trunk nets had none, so the incremental route had nothing to
+       estimate from. 8397d7b gives those nets guides along their wires
+       at the start of the stage; a scratch session on this 5_2_route.odb
+       with that step then ran the incremental start and the estimate
+       (with EST-0026 warnings for the trunk nets' pins, whose extracted
+       values the stage reads over the estimates)
+     - 5_3_repair
+   * - repair after routing, second run
+     - started at 05:16 and stopped with the session; see below
      - 5_3_repair
 
 Final revision
@@ -132,5 +168,28 @@ Final revision
        (above)
      - final 5_2_route
    * - global route and detailed route again (4abe4b5, 99ff8b7)
-     - FINAL_RESULT
+     - global route as before (-1.096 ns at the end of the stage, the
+       trunk nets drawn again and checked); the route stage destroyed the
+       global route's wires on 86,036 nets, and the detailed route ran
+       without DRT-1231 (68 violations after its 7th iteration at 04:31)
+       and had not ended at the stop
      - final 5_1_grt, 5_2_route
+
+The global-route stamp
+----------------------
+
+The base's global route ran at 01:11 with the scripts of 4abe4b5.
+99ff8b7 then added a procedure to flow/trunk_route.tcl (the wire clearing
+that only the route stage calls), so the stamp of the global-route stage
+no longer matched its inputs, and the second start of the repair at
+05:14 began the global route again; it was stopped within a minute, before
+it wrote anything. The global-route stamp was then written again by hand
+for the current inputs, since the only change to them since the run is
+that procedure, which the stage does not call. The route stage's own
+stamp matched (it had started after 99ff8b7), and the repair after
+routing started from 5_2_route.odb at 05:16.
+
+Not run in this session: the repair after routing to its end, the final
+database, GDS, views, the sign-off command, scan shift and the own checks
+on sign-off's SPEF for either revision; the final revision's repair after
+routing.

@@ -73,7 +73,19 @@ been made.
   against 2.665 to 3.413 ns extracted on 43c8851, with no SRAM behind a
   driver, and setup -0.818 ns after the stage's repair (-0.581 ns on
   43c8851), worst on the alignment units' stored counts from the
-  alignment control's read frame. BASE_ROUTE_STATUS
+  alignment control's read frame. Its detailed route ended with 0
+  violations after four antenna rounds, the drawn wires unchanged. On the
+  flow's own extraction of that route (unscaled, before the repair after
+  routing) the own checks pass the skew at 0.514 ns slow (insertion 2.196
+  to 2.710 ns) and 0.275 ns fast (1.099 to 1.375 ns), and the SRAM clock
+  order for all twelve SRAMs at both corners (worst +0.070 ns slow,
+  +0.009 ns fast); setup there is -0.299 ns (TNS -0.59 ns) and hold
+  +0.113 / +0.028 ns. The repair after routing first stopped on the drawn
+  nets' missing guides (EST-0005, fixed in 8397d7b) and was running again
+  at the stop, so no layout of this tree has a final database, views or
+  sign-off run yet. The final revision's global route ended at -1.096 ns
+  (lane 2's and lane 5's slot flag paths, one through a chain of 23
+  rebuffers) and its detailed route was running at the stop.
 - **Final revision:** its function checks pass on f05f408 (16 of 16
   bench runs, 99.13% and 98.60% coverage, 29 of 30 and 19 of 20 mutants). In this run its global route cleared after 26 iterations and
   its detailed route to 0 violations, and its repair after routing reached
@@ -124,10 +136,10 @@ the same.
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (two of the draw set aside by the command's rule); the two survivors are in the pending row mutant_survivors | make signoff on f05f408, sign-off mutants check |
 | clk_core setup, slow corner | 0 ns after extraction | +0.014 ns; every mode and corner passes in sign-off's slack check (57 of 57 items) | make signoff on f05f408, sign-off slack check |
 | hold, all modes and corners | 0 ns | +0.038 ns fast, +0.102 ns typical, +0.193 ns slow in sign-off's slack check | make signoff on f05f408, sign-off slack check |
-| clk_core skew, every sink | 0.6 ns | 0.512 ns slow, 0.238 ns fast on sign-off's SPEF, SRAM clock pins and gated sinks included; **0.747 ns slow** (0.419 ns fast) with the tree of f97eceb, whose trunk net was routed round | make signoff on f05f408 and on 43c8851, `make check-skew-slow`, `check-skew-fast` |
-| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.291 to 2.803 ns slow, 1.065 to 1.303 ns fast, **0.003 ns over the fast budget**; 2.665 to 3.413 ns slow and 1.304 to 1.723 ns fast on 43c8851 (trunk net routed round), over both budgets | make signoff on f05f408, final report on the flow's extraction; make signoff on 43c8851, own skew check on sign-off's SPEF |
+| clk_core skew, every sink | 0.6 ns | 0.512 ns slow, 0.238 ns fast on sign-off's SPEF, SRAM clock pins and gated sinks included; **0.747 ns slow** (0.419 ns fast) with the tree of f97eceb, whose trunk net was routed round; 0.514 ns slow and 0.275 ns fast with the trunk drawn on Metal5, on the flow's unscaled extraction of the detailed route, before the repair after routing (not a sign-off figure) | make signoff on f05f408 and on 43c8851, `make check-skew-slow`, `check-skew-fast`; trunk route run on 99ff8b7, scripts/clock_skew.tcl on 5_2_route |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.291 to 2.803 ns slow, 1.065 to 1.303 ns fast, **0.003 ns over the fast budget**; 2.665 to 3.413 ns slow and 1.304 to 1.723 ns fast on 43c8851 (trunk net routed round), over both budgets; 2.196 to 2.710 ns slow and 1.099 to 1.375 ns fast with the trunk drawn on Metal5, on the flow's unscaled extraction before the repair after routing | make signoff on f05f408, final report on the flow's extraction; make signoff on 43c8851, own skew check on sign-off's SPEF; trunk route run on 99ff8b7, 5_2_route |
 | clk_cfg port skew | 0.6 ns (sign-off's clocks check) | passes (clocks check, 24 of 24 items) | make signoff on f05f408, sign-off |
-| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | **fails** on f05f408: 5 SRAMs trail a driver at slow (lane 0 tap SRAM by 0.144 ns), 4 at fast (lane 0 by 0.055 ns); **passes** with the tree of f97eceb at both corners (worst +0.046 ns slow, +0.012 ns fast), on a layout whose skew fails | make signoff on f05f408 and on 43c8851, `make check-sram-order-slow`, `check-sram-order-fast` on sign-off's SPEF |
+| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | **fails** on f05f408: 5 SRAMs trail a driver at slow (lane 0 tap SRAM by 0.144 ns), 4 at fast (lane 0 by 0.055 ns); **passes** with the tree of f97eceb at both corners (worst +0.046 ns slow, +0.012 ns fast), on a layout whose skew fails; with the trunk drawn on Metal5, all twelve lead at both corners (worst +0.070 ns slow, +0.009 ns fast) on the flow's unscaled extraction before the repair after routing | make signoff on f05f408 and on 43c8851, `make check-sram-order-slow`, `check-sram-order-fast` on sign-off's SPEF; trunk route run on 99ff8b7, scripts/sram_clock_order.tcl on 5_2_route |
 | slot cycle 6 and 7 reserve | 1.5 ns | 4.225 and 3.493 ns on sign-off's SPEF | make signoff on f05f408, `make check-slot-cycles` |
 | placed setup, slow corner | trial target -0.38 ns | -0.522 ns, TNS -28.49 ns, no register outside its band | make signoff on f05f408, 3_place |
 | utilization | 51% at the outline | 51.0% at RTL freeze, 51.9% for the current scan netlist (the check allows 2 points); 59.0% routed, under the own check's bound of 60% | make signoff on f05f408, `make check-outline` |
@@ -175,7 +187,7 @@ estimated 31,000 cells, so the outline was derived from the measured netlist.
 | `make views` | the clock tree, global and detailed routing, the repair after routing, the final database, GDS and the hand-off views |
 | `make signoff` | rebuilds both revisions to their views side by side, then runs the sign-off command on xic and xic_final, the scan shift simulation and the own checks of each, and the frozen comparison; with SIGNOFF_RECORD=1 both sign-off runs write their figures to runs/signoff.csv |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
-| `make own-checks` | skew, SRAM clock order, slot cycle reserve, TopMetal2, outline, floorplan and four-state checks; XIC_REVISION=final holds the outline and floorplan checks to the final drop's utilization target |
+| `make own-checks` | skew, SRAM clock order, slot cycle reserve, TopMetal2, outline, floorplan, trunk route and four-state checks; XIC_REVISION=final holds the outline and floorplan checks to the final drop's utilization target |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make final-sources` | copies the base sources to build/final/src, applies the final drop's patches in eco/ and regenerates the copy's cases |
@@ -277,6 +289,14 @@ of f05f408 and reached the base's views in 4 hours 19 minutes (clock tree
 rounds, repair 3,501 s, final database and GDS 324 s, views 434 s); the
 final level's detailed route took 9,614 s with two antenna rounds (run
 record make signoff on 43c8851).
+
+In the trunk route run on 99ff8b7 (both levels from the clock tree, side
+by side at 7 threads), the base's clock tree took 828 s, its global route
+2,781 s (a first run of 2,821 s stopped on its own trunk check) and its
+detailed route 11,107 s: 89 minutes to the first complete route and four
+antenna rounds of 39, 4, 1 and 1 nets (the last two the same net), each
+rerunning the router's pin access (run record Trunk route run on
+99ff8b7).
 
 Earlier runs: at 14 threads with the machine to itself (fourth pass and
 repair rework) the base's stages took about 3.2 hours to the views. The
