@@ -136,8 +136,16 @@ Base revision
        (with EST-0026 warnings for the trunk nets' pins, whose extracted
        values the stage reads over the estimates)
      - 5_3_repair
-   * - repair after routing, second run
-     - started at 05:16 and stopped with the session; see below
+   * - repair after routing, second run (8397d7b)
+     - started at 05:16; gave the trunk nets 22 guides and ran the
+       incremental estimate (EST-0026 warnings for the trunk nets' pins);
+       worst clk_core tree pin slew 250.5 ps at slow, at a branch buffer
+       (754.8 ps at the right arm's input on 43c8851); repair_design
+       resized 157 cells and inserted 56 buffers; the setup step found 5
+       endpoints and took them from -0.028 ns to +0.029 ns, short of its
+       0.05 ns aim (RSZ-0062, worst u_lane5.sram_data[1]); the hold step
+       put 14 buffers on 21 endpoints; the stage was in its routing when
+       the session stopped, so it wrote no database
      - 5_3_repair
 
 Final revision
