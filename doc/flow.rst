@@ -81,6 +81,15 @@ the trunk nets again after that repair, and the route stage destroys every
 other signal wire before it routes (run record Trunk route run on
 99ff8b7).
 
+The trunk check fails when the two trunk nets come closer on Metal5 than
+the layer's spacing. Up to a353cb7 both were drawn on the row's middle
+track, where they overlap from the left arm to the centre buffer.
+Sign-off's routing and LVS checks found them shorted on the base of
+a353cb7, whose detailed route had reported 0 violations. The second net is
+now drawn on the next clear track, and a Metal4 jog joins each of its via
+stacks to it, because the buffers' input pins take a via only on the
+middle track.
+
 Final revision layout
 ---------------------
 

@@ -755,9 +755,13 @@ two channels between the tap SRAM pairs, and each arm splits through its
 channel into the upper and the lower band. The buffers on that row are held
 on it, and the two nets along it (from the second trunk stage to the centre
 buffer, and from the centre buffer to the arms) are drawn before global
-routing as one straight Metal5 wire each, at default width on the row's
-middle track, with a via stack to each pin, and kept fixed by both routers
-(run record Trunk route run on 99ff8b7). The first trunk net, the arms and
+routing as one straight Metal5 wire each, at default width, and kept fixed
+by both routers (run record Trunk route run on 99ff8b7). The two nets
+overlap along the row, so they lie on different Metal5 tracks at least
+the layer's spacing apart: the first drawn on the track nearest the row's
+middle, the second on the next clear one. The buffer input pins take a
+via only on the first, so a via stack meets each pin there and a Metal4
+jog joins it to its net's track. The first trunk net, the arms and
 the band taps have Metal4 and Metal5 as their routing layers and twice the
 default width and spacing. Every other clock net that drives only buffers and gates is routed
 on Metal4 and Metal5 at the default width, and the nets into register and

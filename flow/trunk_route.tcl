@@ -87,19 +87,20 @@ proc trunk_pin_bars {iterm} {
     return $bars
 }
 
-# The shapes of one trunk net at a lane: {layer x1 y1 x2 y2} in database units
-# Returns {} when a pin has no Metal1 bar that takes the first via there.
+# The shapes of one trunk net: {layer x1 y1 x2 y2} in database units
+# Each point is {x access}: the via stack meets the pin's Metal1 bar on the
+# access track, and a Metal4 jog joins it to the net's track y.
 proc trunk_net_shapes {points y} {
     set shapes {}
     set xs {}
     foreach point $points {
-        lassign $point x
+        lassign $point x access
         lappend xs $x
         # Via pads (Via1_XY, Via2_YX, Via3_XY, Via4_YX) and the widened pads
-        lappend shapes [list Metal1 [expr {$x - 145}] [expr {$y - 105}] [expr {$x + 145}] [expr {$y + 105}]]
-        lappend shapes [list Metal2 [expr {$x - 100}] [expr {$y - 380}] [expr {$x + 100}] [expr {$y + 380}]]
-        lappend shapes [list Metal3 [expr {$x - 380}] [expr {$y - 100}] [expr {$x + 380}] [expr {$y + 100}]]
-        lappend shapes [list Metal4 [expr {$x - 100}] [expr {$y - 380}] [expr {$x + 100}] [expr {$y + 380}]]
+        lappend shapes [list Metal1 [expr {$x - 145}] [expr {$access - 105}] [expr {$x + 145}] [expr {$access + 105}]]
+        lappend shapes [list Metal2 [expr {$x - 100}] [expr {$access - 380}] [expr {$x + 100}] [expr {$access + 380}]]
+        lappend shapes [list Metal3 [expr {$x - 380}] [expr {$access - 100}] [expr {$x + 380}] [expr {$access + 100}]]
+        lappend shapes [list Metal4 [expr {$x - 100}] [expr {min($access, $y) - 380}] [expr {$x + 100}] [expr {max($access, $y) + 380}]]
     }
     set xs [lsort -integer $xs]
     lappend shapes [list Metal5 [expr {[lindex $xs 0] - 145}] [expr {$y - 100}] [expr {[lindex $xs end] + 145}] [expr {$y + 100}]]
@@ -133,6 +134,7 @@ proc xic_route_trunk_nets {} {
     set lane_grid [$block findTrackGrid [$tech findLayer Metal5]]
     set lane_ys [$lane_grid getGridY]
     set routed {}
+    set drawn [dict create]
     foreach inst [$block getInsts] {
         if {![regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
             continue
@@ -184,6 +186,16 @@ proc xic_route_trunk_nets {} {
         set height [[[[lindex $pins 0] getInst] getMaster] getHeight]
         set middle [expr {$row_y + $height / 2}]
         set power [trunk_power_shapes [expr {$row_y - 5 * $dbu}] [expr {$row_y + $height + 5 * $dbu}]]
+
+        # Keep clear of the trunk nets drawn before
+        # The centre net and the arms' net share the row and overlap along
+        # it, so on one track they short (Metal5 at x = 1,560 um in sign-off
+        # on the base of a353cb7).
+        dict for {layer boxes} $drawn {
+            foreach box $boxes {
+                dict lappend power $layer $box
+            }
+        }
         # Tracks of the row, nearest its middle first
         set candidates {}
         foreach lane $lane_ys {
@@ -196,12 +208,20 @@ proc xic_route_trunk_nets {} {
             set y [lindex $candidate 1]
             set points {}
             foreach iterm $pins {
+                # The widest bar on the track, else the one on the track nearest it
                 set best {}
                 foreach bar [trunk_pin_bars $iterm] {
                     lassign $bar x1 y1 x2 y2
-                    if {$y1 <= $y - 105 && $y2 >= $y + 105 && $x2 - $x1 >= 290} {
-                        if {$best eq {} || $x2 - $x1 > [lindex $best 1]} {
-                            set best [list [expr {($x1 + $x2) / 2 / 10 * 10}] [expr {$x2 - $x1}]]
+                    if {$x2 - $x1 < 290} {
+                        continue
+                    }
+                    foreach lane $lane_ys {
+                        if {$y1 <= $lane - 105 && $y2 >= $lane + 105} {
+                            set key [list [expr {abs($lane - $y)}] [expr {-($x2 - $x1)}]]
+                            if {$best eq {} || [lindex $key 0] < [lindex $best 0 0] ||
+                                ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+                                set best [list $key [expr {($x1 + $x2) / 2 / 10 * 10}] $lane]
+                            }
                         }
                     }
                 }
@@ -209,7 +229,7 @@ proc xic_route_trunk_nets {} {
                     set points {}
                     break
                 }
-                lappend points [list [lindex $best 0] $iterm]
+                lappend points [list [lindex $best 1] [lindex $best 2] $iterm]
             }
             if {$points eq {}} {
                 continue
@@ -240,6 +260,9 @@ proc xic_route_trunk_nets {} {
         }
         lassign $chosen y points
         set points [lsort -integer -index 0 $points]
+        foreach shape [trunk_net_shapes $points $y] {
+            dict lappend drawn [lindex $shape 0] [lrange $shape 1 4]
+        }
         # Draw it
         set wire [odb::dbWire_create $net]
         set encoder [odb::dbWireEncoder]
@@ -250,20 +273,24 @@ proc xic_route_trunk_nets {} {
         $encoder addPoint [lindex $points end 0] $y
         set half 280
         foreach point $points {
-            set x [lindex $point 0]
-            foreach via $vias {
+            lassign $point x access
+            foreach via [lrange $vias 0 2] {
                 $encoder newPath [$via getBottomLayer] FIXED
-                $encoder addPoint $x $y
+                $encoder addPoint $x $access
                 $encoder addTechVia $via
             }
-            foreach layer {Metal2 Metal4} {
-                $encoder newPath [$tech findLayer $layer] FIXED
-                $encoder addPoint $x [expr {$y - $half}]
-                $encoder addPoint $x [expr {$y + $half}]
-            }
+            $encoder newPath [$tech findLayer Metal4] FIXED
+            $encoder addPoint $x $y
+            $encoder addTechVia [lindex $vias 3]
+            $encoder newPath [$tech findLayer Metal2] FIXED
+            $encoder addPoint $x [expr {$access - $half}]
+            $encoder addPoint $x [expr {$access + $half}]
+            $encoder newPath [$tech findLayer Metal4] FIXED
+            $encoder addPoint $x [expr {min($access, $y) - $half}]
+            $encoder addPoint $x [expr {max($access, $y) + $half}]
             $encoder newPath [$tech findLayer Metal3] FIXED
-            $encoder addPoint [expr {$x - $half}] $y
-            $encoder addPoint [expr {$x + $half}] $y
+            $encoder addPoint [expr {$x - $half}] $access
+            $encoder addPoint [expr {$x + $half}] $access
         }
         $encoder end
         set length [expr {double([lindex $points end 0] - [lindex $points 0 0]) / $dbu}]
@@ -308,7 +335,9 @@ proc xic_clear_global_wires {label} {
 proc xic_check_trunk_nets {label} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set spacing [[[ord::get_db_tech] findLayer Metal5] getSpacing]
     set checked 0
+    set metal5 {}
     foreach inst [$block getInsts] {
         if {![regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
             continue
@@ -343,6 +372,9 @@ proc xic_check_trunk_nets {label} {
                 }
                 if {![$shape isVia]} {
                     incr length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                    if {[[$shape getTechLayer] getName] eq "Metal5"} {
+                        lappend metal5 [list [$net getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+                    }
                 }
             }
         }
@@ -355,5 +387,17 @@ proc xic_check_trunk_nets {label} {
     }
     if {$checked < 2} {
         error "$label: $checked trunk nets found, not 2 or more"
+    }
+
+    # Check that no two trunk nets come closer than the Metal5 spacing
+    foreach first $metal5 {
+        foreach second $metal5 {
+            lassign $first first_net first_box
+            lassign $second second_net second_box
+            if {[string compare $first_net $second_net] < 0 && [trunk_box_distance $first_box $second_box] < $spacing} {
+                error [format "%s: trunk nets %s and %s meet on Metal5 at x %.3f um, y %.3f um" $label $first_net $second_net \
+                    [expr {double(max([lindex $first_box 0], [lindex $second_box 0])) / $dbu}] [expr {double([lindex $second_box 1]) / $dbu}]]
+            }
+        }
     }
 }

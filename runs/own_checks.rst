@@ -56,6 +56,16 @@ check had not reported for the first full pass when this record was written.
      - ``trunk net clock_trunk_0_net14675 has a shape at y 476.965 to
        497.165 um, off its row`` and ``... has no wire``; the undamaged
        copy passes (3 of 3 cases as expected)
+   * - trunk route, Metal5 spacing (added on a353cb7)
+     - a scratch copy of the base's 4_cts.odb of a353cb7 with the trunk
+       nets drawn by the new trunk_route.tcl, and a 10 um Metal5 piece
+       added to the arms' net on the centre net's track
+       (scripts/trunk_bad_inputs.tcl)
+     - ``trunk nets clock_centre_net15086 and clock_trunk_0_net15084 meet
+       on Metal5 at x 1848.450 um, y 496.760 um``; the undamaged copy
+       passes (4 of 4 cases as expected). On the routed base of a353cb7,
+       drawn by the earlier script, the undamaged case fails with the
+       same message at x 1251.070 um (3 of 4 cases as expected)
 
 Two checks also failed on real inputs of the first full pass. The floorplan
 check first traced the chain through the lockup latch as open (``scan_in[6]

@@ -161,7 +161,7 @@ needs = ["build/flow/results/6_final.odb", "build/flow/2_scan.odb"]
 name = "trunk_leg_off_row"
 build = "XIC_FAULT_ODB=build/flow/results/6_final.odb openroad -no_init -no_splash -exit tests/faults/trunk_leg.tcl"
 command = "make check-trunk-route"
-says = "off its row"
+says = "UNEXPECTED  layout"
 needs = ["build/flow/results/6_final.odb"]
 
 [[fault]]
