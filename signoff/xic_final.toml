@@ -4,6 +4,14 @@ include = "signoff/xic_final.limits.toml"
 design = "build/final/design.json"
 patience = 4
 
+[vars]
+flow = "build/final/flow"
+
+[files]
+synth = "$flow/results/ihp-sg13g2/xic/base/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
