@@ -137,8 +137,11 @@ Findings of the first review
        under a gap of the straps and its nets drawn on Metal5 before
        global routing, 0.514 ns slow and 0.275 ns fast on the flow's
        unscaled extraction of the detailed route, before the repair after
-       routing (run Trunk route run on 99ff8b7), with no sign-off SPEF of
-       that layout yet, so the row is open
+       routing (run Trunk route run on 99ff8b7); on sign-off's SPEF of the
+       layout run on a353cb7 the base passes at 0.463 ns slow and 0.271 ns
+       fast, and the final revision fails at 0.778 ns slow (0.353 ns
+       fast), its latest sink an LMS register at 3.000 ns, so the row is
+       open
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
@@ -201,8 +204,11 @@ Findings of the first review
        trunk's row nets drawn on Metal5 (run Trunk route run on 99ff8b7)
        all twelve SRAMs lead their drivers on the flow's unscaled
        extraction of the base's detailed route (worst +0.070 ns slow,
-       +0.009 ns fast, before the repair after routing), and the row stays
-       open until sign-off's SPEF of a finished layout shows it
+       +0.009 ns fast, before the repair after routing); on sign-off's SPEF
+       of the layout run on a353cb7 every SRAM leads its drivers at both
+       corners in both revisions (base +0.161 / +0.061 ns, final
+       +0.087 / +0.019 ns), but neither layout passes the rest of sign-off,
+       so the row stays open
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor

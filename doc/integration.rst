@@ -126,16 +126,9 @@ TopMetal1 pin of the block within 1% of the supply.
 
 Sign-off measures the block's drop on the routed database, at the power of
 the testbench's workload, with each rail fed over its TopMetal1 pins. The
-table holds the worst drop of each rail and revision from the last
-sign-off run on the current layout. Until the layout is routed, only an
-estimate is available. OpenROAD's own analysis of a placed base with its
-clock tree (the RTL before e256f3f, a scratch run, not a sign-off figure),
-at the typical corner and an input activity of 0.1, gave
-41.6 mV on VDD and 37.6 mV on VSS at 699 mW. Scaled to the 102.1 mW that
-sign-off measured on the workload of an earlier routed base, that is
-about 0.5% per rail, a quarter of the block's share, so the grid is kept
-as it is. The estimate assumes that the workload's current is spread over
-the block as the analysis spread its own.
+table holds the worst drop of each rail and revision from sign-off's ir
+check in the layout run on a353cb7, at 102.5 mW (base) and 106.3 mW
+(final revision).
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +139,12 @@ the block as the analysis spread its own.
      - final revision
    * - VDD
      - 2%
-     - not yet measured on the current layout
-     - not yet measured on the current layout
+     - 0.083% (1.00 mV)
+     - 0.094% (1.13 mV)
    * - VSS
      - 2%
-     - not yet measured on the current layout
-     - not yet measured on the current layout
+     - 0.093% (1.12 mV)
+     - 0.087% (1.05 mV)
 
 Software
 --------

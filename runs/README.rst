@@ -443,6 +443,32 @@ A dash means the figure was not measured in that run.
      - 155 with the earlier adjustments, 0 with the new ones
      - -
      - 58% placed
+   * - layout run on a353cb7, base
+     - a353cb7 from an empty build folder, 7 threads
+     - every flow stage; sign-off command without DRC and record, own
+       checks, scan shift
+     - -0.360 placed, -1.064 after the global route's repair, -0.053 in
+       sign-off
+     - -30.92 placed, -94.63 after the global route, -0.13 after the
+       routed repair
+     - +0.017 in sign-off
+     - 0
+     - 0 router violations; sign-off's routing and LVS checks fail on a
+       short between the two drawn trunk nets
+     - 58.7% routed; skew 0.463 ns slow; clock-tree slew 234.3 ps
+   * - layout run on a353cb7, final revision
+     - a353cb7, as the base
+     - final database; sign-off command without mutants, DRC, faults and
+       record, frozen comparison, own checks
+     - -0.898 placed, -1.405 after the global route's repair, -0.975 in
+       sign-off
+     - -47.18 placed, -111.47 after the global route, -7.03 after the
+       routed repair
+     - +0.052 in sign-off
+     - 0
+     - 0 router violations after antenna rounds of 83, 13 and 5 nets;
+       sign-off's routing and LVS checks fail on the trunk short
+     - 60.7% routed; skew 0.778 ns slow (fails)
 
 Records
 -------
@@ -514,6 +540,10 @@ Records
   repairs, both revisions from an empty build folder through the global
   route, and the overflow in the alignment units' columns that the
   capacity adjustments cleared
+* layout_a353cb7.rst: both revisions of the current RTL routed from an
+  empty build folder, the base's sign-off without DRC, its own checks, the
+  trunk nets' short and the second track that replaces it, the ECO stage
+  that stopped on RSZ-0074, and the accumulator select trial
 * signoff.csv: the main sign-off figures of the fifth pass with its
   repair at a 0.06 ns hold margin (5b9253c), written by ``signoff run
   --record``, against which later runs are compared

@@ -10,16 +10,15 @@ clk_core at 133 MHz, in an outline four times as wide as it is tall.
 
 ![Routed base revision](runs/route.png)
 
-The picture is the base revision's final database from `make signoff` on
-f05f408, built from an empty build folder, drawn by flow/image.py from
+The picture is the base revision's final database from the layout run on
+a353cb7, built from an empty build folder, drawn by flow/image.py from
 results/6_final.def: SRAMs grey-blue, flip-flops red, buffers and inverters
-orange, other logic green. It is the same picture, pixel for pixel, as that
-of make signoff on e8d23be, whose stage inputs the base's equal.
+orange, other logic green.
 
 ## Status
 
 The block is **not signed off** as a hand-off, and release 1.0 has not
-been made. No layout of the current RTL has gone past the global route.
+been made.
 
 - **Current RTL** (since e256f3f and 98ccc83): links that begin to deliver
   at different times within a frame join from the first aligned read, a
@@ -27,44 +26,33 @@ been made. No layout of the current RTL has gone past the global route.
   after it, and a disabled lane stops its slots, so its datapath clock gate
   closes and a tap access to it is made at once under traffic
   (specification, Alignment and Link enable and disable). The function
-  checks of both revisions pass on d761d86: base 15 of 15 bench items,
-  98.73% of lines and 98.13% of branches, mutants 29 of 30 and 19 of 20;
-  final revision 16 of 16, 99.31% and 98.82%, mutants 29 of 30 and 19 of
-  20; `make gate-probe` passes on both (run record Repairs run on d761d86).
-- **Layout of the current RTL:** both revisions ran from an empty build
-  folder through the clock tree, whose new slew repair keeps every tree pin
-  under 150 ps on the placement estimates (worst 134.2 ps base, 133.1 ps
-  final, slow corner). The global route of both ends with overflow on
-  Metal5 in two narrow columns of the upper band, at x = 1,440 to 1,500 um
-  and 2,160 to 2,180 um: 460 and 155 gcells after 50 iterations, 331 and
-  107 after 100. The same placement with the clock tree of the earlier
-  scripts gives 539, so the placement of the new netlist is the cause, not
-  the tree. Since a31455e Metal3 keeps 60% of its tracks and Metal4 and
-  Metal5 all of theirs, and both revisions then cleared (8 and 15
-  iterations), with setup at -1.082 ns (base) and -1.209 ns (final) after
-  the stage's repair, worst at the lanes' second sums. No detailed route,
-  final database, views or sign-off run exist for this RTL (run record
-  Repairs run on d761d86).
-- **Earlier layouts** (RTL before e256f3f): make signoff on f05f408 passed
-  every sign-off check but the record on the base, with the SRAM clock
-  order and the fast insertion delay missed; 43c8851 fixed the SRAM order
-  and lost the skew to a trunk net routed round; the trunk route run on
-  99ff8b7 drew the trunk on Metal5 and routed the base in detail with the
-  skew and the SRAM order passing on the flow's own extraction (run records
-  make signoff on f05f408, make signoff on 43c8851, Trunk route run on
-  99ff8b7). Their figures below are of that RTL.
-- **Checks added:** the clock-tree slew of both trees at both corners and
-  in each mode on sign-off's SPEF (`make check-clock-slew`, one of the own
-  checks), the slot-cycle reserve by revision
-  (1.5 ns base, 0 ns final), and CI of the final revision's sources,
-  function checks, placement and early sign-off.
-- **Open** (signoff/pending): the layout of the current RTL past its global
-  route and its setup, the SRAM
-  clock order, the fast insertion delay, the clock-tree slew and the
-  block's IR-drop share (not yet measured on a routed layout of the current
-  RTL), the run time of `make signoff`, the final layout's sign-off, the
-  late join of a link enabled while the others run, which holds a lead of
-  256 symbols only in some phases (specification, Alignment, late join),
+  checks of both revisions pass: base 15 of 15 bench items, 98.73% of lines
+  and 98.13% of branches, mutants 29 of 30 and 19 of 20; final revision 16
+  of 16, 99.31% and 98.82%, mutants 29 of 30 and 19 of 20; `make
+  gate-probe` passes on both (run record Repairs run on d761d86).
+- **Layout of the current RTL:** both revisions were routed from an empty
+  build folder on a353cb7 with 0 router violations. The base passes 25 of
+  the sign-off command's checks (DRC not yet ended) and fails three: slack
+  by 0.053 ns on three tap write paths of lane 2, and routing and LVS on a
+  Metal5 short between the two drawn trunk nets, which lay on one track.
+  Its IR drop is 0.093% on VSS and 0.083% on VDD, its skew 0.463 ns and its
+  SRAMs all lead their drivers, but the clock-tree slew reads 234.3 ps at
+  the centre buffer's input and the fast insertion delay 1.331 ns. The
+  final revision fails slack by 0.975 ns on a counter path through a rebuffer chain and its skew at 0.778 ns, and passes the frozen comparison. The trunk route now draws
+  the second net on another track and its check fails on two trunk nets
+  closer than the Metal5 spacing, so the next layout is routed again from
+  the global route (run record Layout run on a353cb7).
+- **Checks:** the clock-tree slew of both trees at both corners and in each
+  mode on sign-off's SPEF (`make check-clock-slew`), the slot-cycle reserve
+  by revision (1.5 ns base, 0 ns final), the trunk nets' Metal5 spacing,
+  and CI of the final revision's sources, function checks, placement and
+  early sign-off.
+- **Open** (signoff/pending): the layout of the current RTL (trunk short,
+  base setup, final setup), the clock-tree slew, the fast insertion delay,
+  the SRAM clock order and IR-drop share until one layout passes them with
+  the rest, the run time of `make signoff`, the final layout's sign-off,
+  the late join of a link enabled while the others run, which holds a lead
+  of 256 symbols only in some phases (specification, Alignment, late join),
   and two mutant survivors that no port shows.
 
 ## RTL freeze and outline
@@ -94,59 +82,63 @@ and is repeated by `scripts/outline.tcl`.
 
 ## Targets and results
 
-The base revision's figures are from make signoff on f05f408, built from an empty build
-folder, unless the run column names another run. Its stage inputs are
-those of e8d23be, and every figure of it that both runs measured came out
-the same. Layout figures of f05f408, 43c8851 and 99ff8b7 are of the RTL
-before e256f3f; the function figures and the rows marked d761d86 are of
-the current RTL.
+The base revision's layout figures are from the layout run on a353cb7,
+built from an empty build folder: the sign-off command with every check
+but DRC and record, the own checks on its SPEF and the scan shift. The
+function figures are from the repairs run on d761d86 on the same RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 13 cycles per symbol per link | 13.00 | make signoff on f05f408, sign-off bench, test=workload |
+| throughput | 13 cycles per symbol per link | 13.00 | sign-off bench, test=workload, layout run on a353cb7 |
 | bench runs, coverage | all pass, 90% lines and branches | 15 of 15 items (11 runs), 98.73% of lines and 98.13% of branches; `make gate-probe` passes | `signoff run signoff/xic.toml --only lock,design,bench,coverage,mutants` on d761d86 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (two of the draw set aside by the command's rule); the two survivors are in the pending row mutant_survivors | the same run on d761d86 |
-| clk_core setup, slow corner | 0 ns after extraction | +0.014 ns; every mode and corner passes in sign-off's slack check (57 of 57 items) | make signoff on f05f408, sign-off slack check |
-| hold, all modes and corners | 0 ns | +0.038 ns fast, +0.102 ns typical, +0.193 ns slow in sign-off's slack check | make signoff on f05f408, sign-off slack check |
-| clk_core skew, every sink | 0.6 ns | 0.512 ns slow, 0.238 ns fast on sign-off's SPEF, SRAM clock pins and gated sinks included; **0.747 ns slow** (0.419 ns fast) with the tree of f97eceb, whose trunk net was routed round; 0.514 ns slow and 0.275 ns fast with the trunk drawn on Metal5, on the flow's unscaled extraction of the detailed route, before the repair after routing (not a sign-off figure) | make signoff on f05f408 and on 43c8851, `make check-skew-slow`, `check-skew-fast`; trunk route run on 99ff8b7, scripts/clock_skew.tcl on 5_2_route |
-| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.291 to 2.803 ns slow, 1.065 to 1.303 ns fast, **0.003 ns over the fast budget**; 2.665 to 3.413 ns slow and 1.304 to 1.723 ns fast on 43c8851 (trunk net routed round), over both budgets; 2.196 to 2.710 ns slow and 1.099 to 1.375 ns fast with the trunk drawn on Metal5, on the flow's unscaled extraction before the repair after routing | make signoff on f05f408, final report on the flow's extraction; make signoff on 43c8851, own skew check on sign-off's SPEF; trunk route run on 99ff8b7, 5_2_route |
-| clk_cfg port skew | 0.6 ns (sign-off's clocks check) | passes (clocks check, 24 of 24 items) | make signoff on f05f408, sign-off |
-| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | **fails** on f05f408: 5 SRAMs trail a driver at slow (lane 0 tap SRAM by 0.144 ns), 4 at fast (lane 0 by 0.055 ns); **passes** with the tree of f97eceb at both corners (worst +0.046 ns slow, +0.012 ns fast), on a layout whose skew fails; with the trunk drawn on Metal5, all twelve lead at both corners (worst +0.070 ns slow, +0.009 ns fast) on the flow's unscaled extraction before the repair after routing | make signoff on f05f408 and on 43c8851, `make check-sram-order-slow`, `check-sram-order-fast` on sign-off's SPEF; trunk route run on 99ff8b7, scripts/sram_clock_order.tcl on 5_2_route |
-| slot cycle 6 and 7 reserve | 1.5 ns | 4.225 and 3.493 ns on sign-off's SPEF; 4.011 and 4.483 ns after placement on d761d86 | make signoff on f05f408, `make check-slot-cycles`; 3_place of the repairs run on d761d86 |
-| clock-tree slew, every tree pin | 150 ps at slow and fast (specification, Clocking) | 134.2 ps slow and 65.1 ps fast worst tree pin on the placement estimates after the clock tree stage; not yet measured on sign-off's SPEF (no routed layout of the current RTL); the trunk route run on 99ff8b7 had a branch buffer at 250.5 ps on its extraction | 4_cts of the repairs run on d761d86 |
-| placed setup, slow corner | trial target -0.38 ns | -0.360 ns, TNS -30.92 ns | 3_place of the repairs run on d761d86 |
-| utilization | 51% at the outline | 51.0% at RTL freeze, 51.9% for the current scan netlist (the check allows 2 points); 59.0% routed, under the own check's bound of 60% | make signoff on f05f408, `make check-outline` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (two of the draw set aside by the command's rule); the two survivors are in the pending row mutant_survivors | the same run on d761d86, and the same figures in the layout run on a353cb7 |
+| clk_core setup, slow corner | 0 ns after extraction | **-0.053 ns**, 3 of 18,598 endpoints, u_lane2.capture[19] to u_lane2.sram_data[21]; the other 56 of 57 slack items pass | sign-off slack check, layout run on a353cb7 |
+| hold, all modes and corners | 0 ns | +0.017 ns worst | sign-off slack check, layout run on a353cb7 |
+| clk_core skew, every sink | 0.6 ns | 0.463 ns slow, 0.271 ns fast on sign-off's SPEF, SRAM clock pins and gated sinks included | `make check-skew-slow`, `check-skew-fast`, layout run on a353cb7 |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.268 to 2.731 ns slow, 1.060 to 1.331 ns fast, **0.031 ns over the fast budget** | the skew check's report, layout run on a353cb7 |
+| clk_cfg port skew | 0.6 ns (sign-off's clocks check) | passes (clocks check, 24 of 24 items) | sign-off, layout run on a353cb7 |
+| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | passes: worst margin +0.161 ns slow, +0.061 ns fast | `make check-sram-order-slow`, `-fast`, layout run on a353cb7 |
+| slot cycle 6 and 7 reserve | 1.5 ns | 4.216 and 3.621 ns on sign-off's SPEF | `make check-slot-cycles`, layout run on a353cb7 |
+| clock-tree slew, every tree pin | 150 ps at slow and fast (specification, Clocking) | **fails**: clk_core 234.3 ps slow at clock_centre15094/A (13 pins over), 168.3 ps fast at clkbuf_4_12_0_clock_gated_net15113/A (5 pins over); clk_cfg 122.6 ps slow, 74.2 ps fast | `make check-clock-slew`, layout run on a353cb7 |
+| placed setup, slow corner | trial target -0.38 ns | -0.360 ns, TNS -30.92 ns | 3_place, layout run on a353cb7 |
+| utilization | 51% at the outline | 51.9% for the scan netlist (the check allows 2 points); 58.7% routed, under the own check's bound of 60% | `make check-outline`, layout run on a353cb7 |
 | synthesized logic cells | about 31,000 (estimate) | 77,592 cells after buffer removal, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check on the second full pass |
-| global-route overflow | 0 | 0 with the capacity adjustments of a31455e (8 iterations); 460 after 50 iterations and 331 after 100 with the earlier ones, Metal5 in two columns of the upper band | 5_1_grt of the repairs run on d761d86 |
-| routing DRC, antennas | 0 | 0 router violations after one antenna round in the detailed route (26 nets) and one in the repair (14 nets); sign-off's routing and antenna checks pass | make signoff on f05f408 |
-| TopMetal2 shapes | none | none | make signoff on f05f408, `make check-top-metal2` |
-| slew, capacitance, fanout | kit limits | sign-off's electrical check passes (28 of 28 items) | make signoff on f05f408, sign-off |
-| IR drop | 2% per rail, the block's share of 3% (integration notes) | not measured on a layout of the current RTL; the 3% check passed on f05f408 (2 of 2 items; static, each rail fed at its 49 TopMetal1 pin shapes), whose worst drop that run did not record | sign-off command run to its end on the base database of make signoff on f05f408 |
-| DRC, LVS | clean, no waiver | DRC passes with the deck's extra rules (3 of 3 items, no marker), LVS passes (11 of 11 items) | sign-off command run to its end on the base database of make signoff on f05f408 |
-| scan chains | 8 balanced, shift through each | 8 chains of 1,093 or 1,094, shift passes | make signoff on f05f408, `make scan-shift` |
-| four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | make signoff on f05f408, `make xcheck-rtl`, `make xcheck-netlist` |
+| global-route overflow | 0 | 0 (8 iterations) | 5_1_grt, layout run on a353cb7 |
+| routing DRC, antennas | 0 | 0 router violations after antenna rounds of 66 and 5 nets in the detailed route and 5 and 1 in the repair; sign-off's antenna check passes, its routing check **fails** on the Metal5 short between the two drawn trunk nets | layout run on a353cb7 |
+| TopMetal2 shapes | none | none | `make check-top-metal2`, layout run on a353cb7 |
+| slew, capacitance, fanout | kit limits | sign-off's electrical check passes (28 of 28 items) | sign-off, layout run on a353cb7 |
+| IR drop | 2% per rail, the block's share of 3% (integration notes) | 0.093% on VSS (1.12 mV), 0.083% on VDD (1.00 mV); static, each rail fed at its 49 TopMetal1 pin shapes | sign-off ir check, layout run on a353cb7 |
+| DRC, LVS | clean, no waiver | LVS **fails** on the trunk short (10 of 11 items); DRC had not ended when these figures were taken | sign-off, layout run on a353cb7 |
+| scan chains | 8 balanced, shift through each | 8 chains of 1,094 or 1,095, shift passes | `make scan-shift`, layout run on a353cb7 |
+| four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist`, layout run on a353cb7 |
 
-The final revision's targets, as far as its layout has gone. Its layout
-figures are from make signoff on f05f408 unless the run column names another run; its
-sign-off command was not reached.
+The final revision's layout figures are from the layout run on a353cb7:
+the sign-off command with every check but mutants, DRC, faults and record,
+the frozen comparison and the own checks on its SPEF. Its function figures
+are from the repairs run on d761d86 on the same RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 13 cycles per symbol per link | 13.00 | `make final-function` on f05f408, test=workload |
+| throughput | 13 cycles per symbol per link | 13.00 | sign-off bench, test=workload, layout run on a353cb7 |
 | bench runs, coverage | all pass, 90% lines and branches | 16 of 16 items (12 runs), 99.31% of lines and 98.82% of branches; `make gate-probe` on the final's sources passes | `signoff run signoff/xic_final.toml --only lock,design,bench,coverage,mutants` on d761d86 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (survivors 22 and 103, pending row mutant_survivors) | the same run on d761d86 |
-| synthesized logic cells | 33,500 (estimate), 83,850 at the base's measured ratio of 2.50 | 82,103 | final synthesis, run Final revision on the frozen floorplan |
-| utilization at the outline | about 55% | 58% placed, 60% after the tree, 61% after the global route; the earlier routed layout (2d1fc16) 53.5% for the scan netlist and 61.1% routed (own check: 53 to 57% for the netlist, at most 64% placed or routed) | make signoff on f05f408, final stage logs; `make check-outline XIC_REVISION=final` on 2d1fc16 |
-| outline, pins, macros and grid frozen | no difference | 0 differences in every class (547 outline, 1,182 pin, 12 macro and 64,836 grid lines) on the earlier routed layout; not yet run on this run's layout, which has no final database | `make check-frozen` on the final's 6_final.odb of 2d1fc16 |
-| placed setup, slow corner | trial target -0.38 ns | -0.898 ns, TNS -47.18 ns, 58% utilization | final 3_place of the repairs run on d761d86 |
-| slot cycles 6 and 7 | 0 ns or more (specification, Final drop, Timing in the slot) | 0.001 and 1.560 ns of slack after placement; not yet measured routed | final 3_place of the repairs run on d761d86 |
-| clock-tree slew, every tree pin | 150 ps at slow and fast | 133.1 ps slow and 95.3 ps fast on the placement estimates after the clock tree stage | final 4_cts of the repairs run on d761d86 |
-| global route | no overflow | 0 with the capacity adjustments of a31455e (15 iterations), setup -1.209 ns after the stage's repair; 155 after 50 iterations and 107 after 100 with the earlier ones | final 5_1_grt of the repairs run on d761d86 |
-| detailed route, antennas | 0 | 0 violations; two antenna rounds (50 and 3 nets) to 0 nets over the ratio | make signoff on f05f408, final 5_2_route |
-| clk_core setup, slow corner | 0 ns after extraction | -0.691 ns (TNS -12.35 ns) on the flow's extraction before the repair after routing; -0.306 ns (TNS -1.0 ns) after the repair's setup step (RSZ-0062), whose routing had not ended; **not met** | make signoff on f05f408, final 5_3_repair |
-| hold | 0 ns | +0.061 ns after the repair's hold step; -0.067 ns at fast before it | make signoff on f05f408, final 5_3_repair |
-| scan chains | 8 balanced, shift through each | 8 chains of 1,148 or 1,149, shift passes (earlier layout) | `make scan-shift` on the final netlist of 2d1fc16 |
-| TopMetal2 shapes | none | none (earlier layout) | `make check-top-metal2` on the final GDS of 2d1fc16 |
+| outline, pins, macros and grid frozen | no difference | 0 differences in every class (547 outline, 1,182 pin, 12 macro and 64,836 grid lines); sign-off's frozen check passes (5 of 5) | `make check-frozen`, layout run on a353cb7 |
+| utilization at the outline | about 55% | 53.5% for the scan netlist, 58% placed, 60.7% routed (own check: 53 to 57% for the netlist, at most 64% placed or routed) | `make check-outline`, layout run on a353cb7 |
+| placed setup, slow corner | trial target -0.38 ns | -0.898 ns, TNS -47.18 ns | 3_place, layout run on a353cb7 |
+| clk_core setup, slow corner | 0 ns after extraction | **-0.975 ns**, 20 endpoints (TNS -7.03 ns), u_align_ctrl.read_start to u_regs.symbol_count[19] through a chain of 24 rebuffers | sign-off slack check, layout run on a353cb7 |
+| hold | 0 ns | +0.052 ns worst | sign-off slack check, layout run on a353cb7 |
+| slot cycles 6 and 7 | 0 ns or more (specification, Final drop, Timing in the slot) | 0.698 and 1.640 ns on sign-off's SPEF | `make check-slot-cycles`, layout run on a353cb7 |
+| clk_core skew, every sink | 0.6 ns | **0.778 ns slow**, 0.353 ns fast | `make check-skew-slow`, `check-skew-fast`, layout run on a353cb7 |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast | 2.222 to 3.000 ns slow, **1.027 to 1.380 ns fast** | the skew check's report, layout run on a353cb7 |
+| SRAM clock order | each SRAM clocked no later than its drivers | passes: worst margin +0.087 ns slow, +0.019 ns fast | `make check-sram-order-slow`, `-fast`, layout run on a353cb7 |
+| clock-tree slew, every tree pin | 150 ps at slow and fast | **fails**: clk_core 226.8 ps slow (22 pins over) and 151.4 ps fast at clock_centre14307/A; clk_cfg 140.1 ps slow, 87.4 ps fast | `make check-clock-slew`, layout run on a353cb7 |
+| slew, capacitance, fanout | kit limits | **fails**: u_lane3.u_taps.u_sram/A_MEN 0.77 ns at slow (limit 0.595 ns); 25 of 28 items pass | sign-off electrical check, layout run on a353cb7 |
+| global route | no overflow | 0 (15 iterations), setup -1.405 ns after the stage's repair | 5_1_grt, layout run on a353cb7 |
+| detailed route, antennas | 0 | 0 violations after antenna rounds of 83, 13 and 5 nets; sign-off's routing check **fails** on the trunk nets' short, as the base's | layout run on a353cb7 |
+| IR drop | 2% per rail | 0.094% on VDD (1.13 mV), 0.087% on VSS (1.05 mV) | sign-off ir check, layout run on a353cb7 |
+| DRC, LVS | clean, no waiver | LVS **fails** on the trunk short; DRC not run | layout run on a353cb7 |
+| scan chains | 8 balanced, shift through each | 8 chains of 1,150 or 1,151 reach their scan_out (floorplan check); the shift simulation was not run | `make check-floorplan-final`, layout run on a353cb7 |
+| TopMetal2 shapes | none | none | `make check-top-metal2`, layout run on a353cb7 |
 
 The run names refer to runs/README.rst. The design is about twice the
 estimated 31,000 cells, so the outline was derived from the measured netlist.
