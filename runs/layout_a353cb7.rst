@@ -81,6 +81,9 @@ ended SIGNOFF FAIL, 25 checks passing:
    * - clocks, electrical, power, ir
      - pass: 24 of 24, 28 of 28, 102.52 mW, IR drop 0.093% on VSS
        (1.12 mV) and 0.083% on VDD (1.00 mV) against the 2% share
+   * - drc, in a run of its own at one check
+     - passes: 3 of 3 items, 10,036 s (the SRAM macros are black boxes,
+       density not checked)
    * - every other check run
      - pass (lock, design, bench 15 of 15, coverage, mutants 29 of 30 and
        19 of 20, gatesim, size, equiv, rtl, structure, crossings,
@@ -229,14 +232,15 @@ same clock-tree database (958 s): the arms' net was drawn at y =
 497.700 um, 0.84 um above the centre net, both nets passed the extended
 trunk check after the stage's antenna repair, the overflow cleared, and
 setup read -1.097 ns (TNS -94.16 ns) after the stage's repair, skew
-0.413 ns, worst clock-tree pin 150.0 ps. Its detailed route was started
-and had not ended when this record was written.
+0.413 ns, worst clock-tree pin 150.0 ps. Its detailed route (4,789 s)
+reached 0 violations after antenna rounds of 70 and 5 nets, and both trunk
+nets passed the extended check on the routed database. Its repair after
+routing was not started.
 
 Not run
 -------
 
-The DRC check of the base was still running when these figures were
-taken. The base's ``faults`` check needs the corrected fault text, and
+The base's ``faults`` check needs the corrected fault text, and
 the ``record`` check was not run. The final revision's mutants, faults,
 DRC, views and scan shift were not run. No figure here comes from ``make
 signoff``.

@@ -31,8 +31,8 @@ been made.
   of 16, 99.31% and 98.82%, mutants 29 of 30 and 19 of 20; `make
   gate-probe` passes on both (run record Repairs run on d761d86).
 - **Layout of the current RTL:** both revisions were routed from an empty
-  build folder on a353cb7 with 0 router violations. The base passes 25 of
-  the sign-off command's checks (DRC not yet ended) and fails three: slack
+  build folder on a353cb7 with 0 router violations. The base passes 26 of
+  the sign-off command's checks, DRC among them, and fails three: slack
   by 0.053 ns on three tap write paths of lane 2, and routing and LVS on a
   Metal5 short between the two drawn trunk nets, which lay on one track.
   Its IR drop is 0.093% on VSS and 0.083% on VDD, its skew 0.463 ns and its
@@ -108,7 +108,7 @@ function figures are from the repairs run on d761d86 on the same RTL.
 | TopMetal2 shapes | none | none | `make check-top-metal2`, layout run on a353cb7 |
 | slew, capacitance, fanout | kit limits | sign-off's electrical check passes (28 of 28 items) | sign-off, layout run on a353cb7 |
 | IR drop | 2% per rail, the block's share of 3% (integration notes) | 0.093% on VSS (1.12 mV), 0.083% on VDD (1.00 mV); static, each rail fed at its 49 TopMetal1 pin shapes | sign-off ir check, layout run on a353cb7 |
-| DRC, LVS | clean, no waiver | LVS **fails** on the trunk short (10 of 11 items); DRC had not ended when these figures were taken | sign-off, layout run on a353cb7 |
+| DRC, LVS | clean, no waiver | DRC passes (3 of 3 items, 10,036 s); LVS **fails** on the trunk short (10 of 11 items) | sign-off, layout run on a353cb7 |
 | scan chains | 8 balanced, shift through each | 8 chains of 1,094 or 1,095, shift passes | `make scan-shift`, layout run on a353cb7 |
 | four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist`, layout run on a353cb7 |
 
