@@ -212,7 +212,21 @@ module xic_regs (
         if (!rst_n)
             symbol_count <= 32'd0;
         else if (read_start)
-            symbol_count <= symbol_count + 32'd1;
+            symbol_count <= symbol_next;
+    end
+
+    // Keep the next count one ahead of the count
+    // The count takes it at each read start, and its increment then has a
+    // whole cycle from its own register. Incremented behind read_start,
+    // the 32-bit carry chain followed a control register across the block
+    // and missed the clock by 1.2 ns after routing.
+    reg [31:0] symbol_next;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            symbol_next <= 32'd1;
+        else if (read_start)
+            symbol_next <= symbol_next + 32'd1;
     end
 
     // Hold the read data without a reset. A core reset can fall while the
