@@ -4,12 +4,22 @@
 # the two arm buffers run along one row (cts.tcl puts that row under a gap
 # between the Metal5 power straps). Left to global routing, the centre
 # net took a detour of 1,400 um (run record make signoff on 43c8851).
-# Each such net is drawn here as a straight Metal5 wire on the row's
-# middle track, with a via stack down to each buffer pin, and marked
+# Each such net is drawn here as a straight Metal5 wire on a track of the
+# row or near it, with a via stack down to each buffer pin, and marked
 # FIXED, so that neither router moves it. Every shape is a path of its own
 # at default width, as the detailed router writes its own routes, so that
 # the router reads the shapes as drawn. The intermediate via pads are
 # widened to a short wire on Metal2 to Metal4 for the minimum area rule.
+#
+# Metal5 routing blockages beside each wire keep other wires 1.5 um or
+# more from its edges. With signal wires on the next tracks, the centre
+# net carried about 150 fF of coupling, lumped by the extraction at the
+# wire's far end, and that end read 234 ps of slew at the slow corner in
+# sign-off against the specification's 150 ps (run record Layout run on
+# a353cb7). A wider wire would not help there: the kit's extraction rules
+# give Metal5 one resistance per um, whatever the width.
+set trunk_band_gap 0.3
+set trunk_band_width 1.0
 
 # Shapes of the power nets by layer, as {x1 y1 x2 y2} in database units
 proc trunk_power_shapes {y1 y2} {
@@ -107,6 +117,19 @@ proc trunk_net_shapes {points y} {
     return $shapes
 }
 
+# Remove the routing blockages that an earlier call put beside the wires
+proc trunk_remove_bands {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        if {[odb::dbIntProperty_find $obstruction xic_trunk_band] ne "NULL"} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    return $removed
+}
+
 # Distance between two boxes, 0 where they overlap
 proc trunk_box_distance {a b} {
     lassign $a ax1 ay1 ax2 ay2
@@ -135,6 +158,13 @@ proc xic_route_trunk_nets {} {
     set lane_ys [$lane_grid getGridY]
     set routed {}
     set drawn [dict create]
+    set bands_removed [trunk_remove_bands]
+    if {$bands_removed} {
+        puts "trunk route: $bands_removed routing blockages of an earlier drawing removed"
+    }
+    set band_gap [expr {round($::trunk_band_gap * $dbu)}]
+    set band_width [expr {round($::trunk_band_width * $dbu)}]
+    set window [expr {8 * $dbu}]
     foreach inst [$block getInsts] {
         if {![regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
             continue
@@ -185,7 +215,7 @@ proc xic_route_trunk_nets {} {
         }
         set height [[[[lindex $pins 0] getInst] getMaster] getHeight]
         set middle [expr {$row_y + $height / 2}]
-        set power [trunk_power_shapes [expr {$row_y - 5 * $dbu}] [expr {$row_y + $height + 5 * $dbu}]]
+        set power [trunk_power_shapes [expr {$row_y - $window}] [expr {$row_y + $height + $window}]]
 
         # Keep clear of the trunk nets drawn before
         # The centre net and the arms' net share the row and overlap along
@@ -196,10 +226,13 @@ proc xic_route_trunk_nets {} {
                 dict lappend power $layer $box
             }
         }
-        # Tracks of the row, nearest its middle first
+        # Tracks of the row and of the rows beside it, nearest its middle
+        # first. The blockages beside one net leave no room for the other
+        # in the same row, so the second net goes to the next track that
+        # is clear, with a Metal4 jog at each pin.
         set candidates {}
         foreach lane $lane_ys {
-            if {$lane > $row_y && $lane < $row_y + $height} {
+            if {$lane > $row_y - $window / 2 && $lane < $row_y + $height + $window / 2} {
                 lappend candidates [list [expr {abs($lane - $middle)}] $lane]
             }
         }
@@ -293,6 +326,17 @@ proc xic_route_trunk_nets {} {
             $encoder addPoint [expr {$x + $half}] $access
         }
         $encoder end
+
+        # Keep other Metal5 wires away from the wire's long edges
+        set x1 [expr {[lindex $points 0 0] - 145}]
+        set x2 [expr {[lindex $points end 0] + 145}]
+        foreach side {-1 1} {
+            set near [expr {$y + $side * (100 + $band_gap)}]
+            set far [expr {$near + $side * $band_width}]
+            set band [odb::dbObstruction_create $block $metal5 $x1 [expr {min($near, $far)}] $x2 [expr {max($near, $far)}]]
+            odb::dbIntProperty_create $band xic_trunk_band 1
+            dict lappend drawn Metal5 [list $x1 [expr {min($near, $far)}] $x2 [expr {max($near, $far)}]]
+        }
         set length [expr {double([lindex $points end 0] - [lindex $points 0 0]) / $dbu}]
         puts [format "trunk route: %s on Metal5 at y %.3f um, %.1f um, %d pins" $name [expr {double($y) / $dbu}] $length [llength $points]]
         lappend routed [list $name $length]
@@ -330,8 +374,9 @@ proc xic_clear_global_wires {label} {
 }
 
 # Check that each trunk net still has its drawn wire and nothing else
-# Every wire shape must lie on the buffers' row, and the wire must be no
-# longer than the span of its pins and the via pads.
+# Every wire shape must lie within 8 um of the buffers' row, where the
+# drawing puts it, and the wire must be no longer than the span of its
+# pins with 10 um and the via pads and jogs of each pin.
 proc xic_check_trunk_nets {label} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -348,8 +393,8 @@ proc xic_check_trunk_nets {label} {
             error "$label: trunk net [$net getName] has no wire"
         }
         set xs {}
-        set row [[$inst getBBox] yMin]
-        set top [[$inst getBBox] yMax]
+        set row [expr {[[$inst getBBox] yMin] - 8 * $dbu}]
+        set top [expr {[[$inst getBBox] yMax] + 8 * $dbu}]
         foreach iterm [$net getITerms] {
             set box [[$iterm getInst] getBBox]
             lappend xs [$box xMin] [$box xMax]
@@ -379,8 +424,9 @@ proc xic_check_trunk_nets {label} {
             }
         }
         set length [expr {double($length) / $dbu}]
-        if {!$shapes || $length > $span + 10.0} {
-            error [format "%s: trunk net %s has %d shapes and %.1f um of wire over a span of %.1f um" $label [$net getName] $shapes $length $span]
+        set allowed [expr {$span + 10.0 + 12.0 * [llength [$net getITerms]]}]
+        if {!$shapes || $length > $allowed} {
+            error [format "%s: trunk net %s has %d shapes and %.1f um of wire over a span of %.1f um (at most %.1f um)" $label [$net getName] $shapes $length $span $allowed]
         }
         puts [format "%s: trunk net %s, %d shapes, %.1f um of wire over a span of %.1f um" $label [$net getName] $shapes $length $span]
         incr checked
@@ -388,6 +434,18 @@ proc xic_check_trunk_nets {label} {
     if {$checked < 2} {
         error "$label: $checked trunk nets found, not 2 or more"
     }
+
+    # Check that the routing blockages beside the wires are in place
+    set bands 0
+    foreach obstruction [$block getObstructions] {
+        if {[odb::dbIntProperty_find $obstruction xic_trunk_band] ne "NULL"} {
+            incr bands
+        }
+    }
+    if {$bands != 2 * $checked} {
+        error "$label: $bands Metal5 blockages beside the trunk wires, not [expr {2 * $checked}]"
+    }
+    puts "$label: $bands Metal5 blockages beside the trunk wires"
 
     # Check that no two trunk nets come closer than the Metal5 spacing
     foreach first $metal5 {
