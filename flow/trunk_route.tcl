@@ -11,15 +11,17 @@
 # the router reads the shapes as drawn. The intermediate via pads are
 # widened to a short wire on Metal2 to Metal4 for the minimum area rule.
 #
-# Metal5 routing blockages beside each wire keep other wires 1.5 um or
+# Metal5 routing blockages beside each wire keep other wires 0.84 um or
 # more from its edges. With signal wires on the next tracks, the centre
 # net carried about 150 fF of coupling, lumped by the extraction at the
 # wire's far end, and that end read 234 ps of slew at the slow corner in
 # sign-off against the specification's 150 ps (run record Layout run on
-# a353cb7). A wider wire would not help there: the kit's extraction rules
+# a353cb7). The kit's extraction rules give a Metal5 wire 0.135 fF/um to a
+# neighbour at 0.21 um and 0.063 fF/um at 0.84 um, so the blockages cut
+# the wire's capacitance by half. A wider wire would not help: the rules
 # give Metal5 one resistance per um, whatever the width.
-set trunk_band_gap 0.3
-set trunk_band_width 1.0
+set trunk_band_gap 0.21
+set trunk_band_width 0.42
 
 # Shapes of the power nets by layer, as {x1 y1 x2 y2} in database units
 proc trunk_power_shapes {y1 y2} {
