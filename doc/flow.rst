@@ -90,6 +90,18 @@ now drawn on the next clear track, and a Metal4 jog joins each of its via
 stacks to it, because the buffers' input pins take a via only on the
 middle track.
 
+Each drawn wire has a Metal5 routing blockage along both long edges, 0.42
+um wide and 0.21 um from the wire, so that no other Metal5 wire comes
+within 0.84 um of it. The kit's extraction rules give a Metal5 wire 0.135
+fF/um towards a neighbour at the minimum spacing and 0.063 fF/um towards
+one at 0.84 um. Signal wires on the next tracks gave the centre net about
+150 fF of its 219 fF, which the extraction lumps at the far end, and that
+end read 234 ps of slew at the slow corner against the specification's 150
+ps (run record Layout run on a353cb7). A wider wire would not help, since
+the rules give Metal5 one resistance per um at any width. The second net
+keeps clear of the first net's blockages, so it lies on the next track
+clear of them. The trunk check also fails when the blockages are missing.
+
 Final revision layout
 ---------------------
 

@@ -759,7 +759,8 @@ routing as one straight Metal5 wire each, at default width, and kept fixed
 by both routers (run record Trunk route run on 99ff8b7). The two nets
 overlap along the row, so they lie on different Metal5 tracks at least
 the layer's spacing apart: the first drawn on the track nearest the row's
-middle, the second on the next clear one. The buffer input pins take a
+middle, the second on the next clear one. Metal5 routing blockages beside
+each of them keep other Metal5 wires 0.84 um or more from its edges. The buffer input pins take a
 via only on the first, so a via stack meets each pin there and a Metal4
 jog joins it to its net's track. The first trunk net, the arms and
 the band taps have Metal4 and Metal5 as their routing layers and twice the

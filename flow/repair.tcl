@@ -376,7 +376,14 @@ foreach net [$block getNets] {
     }
 }
 puts "repair: $ruled double-width clock nets routed afresh"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# End the incremental global route even where it leaves overflow
+# The detailed router below resolves a few overflowed edges, and it
+# reports any violation it leaves. Without -allow_congestion the stage
+# stopped with GRT-0116 once the changed nets could not all fit their
+# global cells (1,305 changed nets on the base after the trunk route's
+# second track, where 1,113 had fitted on a353cb7).
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
 
 # Route the changed nets
 xic_detailed_route 5_3_repair repair
