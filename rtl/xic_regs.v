@@ -193,6 +193,21 @@ module xic_regs (
         endcase
     end
 
+    // count the aligned reads in two parts
+    // The low byte counts read_start and the high part takes its carry an
+    // edge later, so that no carry chain follows read_start, which comes
+    // from the alignment control across the block. A read sees the high
+    // part with any carry still on its way added, which is the exact count
+    // at every edge. As one 32-bit count, synthesis took read_start in as
+    // the carry chain's carry in, and the final revision missed the clock by
+    // 1.2 ns after routing.
+    reg [7:0]  symbol_low;
+    reg [23:0] symbol_high;
+    reg        symbol_carry;
+
+    always @(*)
+        symbol_count = {symbol_high + {23'd0, symbol_carry}, symbol_low};
+
     // pick the tap read data with the one-hot request
     // The request bits are registers beside the select, while the address
     // bits would reach all six lanes' read data across the die.
@@ -210,23 +225,19 @@ module xic_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            symbol_count <= 32'd0;
+            symbol_low <= 8'd0;
         else if (read_start)
-            symbol_count <= symbol_next;
+            symbol_low <= symbol_low + 8'd1;
     end
 
-    // Keep the next count one ahead of the count
-    // The count takes it at each read start, and its increment then has a
-    // whole cycle from its own register. Incremented behind read_start,
-    // the 32-bit carry chain followed a control register across the block
-    // and missed the clock by 1.2 ns after routing.
-    reg [31:0] symbol_next;
-
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            symbol_next <= 32'd1;
-        else if (read_start)
-            symbol_next <= symbol_next + 32'd1;
+        if (!rst_n) begin
+            symbol_carry <= 1'b0;
+            symbol_high <= 24'd0;
+        end else begin
+            symbol_carry <= read_start && symbol_low == 8'hff;
+            symbol_high <= symbol_high + {23'd0, symbol_carry};
+        end
     end
 
     // Hold the read data without a reset. A core reset can fall while the
