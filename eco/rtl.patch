@@ -451,7 +451,7 @@
              default: register_value = 32'd0;
          endcase
      end
-@@ -207,6 +212,13 @@
+@@ -222,6 +227,13 @@
  
      wire        tap_finished = |(tap_done & tap_request);
      wire        status_address = address >= 8'hc8 && address <= 8'hcd;
@@ -465,7 +465,7 @@
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n)
-@@ -304,4 +316,59 @@
+@@ -329,4 +341,59 @@
          end
      end
  
