@@ -37,6 +37,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the physical flow after synthesis"
 
+# The kit's extra DRC rules are left out, as a release leaves them out for a
+# block of over 10,000 cells. They took 8,436 s of the DRC check's 10,036 s on
+# the base of a353cb7 and found 0 errors there (run record Layout run on
+# a353cb7); the main rules still run on every layout.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 
