@@ -277,9 +277,14 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # final revision of make signoff on 43c8851; a chain of 23 on the worst
 # path of the trunk route run on 99ff8b7), and on the global routes sizing
 # alone ended better than buffering (see global_route.tcl).
+#
+# The pass that may buffer is left out. On the final revision it strung a
+# series chain of 24 sg13g2_buf_1 rebuffers on the worst path of the layout
+# run on a353cb7 (sign-off -0.975 ns) and one of 36 on u_lane2.capture[17]
+# to u_lane2.sram_data[18] on f2c9a8b (-3.088 ns after this stage, against
+# -0.606 ns after sizing on its estimates).
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 set repair_hold_margin 0.06
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $repair_hold_margin -verbose
