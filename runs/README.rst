@@ -470,6 +470,30 @@ A dash means the figure was not measured in that run.
        sign-off's routing and LVS checks fail on the trunk short
      - 60.7% routed; skew 0.778 ns slow (fails)
 
+   * - layout run on 406ad51, base
+     - 406ad51 from synthesis, 7 threads
+     - every flow stage; sign-off command with every check (extra DRC
+       rules left out), scan shift, own checks
+     - -0.369 placed, -0.998 after the global route's repair, -0.382 in
+       sign-off
+     - -26.84 placed, -87.58 after the global route, -4.30 after the
+       routed repair
+     - passes in sign-off
+     - -
+     - sign-off's routing, LVS and DRC (main rules) pass
+     - skew 0.476 ns slow on the global route
+   * - layout run on 406ad51, final revision
+     - 406ad51, as the base
+     - every flow stage; sign-off command with every check (extra DRC
+       rules left out), frozen comparison, scan shift, own checks
+     - -0.625 placed, -1.321 after the global route's repair, -3.088 in
+       sign-off (rebuffer chain)
+     - -36.12 placed, -108.46 after the global route, -13.51 in sign-off
+     - -0.015 in sign-off (fast corner)
+     - -
+     - sign-off's routing, LVS and DRC (main rules) pass
+     - 60.9% routed; skew 0.835 ns slow (fails)
+
 Records
 -------
 
@@ -544,6 +568,10 @@ Records
   empty build folder, the base's sign-off without DRC, its own checks, the
   trunk nets' short and the second track that replaces it, the ECO stage
   that stopped on RSZ-0074, and the accumulator select trial
-* signoff.csv: the main sign-off figures of the fifth pass with its
-  repair at a 0.06 ns hold margin (5b9253c), written by ``signoff run
-  --record``, against which later runs are compared
+* layout_406ad51.rst: both revisions from synthesis with the two-part
+  symbol count, the trunk's Metal5 blockages and the repair's congestion
+  option, through the sign-off command with every check; the clock tree
+  probe that moved tree buffers to their loads' middle
+* signoff.csv: the main sign-off figures of both revisions in the layout
+  run on 406ad51, written by ``signoff run --record``, against which later
+  runs are compared (before it, those of the fifth pass on 5b9253c)

@@ -1,18 +1,18 @@
 name,figure,value
 xic,bench_cycles_per_symbol,13
-xic,cell_area_um2,1.42575e+06
+xic,cell_area_um2,1.42106e+06
 xic,core_area_um2,3.42998e+06
 xic,die_area_um2,3.53584e+06
-xic,excepted_endpoints,35048
+xic,excepted_endpoints,35076
 xic,exceptions,18
-xic,hold_slack_ns,0.058976
+xic,hold_slack_ns,0.055731
 xic,max_delays_ns,27.52
 xic,period_ns,7.52
-xic,power_mw,102.149
-xic,setup_slack_ns,0.019685
-xic,synth_cells,163337
-xic,timed_endpoints,82617
-xic,wire_length_um,6.69396e+06
+xic,power_mw,103.147
+xic,setup_slack_ns,-0.381527
+xic,synth_cells,163552
+xic,timed_endpoints,82722
+xic,wire_length_um,6.64589e+06
 xic_final,bench_cycles_per_symbol,13
 xic_final,cell_area_um2,1.49008e+06
 xic_final,core_area_um2,3.42998e+06

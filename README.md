@@ -30,30 +30,31 @@ been made.
   and 98.13% of branches, mutants 29 of 30 and 19 of 20; final revision 16
   of 16, 99.31% and 98.82%, mutants 29 of 30 and 19 of 20; `make
   gate-probe` passes on both (run record Repairs run on d761d86).
-- **Layout of the current RTL:** both revisions were routed from an empty
-  build folder on a353cb7 with 0 router violations. The base passes 26 of
-  the sign-off command's checks, DRC among them, and fails three: slack
-  by 0.053 ns on three tap write paths of lane 2, and routing and LVS on a
-  Metal5 short between the two drawn trunk nets, which lay on one track.
-  Its IR drop is 0.093% on VSS and 0.083% on VDD, its skew 0.463 ns and its
-  SRAMs all lead their drivers, but the clock-tree slew reads 234.3 ps at
-  the centre buffer's input and the fast insertion delay 1.331 ns. The
-  final revision fails slack by 0.975 ns on a counter path through a rebuffer chain and its skew at 0.778 ns, and passes the frozen comparison. The trunk route now draws
-  the second net on another track and its check fails on two trunk nets
-  closer than the Metal5 spacing, so the next layout is routed again from
-  the global route (run record Layout run on a353cb7).
+- **Layout of the current RTL:** both revisions were laid out from
+  synthesis on 406ad51 and pass sign-off's routing, LVS and DRC checks
+  (the kit's main rules; its extra rules are left out, as a release leaves
+  them out for a block of over 10,000 cells). The base fails slack by
+  0.382 ns on a tap write path of lane 2 (about 35 levels of logic), the
+  clk_cfg port skew (0.631 ns), its skew (0.619 ns) and the clock-tree
+  slew, and passes the insertion budgets and the SRAM clock order. The final revision fails slack by 3.088 ns
+  on a chain of 36 rebuffers that the repair after routing strung (that
+  pass is now left out of the flow), hold by 0.015 ns at the fast corner,
+  the tap SRAM input slew of lane 3 by 0.024 ns, its skew at 0.835 ns and
+  the clock-tree slew at 204.1 ps, and passes the frozen comparison, IR
+  drop (0.090%) and the insertion budgets (run record Layout run on
+  406ad51).
 - **Checks:** the clock-tree slew of both trees at both corners and in each
   mode on sign-off's SPEF (`make check-clock-slew`), the slot-cycle reserve
   by revision (1.5 ns base, 0 ns final), the trunk nets' Metal5 spacing,
   and CI of the final revision's sources, function checks, placement and
   early sign-off.
-- **Open** (signoff/pending): the layout of the current RTL (trunk short,
-  base setup, final setup), the clock-tree slew, the fast insertion delay,
+- **Open** (signoff/pending): the layout of the current RTL (base setup,
+  final setup, hold and skew), the clock-tree slew, the insertion delay,
   the SRAM clock order and IR-drop share until one layout passes them with
   the rest, the run time of `make signoff`, the final layout's sign-off,
   the late join of a link enabled while the others run, which holds a lead
   of 256 symbols only in some phases (specification, Alignment, late join),
-  and two mutant survivors that no port shows.
+  and three mutant survivors that no port shows in two-state simulation.
 
 ## RTL freeze and outline
 
@@ -82,62 +83,65 @@ and is repeated by `scripts/outline.tcl`.
 
 ## Targets and results
 
-The base revision's layout figures are from the layout run on a353cb7,
-built from an empty build folder: the sign-off command with every check
-but DRC and record, the own checks on its SPEF and the scan shift. The
-function figures are from the repairs run on d761d86 on the same RTL.
+The base revision's setup, routing, DRC and LVS figures are from the
+layout run on 406ad51 (the sign-off command with every check, the kit's
+extra DRC rules left out as a release leaves them out for a block of over
+10,000 cells). Its other layout figures are from the layout run on
+a353cb7 and are kept until the own checks and the rest are read on a layout
+of the current RTL. The function figures are from the repairs run on
+d761d86, and the base's bench, coverage and mutants pass again on 406ad51.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | sign-off bench, test=workload, layout run on a353cb7 |
 | bench runs, coverage | all pass, 90% lines and branches | 15 of 15 items (11 runs), 98.73% of lines and 98.13% of branches; `make gate-probe` passes | `signoff run signoff/xic.toml --only lock,design,bench,coverage,mutants` on d761d86 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (two of the draw set aside by the command's rule); the two survivors are in the pending row mutant_survivors | the same run on d761d86, and the same figures in the layout run on a353cb7 |
-| clk_core setup, slow corner | 0 ns after extraction | **-0.053 ns**, 3 of 18,598 endpoints, u_lane2.capture[19] to u_lane2.sram_data[21]; the other 56 of 57 slack items pass | sign-off slack check, layout run on a353cb7 |
-| hold, all modes and corners | 0 ns | +0.017 ns worst | sign-off slack check, layout run on a353cb7 |
-| clk_core skew, every sink | 0.6 ns | 0.463 ns slow, 0.271 ns fast on sign-off's SPEF, SRAM clock pins and gated sinks included | `make check-skew-slow`, `check-skew-fast`, layout run on a353cb7 |
-| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.268 to 2.731 ns slow, 1.060 to 1.331 ns fast, **0.031 ns over the fast budget** | the skew check's report, layout run on a353cb7 |
-| clk_cfg port skew | 0.6 ns (sign-off's clocks check) | passes (clocks check, 24 of 24 items) | sign-off, layout run on a353cb7 |
-| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | passes: worst margin +0.161 ns slow, +0.061 ns fast | `make check-sram-order-slow`, `-fast`, layout run on a353cb7 |
+| clk_core setup, slow corner | 0 ns after extraction | **-0.382 ns**, u_lane2.capture[18] to u_lane2.sram_data[21], about 35 levels of logic; the other 56 of 57 slack items pass (-0.053 ns on a353cb7) | sign-off slack check, layout run on 406ad51 |
+| hold, all modes and corners | 0 ns | +0.056 ns worst | sign-off slack check, layout run on 406ad51 |
+| clk_core skew, every sink | 0.6 ns | **0.619 ns slow**, 0.264 ns fast on sign-off's SPEF, SRAM clock pins and gated sinks included | `make check-skew-slow`, `check-skew-fast`, layout run on 406ad51 |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.109 to 2.728 ns slow, 0.956 to 1.220 ns fast | the skew check's report, layout run on 406ad51 |
+| clk_cfg port skew | 0.6 ns (sign-off's clocks check) | **0.631 ns** at slow, 4 of 76 port registers over (23 of 24 clocks items pass) | sign-off, layout run on 406ad51 |
+| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | passes on every SRAM at both corners | `make check-sram-order-slow`, `-fast`, layout run on 406ad51 |
 | slot cycle 6 and 7 reserve | 1.5 ns | 4.216 and 3.621 ns on sign-off's SPEF | `make check-slot-cycles`, layout run on a353cb7 |
-| clock-tree slew, every tree pin | 150 ps at slow and fast (specification, Clocking) | **fails**: clk_core 234.3 ps slow at clock_centre15094/A (13 pins over), 168.3 ps fast at clkbuf_4_12_0_clock_gated_net15113/A (5 pins over); clk_cfg 122.6 ps slow, 74.2 ps fast | `make check-clock-slew`, layout run on a353cb7 |
+| clock-tree slew, every tree pin | 150 ps at slow and fast (specification, Clocking) | **fails**: clk_core 182.0 ps slow at clkbuf_4_14_0_clock_gated_net14495/A (10 pins over), 121.2 ps fast; clk_cfg 216.3 ps slow, 156.7 ps fast at clock_branch14548/A; the drawn trunk nets are no longer over (234.3 ps on a353cb7) | `make check-clock-slew`, layout run on 406ad51 |
 | placed setup, slow corner | trial target -0.38 ns | -0.360 ns, TNS -30.92 ns | 3_place, layout run on a353cb7 |
 | utilization | 51% at the outline | 51.9% for the scan netlist (the check allows 2 points); 58.7% routed, under the own check's bound of 60% | `make check-outline`, layout run on a353cb7 |
 | synthesized logic cells | about 31,000 (estimate) | 77,592 cells after buffer removal, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check on the second full pass |
 | global-route overflow | 0 | 0 (8 iterations) | 5_1_grt, layout run on a353cb7 |
-| routing DRC, antennas | 0 | 0 router violations after antenna rounds of 66 and 5 nets in the detailed route and 5 and 1 in the repair; sign-off's antenna check passes, its routing check **fails** on the Metal5 short between the two drawn trunk nets | layout run on a353cb7 |
+| routing DRC, antennas | 0 | 0 router violations after the detailed route's antenna round of 75 nets, 1 left by the repair after routing; sign-off's antenna and routing checks pass | layout run on 406ad51 |
 | TopMetal2 shapes | none | none | `make check-top-metal2`, layout run on a353cb7 |
 | slew, capacitance, fanout | kit limits | sign-off's electrical check passes (28 of 28 items) | sign-off, layout run on a353cb7 |
-| IR drop | 2% per rail, the block's share of 3% (integration notes) | 0.093% on VSS (1.12 mV), 0.083% on VDD (1.00 mV); static, each rail fed at its 49 TopMetal1 pin shapes | sign-off ir check, layout run on a353cb7 |
-| DRC, LVS | clean, no waiver | DRC passes (3 of 3 items, 10,036 s); LVS **fails** on the trunk short (10 of 11 items) | sign-off, layout run on a353cb7 |
-| scan chains | 8 balanced, shift through each | 8 chains of 1,094 or 1,095, shift passes | `make scan-shift`, layout run on a353cb7 |
+| IR drop | 2% per rail, the block's share of 3% (integration notes) | 0.094% worst rail; static, each rail fed at its 49 TopMetal1 pin shapes (0.093% VSS, 0.083% VDD on a353cb7) | sign-off ir check, layout run on 406ad51 |
+| DRC, LVS | clean, no waiver | DRC passes on the main rules (3 of 3 items, 962 s; the extra rules, left out, passed on a353cb7); LVS passes (11 of 11) | sign-off, layout run on 406ad51 |
+| scan chains | 8 balanced, shift through each | 8 chains of 1,094 or 1,095, shift passes | `make scan-shift`, layout run on 406ad51 |
 | four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist`, layout run on a353cb7 |
 
-The final revision's layout figures are from the layout run on a353cb7:
-the sign-off command with every check but mutants, DRC, faults and record,
-the frozen comparison and the own checks on its SPEF. Its function figures
-are from the repairs run on d761d86 on the same RTL.
+The final revision's layout figures are from the layout run on 406ad51:
+the sign-off command with every check (the kit's extra DRC rules left out),
+the frozen comparison, the scan shift and the own checks on its SPEF. Its
+bench, coverage and mutants pass on 406ad51 as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 13 cycles per symbol per link | 13.00 | sign-off bench, test=workload, layout run on a353cb7 |
 | bench runs, coverage | all pass, 90% lines and branches | 16 of 16 items (12 runs), 99.31% of lines and 98.82% of branches; `make gate-probe` on the final's sources passes | `signoff run signoff/xic_final.toml --only lock,design,bench,coverage,mutants` on d761d86 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (survivors 22 and 103, pending row mutant_survivors) | the same run on d761d86 |
-| outline, pins, macros and grid frozen | no difference | 0 differences in every class (547 outline, 1,182 pin, 12 macro and 64,836 grid lines); sign-off's frozen check passes (5 of 5) | `make check-frozen`, layout run on a353cb7 |
+| outline, pins, macros and grid frozen | no difference | 0 differences in every class (547 outline, 1,182 pin, 12 macro and 64,836 grid lines); sign-off's frozen check passes (5 of 5) | `make check-frozen`, layout run on 406ad51 |
 | utilization at the outline | about 55% | 53.5% for the scan netlist, 58% placed, 60.7% routed (own check: 53 to 57% for the netlist, at most 64% placed or routed) | `make check-outline`, layout run on a353cb7 |
-| placed setup, slow corner | trial target -0.38 ns | -0.898 ns, TNS -47.18 ns | 3_place, layout run on a353cb7 |
-| clk_core setup, slow corner | 0 ns after extraction | **-0.975 ns**, 20 endpoints (TNS -7.03 ns), u_align_ctrl.read_start to u_regs.symbol_count[19] through a chain of 24 rebuffers | sign-off slack check, layout run on a353cb7 |
-| hold | 0 ns | +0.052 ns worst | sign-off slack check, layout run on a353cb7 |
-| slot cycles 6 and 7 | 0 ns or more (specification, Final drop, Timing in the slot) | 0.698 and 1.640 ns on sign-off's SPEF | `make check-slot-cycles`, layout run on a353cb7 |
-| clk_core skew, every sink | 0.6 ns | **0.778 ns slow**, 0.353 ns fast | `make check-skew-slow`, `check-skew-fast`, layout run on a353cb7 |
-| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast | 2.222 to 3.000 ns slow, **1.027 to 1.380 ns fast** | the skew check's report, layout run on a353cb7 |
-| SRAM clock order | each SRAM clocked no later than its drivers | passes: worst margin +0.087 ns slow, +0.019 ns fast | `make check-sram-order-slow`, `-fast`, layout run on a353cb7 |
-| clock-tree slew, every tree pin | 150 ps at slow and fast | **fails**: clk_core 226.8 ps slow (22 pins over) and 151.4 ps fast at clock_centre14307/A; clk_cfg 140.1 ps slow, 87.4 ps fast | `make check-clock-slew`, layout run on a353cb7 |
-| slew, capacitance, fanout | kit limits | **fails**: u_lane3.u_taps.u_sram/A_MEN 0.77 ns at slow (limit 0.595 ns); 25 of 28 items pass | sign-off electrical check, layout run on a353cb7 |
-| global route | no overflow | 0 (15 iterations), setup -1.405 ns after the stage's repair | 5_1_grt, layout run on a353cb7 |
-| detailed route, antennas | 0 | 0 violations after antenna rounds of 83, 13 and 5 nets; sign-off's routing check **fails** on the trunk nets' short, as the base's | layout run on a353cb7 |
-| IR drop | 2% per rail | 0.094% on VDD (1.13 mV), 0.087% on VSS (1.05 mV) | sign-off ir check, layout run on a353cb7 |
-| DRC, LVS | clean, no waiver | LVS **fails** on the trunk short; DRC not run | layout run on a353cb7 |
-| scan chains | 8 balanced, shift through each | 8 chains of 1,150 or 1,151 reach their scan_out (floorplan check); the shift simulation was not run | `make check-floorplan-final`, layout run on a353cb7 |
+| placed setup, slow corner | trial target -0.38 ns | -0.625 ns, TNS -36.12 ns | 3_place, layout run on 406ad51 |
+| clk_core setup, slow corner | 0 ns after extraction | **-3.088 ns**, 36 endpoints (TNS -13.51 ns), u_lane2.capture[17] to u_lane2.sram_data[18] through a chain of 36 rebuffers strung by the repair's buffering pass, now left out of the flow | sign-off slack check, layout run on 406ad51 |
+| hold | 0 ns | **-0.015 ns** at the fast corner, 8 scan data endpoints in u_lane2 | sign-off slack check, layout run on 406ad51 |
+| slot cycles 6 and 7 | 0 ns or more (specification, Final drop, Timing in the slot) | 1.070 and 1.944 ns on sign-off's SPEF | `make check-slot-cycles`, layout run on 406ad51 |
+| clk_core skew, every sink | 0.6 ns | **0.835 ns slow**, 0.366 ns fast | `make check-skew-slow`, `check-skew-fast`, layout run on 406ad51 |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast | 2.027 to 2.861 ns slow, 0.920 to 1.286 ns fast | the skew check's report, layout run on 406ad51 |
+| SRAM clock order | each SRAM clocked no later than its drivers | passes: worst margin +0.003 ns fast (u_lane0's tap SRAM) | `make check-sram-order-slow`, `-fast`, layout run on 406ad51 |
+| clock-tree slew, every tree pin | 150 ps at slow and fast | **fails** at slow: clk_core 204.1 ps at clock_right_upper_gate14764/A (14 pins over), clk_cfg 165.1 ps; fast 147.8 and 108.6 ps; the drawn trunk nets are no longer over | `make check-clock-slew`, layout run on 406ad51 |
+| slew, capacitance, fanout | kit limits | **fails**: u_lane3.u_taps.u_sram A_WEN 0.619 ns and A_MEN 0.599 ns at slow (limit 0.595 ns); 25 of 28 items pass | sign-off electrical check, layout run on 406ad51 |
+| global route | no overflow | setup -1.321 ns after the stage's repair | 5_1_grt, layout run on 406ad51 |
+| detailed route, antennas | 0 | 0 violations after antenna rounds of 85 nets in the route and 24 and 2 in the repair; sign-off's antenna and routing checks pass | layout run on 406ad51 |
+| IR drop | 2% per rail | 0.090% (1.08 mV) | sign-off ir check, layout run on 406ad51 |
+| DRC, LVS | clean, no waiver | DRC passes on the main rules (1,182 s; extra rules left out); LVS passes | sign-off, layout run on 406ad51 |
+| scan chains | 8 balanced, shift through each | 8 chains of 1,150 or 1,151, shift passes | `make scan-shift`, layout run on 406ad51 |
 | TopMetal2 shapes | none | none | `make check-top-metal2`, layout run on a353cb7 |
 
 The run names refer to runs/README.rst. The design is about twice the
@@ -247,8 +251,10 @@ minutes, so the base alone comes to about 7 hours 33 minutes from an empty
 build folder at these thread counts. The largest items are the detailed
 routes with their antenna rounds (each round reruns the router's pin
 access, about 10 minutes at 7 threads), the repairs after routing and the
-DRC deck's extra rules, which run single-threaded for about 1.8 hours;
-none of them is left out.
+DRC deck's extra rules, which run single-threaded for about 1.8 hours.
+Since f2c9a8b the sign-off configuration leaves those extra rules out, as
+a release does for a block of over 10,000 cells; they found nothing on the
+base of a353cb7, and the main rules took 962 s on the base of 406ad51.
 
 `make signoff` on 43c8851 started at the clock tree from the build folder
 of f05f408 and reached the base's views in 4 hours 19 minutes (clock tree
