@@ -281,7 +281,7 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # The pass that may buffer is left out. On the final revision it strung a
 # series chain of 24 sg13g2_buf_1 rebuffers on the worst path of the layout
 # run on a353cb7 (sign-off -0.975 ns) and one of 36 on u_lane2.capture[17]
-# to u_lane2.sram_data[18] on f2c9a8b (-3.088 ns after this stage, against
+# to u_lane2.sram_data[18] in the layout run on 406ad51 (-3.088 ns after this stage, against
 # -0.606 ns after sizing on its estimates).
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose

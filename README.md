@@ -11,7 +11,7 @@ clk_core at 133 MHz, in an outline four times as wide as it is tall.
 ![Routed base revision](runs/route.png)
 
 The picture is the base revision's final database from the layout run on
-a353cb7, built from an empty build folder, drawn by flow/image.py from
+406ad51, built from synthesis, drawn by flow/image.py from
 results/6_final.def: SRAMs grey-blue, flip-flops red, buffers and inverters
 orange, other logic green.
 
