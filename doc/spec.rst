@@ -342,11 +342,10 @@ slot holds the port from port cycle -1 to port cycle 11 of its read, apart
 from port cycle 8. Port cycles -3 and -2 of a read are outside its slot, and
 an access can be made in them. Outside a symbol slot the port is free, and a
 register-port access is made at once. This includes port cycle 12 and later
-when no read of the next symbol uses them. A write in port cycle 13 or later
-of the slot of symbol n is made at the edge that ends the slot or after it,
-so it cancels the update of symbol n (see Final error and LMS). A write in
-port cycle 12 comes before that edge, and the update of symbol n is made on
-the written value.
+when no read of the next symbol uses them. A write in port cycle 12 of the
+slot of symbol n is made at the edge that ends the slot, and the update of
+symbol n is made on the written value. A write in port cycle 13 or later
+cancels the update of symbol n (see Final error and LMS).
 
 A register-port tap write in port cycle 8 of the slot of symbol n is first
 used by symbol n+1 for words 0 to 4, 8 and 9 and by symbol n+2 for words 5 to
@@ -633,7 +632,10 @@ link. A link disabled there is not joined for that symbol, and one enabled
 there hunts from the sample presented one edge after the address edge. While
 no link is in run, a write takes effect one edge after its access edge and
 the link hunts from the sample presented two edges after it. Its order
-against a start decided within two edges of the access edge is free.
+against a start decided within two edges of the access edge is free. A write
+that has not taken effect when the last link leaves run takes effect one
+edge after the edge at which it leaves. Its order against a start decided at
+that edge is free.
 
 A link that is disabled goes to off and its buffer is emptied. Its lane gives
 no output, and its decisions are zero in the other lanes from that symbol on.
