@@ -31,6 +31,7 @@
       "+test=workload",
       "+test=lms",
       "+test=skew",
+      "+test=start",
       "+test=overflow",
       "+test=tags",
       "+test=silent",

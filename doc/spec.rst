@@ -417,10 +417,10 @@ position 0 waits for it until 12 cycles after the leader's 257th sample (see
 Read). A trailing tag 0 presented 0 to 12 cycles after the leader's 257th
 sample therefore joins, which covers the 13 phases of a lead of 256. Links
 that lie within 256 symbols of each other and are all delivering when the
-start is made are joined from the first aligned read, or from lag at the next
-read at position 0. This holds when they begin to deliver at different times
-within a frame and when some of them miss their first tag 0, because a link
-in wait re-opens for a link that is still hunting (see Re-open below).
+start is made are joined from the first aligned read, in wait or from lag.
+This holds in every order in which they begin to deliver within a frame and
+when some of them miss their first tag 0, because a link in wait re-opens on
+each tag 0 while another link holds the start (see Re-open below).
 
 A link is delivering while its last sample arrived at most 64 cycles ago.
 
@@ -471,11 +471,10 @@ Re-open. While no link is in run, a link in wait that stores 256 samples and
 is presented a sample with tag 0 does not store it as a 257th word. It
 empties its buffer and takes the sample as a link in hunt takes a tag 0, so
 it goes to open and, with its next sample, to wait with the next frame. A
-re-open is not an overflow and is not counted. A link re-opens at most once,
-and can re-open again only after a start has taken it out of wait, or after
-it has restarted or been disabled. A link that has re-opened, or whose sample
-after the 256th does not carry tag 0, stores that sample as its 257th word,
-and the start at 257 words applies as above.
+re-open is not an overflow and is not counted, and a link re-opens on every
+such tag 0. Only a link whose sample after the 256th does not carry tag 0
+stores that sample as its 257th word, and the start at 257 words then
+applies as above.
 
 A tag 0 presented at edge t re-opens the link when no link is in run, no
 start is made at t and the link stores 256 samples presented before t. A
@@ -487,13 +486,15 @@ presented after s joins from lag (see Read). A tag 0 presented at s-1
 re-opens the link, which is then in open at s and holds the start while it
 delivers, unless another link in wait stores 257 words.
 
-A delivering link in hunt thus holds the start for up to two frames of a link
-in wait. If it leads the waiting link and missed its tag 0, its next tag 0
-comes before the tag 0 on which the waiting link re-opens, so both reach wait
-with the same frame and the start joins both. If it trails by up to 256
-symbols, it reaches wait with the frame of the waiting link or the next one,
-and joins at the first aligned read or from lag at the next read at
-position 0.
+A delivering link in hunt or open thus holds the start for as long as it
+delivers, while the links in wait move on to each next frame. A link whose
+samples carry no tag 0 holds the start until it falls silent or is disabled.
+When the last link reaches wait, the links that lead it by up to 256 symbols
+are in wait with its frame or the next one. The start takes the later frame,
+and a link sent to lag with the frame before joins at the first aligned read,
+because the read at position 0 waits for it until 12 cycles after the
+leader's 257th sample (see Read). That first read can thus come up to one
+frame after the start.
 
 Read. An aligned read is made at the first cycle that is at least 13 cycles
 after the previous read and at which every link in run has a word. A link in

@@ -1,8 +1,7 @@
 diff --git a/design.json b/design.json
-index 9ed02df..8e86ddf 100644
 --- a/design.json
 +++ b/design.json
-@@ -38,7 +38,8 @@
+@@ -39,7 +39,8 @@
        "+test=regport",
        "+test=reset_core",
        "+test=reset_cfg",
@@ -13,10 +12,9 @@ index 9ed02df..8e86ddf 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/make_cases.py b/model/make_cases.py
-index f8c063d..60a863d 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -28,21 +28,41 @@ FLAG_SET = 2
+@@ -28,21 +28,41 @@
  FLAG_RANGE = 4
  FLAG_ASAP = 8
  FLAG_AFTER_RESET = 16
@@ -59,7 +57,7 @@ index f8c063d..60a863d 100644
          rng = np.random.default_rng(seed)
          self.taps = []
          for lane in range(model.LINKS):
-@@ -55,6 +75,8 @@ class Channel:
+@@ -55,6 +75,8 @@
                      taps[(slot, k)] = (int(round(size * np.cos(phase) * 2 ** 14)),
                                         int(round(size * np.sin(phase) * 2 ** 14)))
              self.taps.append(taps)
@@ -68,7 +66,7 @@ index f8c063d..60a863d 100644
          self.index = rng.integers(0, 16, size=(model.LINKS, symbols, 2))
          levels = (2 * self.index[..., 0] - 15) + 1j * (2 * self.index[..., 1] - 15)
          samples = np.zeros((model.LINKS, symbols), dtype=complex)
-@@ -102,9 +124,9 @@ class Timeline:
+@@ -102,9 +124,9 @@
  
  
  class Case:
@@ -80,7 +78,7 @@ index f8c063d..60a863d 100644
          self.timeline = Timeline(origin, first_symbol)
          self.arrivals = []
          self.accesses = []
-@@ -148,7 +170,8 @@ class Case:
+@@ -148,7 +170,8 @@
  
      def access(self, we, addr, data=0, at=None, anchor=None, hold=0, asap=False,
                 after_reset_start=False, model_after_reset=None, maybe=False,
@@ -90,7 +88,7 @@ index f8c063d..60a863d 100644
          if anchor is None:
              start = self.cursor if at is None else at
              if at is not None and at < self.cursor and not asap:
-@@ -157,12 +180,16 @@ class Case:
+@@ -157,12 +180,16 @@
          else:
              start = None
              self.cursor = max(self.cursor, anchor + 40 + spacing)
@@ -109,7 +107,7 @@ index f8c063d..60a863d 100644
          }
          self.accesses.append(entry)
          return entry["index"]
-@@ -237,9 +264,17 @@ class Case:
+@@ -237,9 +264,17 @@
                  entry["index"], starts[entry["index"]], entry["we"], entry["addr"], entry["data"],
                  landing=entry["landing"], anchor=entry["anchor"] if starts[entry["index"]] is None else None,
                  maybe=entry["maybe"], after_reset=None if after is None else index_map[after],
@@ -128,7 +126,7 @@ index f8c063d..60a863d 100644
      def run_model(self, variant, starts):
          resets, index_map = self._model_resets(starts)
          arrivals = [a[:5] for a in self.arrivals]
-@@ -271,6 +306,7 @@ class Case:
+@@ -271,6 +306,7 @@
          self.result = nominal
          self._compare(results, resets)
          self._checks(results)
@@ -136,7 +134,7 @@ index f8c063d..60a863d 100644
          self._check_joins(nominal)
          say("%s: %d arrivals, %d reads, %d outputs, %d accesses, model %.1f s" % (
              self.name, len(self.arrivals), len(nominal.reads), len(self.expected),
-@@ -350,6 +386,27 @@ class Case:
+@@ -350,6 +386,27 @@
                                     "outputs, first at cycle %d" % (window, sorted(barred), inside, len(extra),
                                                                      len(groups), extra[0] + 1))
  
@@ -164,7 +162,7 @@ index f8c063d..60a863d 100644
      def _checks(self, results):
          for entry in self.accesses:
              if entry["we"]:
-@@ -397,7 +454,13 @@ class Case:
+@@ -397,7 +454,13 @@
              values = [0, 0, 0, 0]
              count = 0
              check = entry["check"]
@@ -179,7 +177,7 @@ index f8c063d..60a863d 100644
                  if isinstance(check, tuple):
                      flags |= FLAG_RANGE
                      values[0], values[1] = check[1], check[2]
-@@ -418,8 +481,10 @@ class Case:
+@@ -418,8 +481,10 @@
              word = (word << 32) | entry["data"]
              word = (word << 32) | entry["mask"]
              word = (word << 16) | (entry["reset"] if entry["after_reset_start"] else 0)
@@ -191,7 +189,7 @@ index f8c063d..60a863d 100644
              accesses.append(word)
          emit("accesses.hex", 288, accesses)
  
-@@ -1527,9 +1592,404 @@ def case_reset_min():
+@@ -1591,9 +1656,404 @@
      return case
  
  
@@ -590,17 +588,16 @@ index f8c063d..60a863d 100644
 +
 +
  CASE_BUILDERS = [
-     case_workload, case_lms, case_skew, case_overflow, case_tags, case_silent,
+     case_workload, case_lms, case_skew, case_start, case_overflow, case_tags, case_silent,
      case_enable, case_regport, case_reset_core, case_reset_cfg, case_reset_min,
 +    case_erase,
  ]
  
  
 diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
-index 480be33..d8ab1a1 100644
 --- a/tb/xic_tb.sv
 +++ b/tb/xic_tb.sv
-@@ -17,6 +17,7 @@ module xic_tb;
+@@ -17,6 +17,7 @@
    localparam int FLAG_RANGE = 4;
    localparam int FLAG_ASAP = 8;
    localparam int FLAG_AFTER_RESET = 16;
@@ -608,7 +605,7 @@ index 480be33..d8ab1a1 100644
    localparam int FLAG_TIMED = 64;
  
    localparam real CFG_PERIOD = 20.0;
-@@ -72,6 +73,7 @@ module xic_tb;
+@@ -72,6 +73,7 @@
  
    // case files
    string test = "workload";
@@ -616,7 +613,7 @@ index 480be33..d8ab1a1 100644
    logic [31:0] info_mem [0:15];
    logic [63:0] arrival_mem [0:MAX_ARRIVALS-1];
    logic [287:0] access_mem [0:MAX_ACCESSES-1];
-@@ -105,6 +107,11 @@ module xic_tb;
+@@ -105,6 +107,11 @@
    int ack_slowest = 0;
    int request_cycle = 0;
    logic reset_released [0:MAX_RESETS-1];
@@ -628,7 +625,7 @@ index 480be33..d8ab1a1 100644
    logic req_risen [0:MAX_ACCESSES-1];
    logic ack_risen [0:MAX_ACCESSES-1];
    realtime req_time [0:MAX_ACCESSES-1];
-@@ -122,6 +129,8 @@ module xic_tb;
+@@ -122,6 +129,8 @@
    // Load the case
    initial begin
      if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -637,7 +634,7 @@ index 480be33..d8ab1a1 100644
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.52;
      for (int index = 0; index < MAX_RESETS; index++) reset_released[index] = 1'b0;
      for (int index = 0; index < MAX_ACCESSES; index++) begin
-@@ -129,8 +138,11 @@ module xic_tb;
+@@ -129,8 +138,11 @@
        ack_risen[index] = 1'b0;
        req_time[index] = 0;
        ack_time[index] = 0;
@@ -650,7 +647,7 @@ index 480be33..d8ab1a1 100644
      arrival_count = info_mem[0];
      access_count = info_mem[1];
      reset_count = info_mem[2];
-@@ -151,12 +163,12 @@ module xic_tb;
+@@ -151,12 +163,12 @@
        $finish;
      end
  
@@ -669,7 +666,7 @@ index 480be33..d8ab1a1 100644
      $display("bench: test %s, core clock %0.2f ns, %0d samples, %0d accesses, %0d resets, %0d outputs, %0d cycles",
               test, period_ns, arrival_count, access_count, reset_count, output_count, end_cycle);
      ready = 1;
-@@ -257,7 +269,11 @@ module xic_tb;
+@@ -257,7 +269,11 @@
      option[1] = entry[95:64];
      option[2] = entry[63:32];
      option[3] = entry[31:0];
@@ -682,7 +679,7 @@ index 480be33..d8ab1a1 100644
        for (int number = 0; number < count; number++) begin
          if (value == option[number]) found = 1'b1;
        end
-@@ -313,6 +329,7 @@ module xic_tb;
+@@ -313,6 +329,7 @@
        end
  
        // request
@@ -690,7 +687,7 @@ index 480be33..d8ab1a1 100644
        cfg_addr = entry[223:216];
        cfg_we = (flags & FLAG_WRITE) != 0;
        cfg_wdata = entry[207:176];
-@@ -371,6 +388,59 @@ module xic_tb;
+@@ -371,6 +388,59 @@
      master_done = 1;
    end
  
@@ -750,7 +747,7 @@ index 480be33..d8ab1a1 100644
    // Resets in mid-traffic and mid-transfer
    initial begin
      wait (ready == 1);
-@@ -513,6 +583,7 @@ module xic_tb;
+@@ -513,6 +583,7 @@
                               describe(entry[23:12], entry[11:0], entry[31:24], entry[39:32]),
                               describe(dcd_i[link], dcd_q[link], dcd_sym[link], dcd_tag[link])));
              end
@@ -758,7 +755,7 @@ index 480be33..d8ab1a1 100644
              if (group_cycle.exists(key)) begin
                if (group_cycle[key] != cycle)
                  fail($sformatf("link %0d symbol %0d came out at cycle %0d, other links at %0d", link, n,
-@@ -616,6 +687,9 @@ module xic_tb;
+@@ -616,6 +687,9 @@
        if (link_head[link] != link_length[link])
          fail($sformatf("link %0d: %0d expected outputs left", link, link_length[link] - link_head[link]));
      end

@@ -677,31 +677,67 @@ def lag_after_start(case, name, frame, lead):
     case.write(model.LINK_ENABLE, 0)
 
 
-def reopen_once(case, name, frame, lead):
+def hunt_hold(case, name, frame, lead):
     # Link 1 leads link 0 but never presents a tag 0, so it hunts while it
-    # delivers. Link 0 re-opens on its second tag 0 only. Its third tag 0
-    # and the next sample are its 256th and 257th words, on which it starts
-    # alone at the frame of the re-open. The symbol dropped in that frame
-    # ends the reads with a tag error instead of a frame of reads.
+    # delivers. Link 0 re-opens on each of its tag 0s until link 1 falls
+    # silent in its third frame, and then starts alone with the words of
+    # that frame.
     begin = case.cursor + 200
     first = frame_start(frame)
-    last = first + 2 * model.FRAME + 2
+    last = first + 2 * model.FRAME + 60
+    silent = first + 2 * model.FRAME - 100
     for g in range(first, last):
-        if g != first + model.FRAME + 30:
-            add_sample(case, 0, g, begin + model.SLOT_CYCLES * (g - first))
-    for g in range(first + 1, last):
+        add_sample(case, 0, g, begin + model.SLOT_CYCLES * (g - first))
+    for g in range(first + 1, silent):
         if g % model.FRAME:
             add_sample(case, 1, g, begin + model.SLOT_CYCLES * (g - first) - lead)
+    last_symbols(case, (0,), last, begin)
     case.write(model.ALIGN_STATUS, 0, at=begin - 170)
     case.write(model.LINK_ENABLE, 0x3, at=begin - 100)
     case.note(begin, name)
-    start = begin + model.SLOT_CYCLES * (last - 1 - first)
-    stop = start + model.SLOT_CYCLES * 30
-    case.expect_joined(0x1, begin, stop, out=0x2)
+    start = begin + model.SLOT_CYCLES * (silent - first) + 80
+    stop = begin + model.SLOT_CYCLES * (last - 1 - first)
+    case.expect_joined(0x1, start, stop, out=0x2)
+    case.cursor = start - model.SLOT_CYCLES * 20
+    case.read(model.LINK_STATE)
     case.cursor = start + 60
     case.read(model.ALIGN_STATUS)
     case.read(model.LINK_STATE)
-    case.cursor = stop + 300
+    case.cursor = stop + model.SLOT_CYCLES * 160 + 300
+    case.write(model.LINK_ENABLE, 0)
+
+
+def three_start(case, name, frame, lead, trail):
+    # Link 0 comes up on its tag 0, link 1 leads it by lead cycles and link
+    # 2 trails it by 255 symbols and trail cycles, both from the sample
+    # after their tag 0. Links 0 and 1 re-open on each tag 0 while link 2
+    # hunts or is in open, so the start comes two frames later with link 2
+    # in lag, and link 2 joins at the next read at position 0. No link may
+    # overflow.
+    begin = case.cursor + 400
+    first = frame_start(frame)
+    last = first + 4 * model.FRAME + 40
+    behind = model.SLOT_CYCLES * 255 + trail
+    for g in range(first, last):
+        add_sample(case, 0, g, begin + model.SLOT_CYCLES * (g - first))
+    for g in range(first + 1, last):
+        add_sample(case, 1, g, begin + model.SLOT_CYCLES * (g - first) - lead)
+    for g in range(first + 1, last - 255):
+        add_sample(case, 2, g, begin + model.SLOT_CYCLES * (g - first) + behind)
+    last_symbols(case, (0, 1), last, begin)
+    last_symbols(case, (2,), last - 255, begin)
+    for link in range(3):
+        case.write(model.ALIGN_STATUS + link, 0, at=begin - 300 + 64 * link)
+    case.write(model.LINK_ENABLE, 0x7, at=begin - 100)
+    case.note(begin, name)
+    joined = begin + model.SLOT_CYCLES * 3 * model.FRAME + behind + 40
+    stop = begin + model.SLOT_CYCLES * (last - 256 - first) + behind
+    case.expect_joined(0x7, joined, stop)
+    case.cursor = stop - model.SLOT_CYCLES * 12
+    case.read(model.LINK_STATE)
+    for link in range(3):
+        case.read(model.ALIGN_STATUS + link)
+    case.cursor = stop + model.SLOT_CYCLES * 260 + 300
     case.write(model.LINK_ENABLE, 0)
 
 
@@ -1014,8 +1050,8 @@ def case_skew():
     case.cursor = stop + 300
     case.write(model.LINK_ENABLE, 0)
 
-    # A link that hunts for good holds the start for two frames
-    reopen_once(case, "reopen once", 96, 5)
+    # A link that hunts for good holds the start while it delivers
+    hunt_hold(case, "hunt hold", 96, 5)
 
     # Every link in turn is the slowest while the others take each phase
     # before it, so that writes meet the aligned reads in every buffer
@@ -1067,6 +1103,26 @@ def case_skew():
     block = case.build()
     case.summary.append("events %s" % [(t, text) for t, text in block.log
                                        if "start" in text or "join" in text or "able" in text])
+    return case
+
+
+def case_start():
+    case = Case("start", 19, frame_start(5), origin=0, first_symbol=0)
+    case.configure(range(6), case.channel.taps, adapt=0, steps=0x00444444)
+    case.note(FIRST_ACCESS, "configure")
+
+    # Link 1 leads link 0 by 1 to 12 cycles, and link 2 trails link 0 by
+    # 255 symbols and 1 cycle, then by 255 symbols and 0 cycles
+    for lead in range(1, 13):
+        three_start(case, "three lead %d" % lead, 100 + 4 * lead, lead, 1)
+    for number, lead in enumerate((3, 12)):
+        three_start(case, "three even %d" % lead, 160 + 4 * number, lead, 0)
+    case.end = case.cursor + 60
+    block = case.build()
+    overflows = [t for t, text in block.log if text.startswith("overflow")]
+    case.summary.append("overflows at cycles %s" % overflows)
+    case.summary.append("starts and joins %s" % [(t, text) for t, text in block.log
+                                                 if "start" in text or "join" in text])
     return case
 
 
@@ -1536,7 +1592,7 @@ def case_reset_min():
 
 
 CASE_BUILDERS = [
-    case_workload, case_lms, case_skew, case_overflow, case_tags, case_silent,
+    case_workload, case_lms, case_skew, case_start, case_overflow, case_tags, case_silent,
     case_enable, case_regport, case_reset_core, case_reset_cfg, case_reset_min,
 ]
 

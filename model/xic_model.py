@@ -236,7 +236,6 @@ class Link:
         self.reached = None
         self.joining = None
         self.tag_zero = None
-        self.reopened = False
         self.last = None
         self.arrived = deque(maxlen=8)
         self.stored = 0
@@ -285,7 +284,6 @@ class Link:
         self.frame = None
         self.reached = None
         self.joining = None
-        self.reopened = False
         self.mark(t + 1, False)
 
     def mark(self, edge, pending):
@@ -718,7 +716,7 @@ class Block:
                 self._check_wait(link, t + 1)
             return
         if (link.state == "wait" and tag == 0 and len(link.buffer) == MAX_STORED - 1
-                and not link.reopened and not self._any_run()):
+                and not self._any_run()):
             # Store it for now, since a start at this edge still counts the link in wait
             link.store((t, tag, i, q))
             self.reopening.append(index)
@@ -749,7 +747,6 @@ class Block:
             link.state = "open"
             link.frame = None
             link.reached = None
-            link.reopened = True
             link.mark(t + 1, True)
             self.log.append((t, "re-open link %d" % index))
         self.reopening = []
@@ -769,7 +766,6 @@ class Block:
                 link.frame = None
                 link.reached = None
                 link.joining = None
-                link.reopened = False
                 link.mark(t + 1, False)
                 self.log.append((t, "disable link %d" % index))
 
@@ -797,7 +793,6 @@ class Block:
 
         # Apply the start
         for link in counted:
-            link.reopened = False
             if link.frame == start:
                 link.state = "run"
                 self.log.append((t, "join link %d" % self.links.index(link)))

@@ -68,7 +68,6 @@ module xic_align #(
     reg [31:0] ram_write_data;
     reg        flush;
     reg        zero_frame;
-    reg        reopened;
     reg        tag_failed;
     reg        member;
     reg [31:0] capture;
@@ -151,7 +150,7 @@ module xic_align #(
     wire zero_wait = in_wait & tag_zero & !running;
 
     // re-open on a whole frame
-    wire reopen = zero_frame & in_wait & !reopened & !start_command;
+    wire reopen = zero_frame & in_wait & !start_command;
     wire park = zero_wait & (in_valid | start_command | reopen);
 
     // restart and emptying
@@ -254,16 +253,6 @@ module xic_align #(
             if (in_open & accept & !flush)
                 frame <= in_word[31:24];
         end
-    end
-
-    // one re-open until a start, restart or disable
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            reopened <= 1'b0;
-        else if (reopen)
-            reopened <= 1'b1;
-        else if (in_off | in_hunt | (start_command & in_wait))
-            reopened <= 1'b0;
     end
 
     // stored count and pointers
@@ -402,7 +391,7 @@ module xic_align #(
     // A link that re-opens counts as in open for the start rule from the
     // edge after its tag 0. The mask also covers a start decided at that
     // tag 0, which is harmless because no start follows a start.
-    assign link_wait = in_wait & !(zero_frame & !reopened);
+    assign link_wait = in_wait & !zero_frame;
 
     // A link in lag stops holding the read at its tag 0, where it either
     // joins or goes to open, so the read can be decided in that cycle.
@@ -411,8 +400,7 @@ module xic_align #(
     assign link_delivering = delivering;
     assign link_has_word = !stored_zero | in_valid;
 
-    // A held 257th word counts from the edge after it was presented
-    assign link_full = stored_max | (zero_frame & reopened);
+    assign link_full = stored_max;
     assign link_full_late = stored_max & (silence >= 7'd11);
     assign link_frame = frame;
 
