@@ -31,7 +31,6 @@
       "+test=workload",
       "+test=lms",
       "+test=skew",
-      "+test=start",
       "+test=overflow",
       "+test=tags",
       "+test=silent",

@@ -66,11 +66,15 @@ Findings of the first review
        position 1 (see second review, case 1).
      - test=skew (leads 0, 255, 256 and staggered starts; links that begin
        to deliver after another link's tag 0, leading it by 1, 6 and 12
-       cycles, and a link hunting for two frames, for the re-open of a
-       waiting link), test=overflow (lead 257)
+       cycles, and a link that hunts while it delivers, for the re-open of
+       a waiting link), test=overflow (lead 257, and three links, one
+       leading by 1 to 12 cycles and one trailing by 255 symbols after
+       missing its tag 0)
      - passes (bench, commit 8ad46a4), the start at a lead of 256 since R3
-       (make function on d84a7d7), and the staggered start with the re-open
-       since e256f3f (make function on d761d86)
+       (make function on d84a7d7), the staggered start with the re-open
+       since e256f3f (make function on d761d86), and the three-link start
+       with a re-open on every tag 0 since 0e708b2 (make function and make
+       final-function on 0e708b2)
    * - E2
      - A stale word in the buffer looks fresh after a dropped or repeated
        tag.

@@ -1,7 +1,8 @@
 diff --git a/design.json b/design.json
+index 9ed02df..8e86ddf 100644
 --- a/design.json
 +++ b/design.json
-@@ -39,7 +39,8 @@
+@@ -38,7 +38,8 @@
        "+test=regport",
        "+test=reset_core",
        "+test=reset_cfg",
@@ -12,9 +13,10 @@ diff --git a/design.json b/design.json
    },
    "spec": "doc/spec.rst",
 diff --git a/model/make_cases.py b/model/make_cases.py
+index f8c063d..60a863d 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -28,21 +28,41 @@
+@@ -28,21 +28,41 @@ FLAG_SET = 2
  FLAG_RANGE = 4
  FLAG_ASAP = 8
  FLAG_AFTER_RESET = 16
@@ -57,7 +59,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
          rng = np.random.default_rng(seed)
          self.taps = []
          for lane in range(model.LINKS):
-@@ -55,6 +75,8 @@
+@@ -55,6 +75,8 @@ class Channel:
                      taps[(slot, k)] = (int(round(size * np.cos(phase) * 2 ** 14)),
                                         int(round(size * np.sin(phase) * 2 ** 14)))
              self.taps.append(taps)
@@ -66,7 +68,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
          self.index = rng.integers(0, 16, size=(model.LINKS, symbols, 2))
          levels = (2 * self.index[..., 0] - 15) + 1j * (2 * self.index[..., 1] - 15)
          samples = np.zeros((model.LINKS, symbols), dtype=complex)
-@@ -102,9 +124,9 @@
+@@ -102,9 +124,9 @@ class Timeline:
  
  
  class Case:
@@ -78,7 +80,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
          self.timeline = Timeline(origin, first_symbol)
          self.arrivals = []
          self.accesses = []
-@@ -148,7 +170,8 @@
+@@ -148,7 +170,8 @@ class Case:
  
      def access(self, we, addr, data=0, at=None, anchor=None, hold=0, asap=False,
                 after_reset_start=False, model_after_reset=None, maybe=False,
@@ -88,7 +90,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
          if anchor is None:
              start = self.cursor if at is None else at
              if at is not None and at < self.cursor and not asap:
-@@ -157,12 +180,16 @@
+@@ -157,12 +180,16 @@ class Case:
          else:
              start = None
              self.cursor = max(self.cursor, anchor + 40 + spacing)
@@ -107,7 +109,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
          }
          self.accesses.append(entry)
          return entry["index"]
-@@ -237,9 +264,17 @@
+@@ -237,9 +264,17 @@ class Case:
                  entry["index"], starts[entry["index"]], entry["we"], entry["addr"], entry["data"],
                  landing=entry["landing"], anchor=entry["anchor"] if starts[entry["index"]] is None else None,
                  maybe=entry["maybe"], after_reset=None if after is None else index_map[after],
@@ -126,7 +128,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
      def run_model(self, variant, starts):
          resets, index_map = self._model_resets(starts)
          arrivals = [a[:5] for a in self.arrivals]
-@@ -271,6 +306,7 @@
+@@ -271,6 +306,7 @@ class Case:
          self.result = nominal
          self._compare(results, resets)
          self._checks(results)
@@ -134,7 +136,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
          self._check_joins(nominal)
          say("%s: %d arrivals, %d reads, %d outputs, %d accesses, model %.1f s" % (
              self.name, len(self.arrivals), len(nominal.reads), len(self.expected),
-@@ -350,6 +386,27 @@
+@@ -350,6 +386,27 @@ class Case:
                                     "outputs, first at cycle %d" % (window, sorted(barred), inside, len(extra),
                                                                      len(groups), extra[0] + 1))
  
@@ -162,7 +164,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
      def _checks(self, results):
          for entry in self.accesses:
              if entry["we"]:
-@@ -397,7 +454,13 @@
+@@ -397,7 +454,13 @@ class Case:
              values = [0, 0, 0, 0]
              count = 0
              check = entry["check"]
@@ -177,7 +179,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
                  if isinstance(check, tuple):
                      flags |= FLAG_RANGE
                      values[0], values[1] = check[1], check[2]
-@@ -418,8 +481,10 @@
+@@ -418,8 +481,10 @@ class Case:
              word = (word << 32) | entry["data"]
              word = (word << 32) | entry["mask"]
              word = (word << 16) | (entry["reset"] if entry["after_reset_start"] else 0)
@@ -189,7 +191,7 @@ diff --git a/model/make_cases.py b/model/make_cases.py
              accesses.append(word)
          emit("accesses.hex", 288, accesses)
  
-@@ -1591,9 +1656,404 @@
+@@ -1527,9 +1592,404 @@ def case_reset_min():
      return case
  
  
@@ -588,16 +590,17 @@ diff --git a/model/make_cases.py b/model/make_cases.py
 +
 +
  CASE_BUILDERS = [
-     case_workload, case_lms, case_skew, case_start, case_overflow, case_tags, case_silent,
+     case_workload, case_lms, case_skew, case_overflow, case_tags, case_silent,
      case_enable, case_regport, case_reset_core, case_reset_cfg, case_reset_min,
 +    case_erase,
  ]
  
  
 diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
+index 480be33..d8ab1a1 100644
 --- a/tb/xic_tb.sv
 +++ b/tb/xic_tb.sv
-@@ -17,6 +17,7 @@
+@@ -17,6 +17,7 @@ module xic_tb;
    localparam int FLAG_RANGE = 4;
    localparam int FLAG_ASAP = 8;
    localparam int FLAG_AFTER_RESET = 16;
@@ -605,7 +608,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
    localparam int FLAG_TIMED = 64;
  
    localparam real CFG_PERIOD = 20.0;
-@@ -72,6 +73,7 @@
+@@ -72,6 +73,7 @@ module xic_tb;
  
    // case files
    string test = "workload";
@@ -613,7 +616,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
    logic [31:0] info_mem [0:15];
    logic [63:0] arrival_mem [0:MAX_ARRIVALS-1];
    logic [287:0] access_mem [0:MAX_ACCESSES-1];
-@@ -105,6 +107,11 @@
+@@ -105,6 +107,11 @@ module xic_tb;
    int ack_slowest = 0;
    int request_cycle = 0;
    logic reset_released [0:MAX_RESETS-1];
@@ -625,7 +628,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
    logic req_risen [0:MAX_ACCESSES-1];
    logic ack_risen [0:MAX_ACCESSES-1];
    realtime req_time [0:MAX_ACCESSES-1];
-@@ -122,6 +129,8 @@
+@@ -122,6 +129,8 @@ module xic_tb;
    // Load the case
    initial begin
      if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -634,7 +637,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.52;
      for (int index = 0; index < MAX_RESETS; index++) reset_released[index] = 1'b0;
      for (int index = 0; index < MAX_ACCESSES; index++) begin
-@@ -129,8 +138,11 @@
+@@ -129,8 +138,11 @@ module xic_tb;
        ack_risen[index] = 1'b0;
        req_time[index] = 0;
        ack_time[index] = 0;
@@ -647,7 +650,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
      arrival_count = info_mem[0];
      access_count = info_mem[1];
      reset_count = info_mem[2];
-@@ -151,12 +163,12 @@
+@@ -151,12 +163,12 @@ module xic_tb;
        $finish;
      end
  
@@ -666,7 +669,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
      $display("bench: test %s, core clock %0.2f ns, %0d samples, %0d accesses, %0d resets, %0d outputs, %0d cycles",
               test, period_ns, arrival_count, access_count, reset_count, output_count, end_cycle);
      ready = 1;
-@@ -257,7 +269,11 @@
+@@ -257,7 +269,11 @@ module xic_tb;
      option[1] = entry[95:64];
      option[2] = entry[63:32];
      option[3] = entry[31:0];
@@ -679,7 +682,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
        for (int number = 0; number < count; number++) begin
          if (value == option[number]) found = 1'b1;
        end
-@@ -313,6 +329,7 @@
+@@ -313,6 +329,7 @@ module xic_tb;
        end
  
        // request
@@ -687,7 +690,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
        cfg_addr = entry[223:216];
        cfg_we = (flags & FLAG_WRITE) != 0;
        cfg_wdata = entry[207:176];
-@@ -371,6 +388,59 @@
+@@ -371,6 +388,59 @@ module xic_tb;
      master_done = 1;
    end
  
@@ -747,7 +750,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
    // Resets in mid-traffic and mid-transfer
    initial begin
      wait (ready == 1);
-@@ -513,6 +583,7 @@
+@@ -513,6 +583,7 @@ module xic_tb;
                               describe(entry[23:12], entry[11:0], entry[31:24], entry[39:32]),
                               describe(dcd_i[link], dcd_q[link], dcd_sym[link], dcd_tag[link])));
              end
@@ -755,7 +758,7 @@ diff --git a/tb/xic_tb.sv b/tb/xic_tb.sv
              if (group_cycle.exists(key)) begin
                if (group_cycle[key] != cycle)
                  fail($sformatf("link %0d symbol %0d came out at cycle %0d, other links at %0d", link, n,
-@@ -616,6 +687,9 @@
+@@ -616,6 +687,9 @@ module xic_tb;
        if (link_head[link] != link_length[link])
          fail($sformatf("link %0d: %0d expected outputs left", link, link_length[link] - link_head[link]));
      end

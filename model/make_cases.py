@@ -1106,26 +1106,6 @@ def case_skew():
     return case
 
 
-def case_start():
-    case = Case("start", 19, frame_start(5), origin=0, first_symbol=0)
-    case.configure(range(6), case.channel.taps, adapt=0, steps=0x00444444)
-    case.note(FIRST_ACCESS, "configure")
-
-    # Link 1 leads link 0 by 1 to 12 cycles, and link 2 trails link 0 by
-    # 255 symbols and 1 cycle, then by 255 symbols and 0 cycles
-    for lead in range(1, 13):
-        three_start(case, "three lead %d" % lead, 100 + 4 * lead, lead, 1)
-    for number, lead in enumerate((3, 12)):
-        three_start(case, "three even %d" % lead, 160 + 4 * number, lead, 0)
-    case.end = case.cursor + 60
-    block = case.build()
-    overflows = [t for t, text in block.log if text.startswith("overflow")]
-    case.summary.append("overflows at cycles %s" % overflows)
-    case.summary.append("starts and joins %s" % [(t, text) for t, text in block.log
-                                                 if "start" in text or "join" in text])
-    return case
-
-
 def case_overflow():
     frame = 6
     first = frame_start(frame - 1) - 10
@@ -1151,10 +1131,23 @@ def case_overflow():
     for link in range(6):
         case.read(model.ALIGN_STATUS + link)
     case.read(model.LINK_STATE)
-    case.end = case.timeline.time(last) + 60
+    case.cursor = case.timeline.time(last + 260) + 200
+    case.write(model.LINK_ENABLE, 0)
+    clear_history(case, 0, 90)
+
+    # Link 1 leads link 0 by 1 to 12 cycles, and link 2 trails link 0 by
+    # 255 symbols and 1 cycle, then by 255 symbols and 0 cycles. None of
+    # the three may overflow.
+    for lead in range(1, 13):
+        three_start(case, "three lead %d" % lead, 100 + 4 * lead, lead, 1)
+    for number, lead in enumerate((3, 12)):
+        three_start(case, "three even %d" % lead, 160 + 4 * number, lead, 0)
+    case.end = case.cursor + 60
     block = case.build()
     overflows = [t for t, text in block.log if text.startswith("overflow")]
     case.summary.append("overflows at cycles %s" % overflows)
+    case.summary.append("starts and joins %s" % [(t, text) for t, text in block.log
+                                                 if "start at" in text or "join" in text])
     return case
 
 
@@ -1592,7 +1585,7 @@ def case_reset_min():
 
 
 CASE_BUILDERS = [
-    case_workload, case_lms, case_skew, case_start, case_overflow, case_tags, case_silent,
+    case_workload, case_lms, case_skew, case_overflow, case_tags, case_silent,
     case_enable, case_regport, case_reset_core, case_reset_cfg, case_reset_min,
 ]
 
