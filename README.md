@@ -20,16 +20,19 @@ orange, other logic green.
 The block is **not signed off** as a hand-off, and release 1.0 has not
 been made.
 
-- **Current RTL** (since e256f3f and 98ccc83): links that begin to deliver
-  at different times within a frame join from the first aligned read, a
-  link sent to lag at a start keeps a tag 0 presented one or two edges
-  after it, and a disabled lane stops its slots, so its datapath clock gate
-  closes and a tap access to it is made at once under traffic
-  (specification, Alignment and Link enable and disable). The function
-  checks of both revisions pass: base 15 of 15 bench items, 98.73% of lines
-  and 98.13% of branches, mutants 29 of 30 and 19 of 20; final revision 16
-  of 16, 99.31% and 98.82%, mutants 29 of 30 and 19 of 20; `make
-  gate-probe` passes on both (run record Repairs run on d761d86).
+- **Current RTL** (since 0e708b2): a link in wait re-opens on every tag 0
+  that follows 256 stored samples while no link runs, so links within 256
+  symbols of each other join from the first aligned read in every order in
+  which they begin to deliver, with three links as well as two; a link sent
+  to lag at a start keeps a tag 0 presented one or two edges after it, and
+  a disabled lane stops its slots, so its datapath clock gate closes and a
+  tap access to it is made at once under traffic (specification, Alignment
+  and Link enable and disable). A delivering link that never presents a
+  tag 0 holds the start while it delivers. The function checks of both
+  revisions pass on b204c9a: base 15 of 15 bench items, 98.73% of lines
+  and 98.12% of branches, mutants 28 of 30 and 19 of 20; final revision
+  16 of 16, 99.31% and 98.82%, mutants 28 of 30 and 19 of 20; `make
+  gate-probe` passes on both (`make function` and `make final-function`).
 - **Layout of the current RTL:** both revisions were laid out from
   synthesis on 406ad51 and pass sign-off's routing, LVS and DRC checks
   (the kit's main rules; its extra rules are left out, as a release leaves
@@ -73,7 +76,10 @@ on its next tag 0 and a link sent to lag at a start keeps a tag 0 one or two
 edges after it (e256f3f, after links that began to deliver after another
 link's tag 0 stayed out), and a disabled lane starts a slot only for its
 last joined symbol or a pending LMS write (98ccc83, after its clock gate
-stayed open under traffic). The second full pass is
+stayed open under traffic), and a waiting link re-opens on every tag 0
+after 256 stored samples in place of once (0e708b2, after a third link
+brought back the 257-word start and left a leading link out for good).
+The second full pass is
 of 67be7dc, the third of d84a7d7 and the fourth of the current RTL.
 The outline was fixed at that freeze from the
 scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
