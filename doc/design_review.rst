@@ -74,7 +74,7 @@ Findings of the first review
        (make function on d84a7d7), the staggered start with the re-open
        since e256f3f (make function on d761d86), and the three-link start
        with a re-open on every tag 0 since 0e708b2 (make function and make
-       final-function on 0e708b2)
+       final-function on b204c9a)
    * - E2
      - A stale word in the buffer looks fresh after a dropped or repeated
        tag.
