@@ -120,32 +120,12 @@ Findings of the first review
      - clock tree run (flow/cts.tcl builds the trunk, arms and half-band
        taps itself), the skew script over every clk_core sink
        (make check-skew-slow, check-skew-fast)
-     - open: 0.286 ns slow and 0.262 ns fast after the tree, 0.858 ns slow
-       and 0.442 ns fast on sign-off's SPEF (run second full pass, every
-       unit in its band); with the balance repeated on global routes,
-       0.560 ns there and 0.897 ns slow, 0.351 ns fast extracted (run third
-       full pass), where the SRAMs lead their drivers by up to 0.38 ns at
-       the slow corner; with the tree on Metal4 and Metal5 and the SRAMs on
-       their own buffers, 0.365 ns slow and 0.151 ns fast after the tree
-       and 0.417 / 0.167 ns on global routes (run clock tree rework); in
-       the fourth full pass 0.494 ns slow and 0.284 ns fast on the routed
-       extraction at sign-off's scale; passes after the repair rework on
-       sign-off's SPEF at 0.525 ns slow and 0.303 ns fast (make
-       check-skew-slow, check-skew-fast, run repair rework, 73f03c2);
-       passes on the fifth pass with its repair at a 0.06 ns hold margin,
-       at 0.469 ns slow and 0.210 ns fast on sign-off's SPEF (run fifth
-       full pass, 5b9253c); passes on make signoff on f05f408 at 0.512 ns
-       slow and 0.238 ns fast; fails on make signoff on 43c8851 at
-       0.747 ns slow (0.419 ns fast), from a detour of the centre buffer's
-       trunk net under a Metal5 power strap; with the trunk's row moved
-       under a gap of the straps and its nets drawn on Metal5 before
-       global routing, 0.514 ns slow and 0.275 ns fast on the flow's
-       unscaled extraction of the detailed route, before the repair after
-       routing (run Trunk route run on 99ff8b7); on sign-off's SPEF of the
-       layout run on a353cb7 the base passes at 0.463 ns slow and 0.271 ns
-       fast, and the final revision fails at 0.778 ns slow (0.353 ns
-       fast), its latest sink an LMS register at 3.000 ns, so the row is
-       open
+     - open: on sign-off's SPEF the base of make signoff on 0897594 passes at
+       0.438 ns slow and 0.246 ns fast over every clk_core sink, SRAM clock
+       pins included; the final revision of the current RTL has no finished
+       layout (0.611 ns slow on its global routes), and the last finished
+       final layout (layout run on 406ad51, earlier RTL) failed at 0.835 ns
+       slow
    * - B2
      - The cell limit is twice the estimate and the command's skew figure
        leaves out SRAM clock pins.
@@ -154,8 +134,8 @@ Findings of the first review
        every clk_core sink, SRAM clock pins included.
      - cell count at the first synthesis (run records), skew script
        (make check-skew-slow, check-skew-fast)
-     - size check passes (sign-off, runs first and second full pass); skew
-       open as in B1
+     - size check passes (sign-off, make signoff on 0897594: 77,907 logic
+       cells); skew open as in B1
    * - B3
      - The per-cycle budget had no room for register overhead, so the
        1.5 ns reserve on cycles 6 and 7 was not there.
@@ -164,9 +144,10 @@ Findings of the first review
        against those figures.
      - placed timing of the cycle 6 and cycle 7 paths, and the slot cycle
        script on the routed design (make check-slot-cycles)
-     - passes: 3.735 ns (cycle 6) and 2.021 ns (cycle 7) on sign-off's SPEF,
-       3.756 and 2.633 ns at placement (run second full pass); 4.340 and
-       3.613 ns on the third pass's extraction at sign-off's scale
+     - passes on the base: 4.401 ns (cycle 6) and 3.725 ns (cycle 7) on
+       sign-off's SPEF against the 1.5 ns reserve (make signoff on 0897594);
+       the final revision, held to 0 ns, has no finished layout of the current
+       RTL
    * - B4
      - SRAM input hold binds at the slow corner (0.85 to 0.91 ns).
      - minor
@@ -174,45 +155,10 @@ Findings of the first review
        SRAM clocked no later than its drivers.
      - hold at the slow and fast corners in sign-off timing, and the SRAM
        clock order script (make check-sram-order-slow, check-sram-order-fast)
-     - sign-off hold passes in every mode and corner of the second and
-       third passes; the SRAM order failed by 0.017 ns at the fast corner in
-       the second pass and passes at both corners in the third (worst
-       +0.050 ns, flow SPEF at sign-off's scale); with the SRAMs on their
-       own buffers the lane 1 tap SRAM trails a driver by 1 to 2 ps after
-       the tree (run clock tree rework), so the order is open again; on
-       the fourth pass's routed extraction four tap SRAMs trail a driver,
-       lane 0 by 0.138 ns slow and 0.048 ns fast; after the repair rework,
-       on sign-off's SPEF, the same four trail at slow (lane 0 by 0.135 ns)
-       and lanes 0 and 1 at fast (0.048 and 0.021 ns), while sign-off hold
-       passes; feeding them one stage higher put them up to 0.40 ns ahead
-       and the skew at 0.703 ns in a trial, so the row stays open (run
-       repair rework); on the fifth pass (5b9253c), on sign-off's SPEF,
-       five SRAMs trail a driver at slow (lane 0 tap SRAM by 0.138 ns,
-       lane 1 by 0.038, lane 3 by 0.016, lane 4 by 0.014 and the link 5
-       alignment SRAM by 0.007 ns) and the same five at fast (lane 0 by
-       0.049 ns), while sign-off hold passes at +0.059 ns (run fifth full
-       pass); with the arm buffers on the trunk's row (make signoff on
-       e8d23be), on sign-off's SPEF, the same five trail at slow (lane 0 by
-       0.144 ns) and four at fast (lane 0 by 0.055 ns), while sign-off hold
-       passes at +0.038 ns (run make signoff on e8d23be); make signoff on f05f408 gave the same figures;
-       the tree since f97eceb moves a driver that hangs above the leaf
-       level onto a leaf and feeds every SRAM short of a 0.030 / 0.015 ns
-       lead one stage ahead, which on the base placement of f05f408 put
-       all twelve ahead by at least +0.077 ns at slow and +0.035 ns at
-       fast after the global route's balance (run SRAM clock order:
-       drivers and lifts); make signoff on 43c8851 routed that tree, and
-       on sign-off's SPEF every SRAM leads its drivers at both corners
-       (worst +0.046 ns slow, +0.012 ns fast), while the clk_core skew at
-       slow is 0.747 ns, from a detour of the centre buffer's trunk net
-       (run make signoff on 43c8851), so the row stays open; with the
-       trunk's row nets drawn on Metal5 (run Trunk route run on 99ff8b7)
-       all twelve SRAMs lead their drivers on the flow's unscaled
-       extraction of the base's detailed route (worst +0.070 ns slow,
-       +0.009 ns fast, before the repair after routing); on sign-off's SPEF
-       of the layout run on a353cb7 every SRAM leads its drivers at both
-       corners in both revisions (base +0.161 / +0.061 ns, final
-       +0.087 / +0.019 ns), but neither layout passes the rest of sign-off,
-       so the row stays open
+     - open: on the base of make signoff on 0897594 sign-off hold passes in
+       every mode and corner (+0.006 ns worst, fast) and every SRAM leads its
+       drivers on sign-off's SPEF (worst +0.162 ns slow, +0.061 ns fast); the
+       final revision of the current RTL has no finished layout to check
    * - B5
      - The strip heights left 101 um of the core unassigned.
      - minor

@@ -493,6 +493,27 @@ A dash means the figure was not measured in that run.
      - -
      - sign-off's routing, LVS and DRC (main rules) pass
      - 60.9% routed; skew 0.835 ns slow (fails)
+   * - make signoff on 0897594, base
+     - 0897594 (RTL of 0e708b2) from synthesis, 7 threads
+     - every flow stage; sign-off command with every check (extra DRC
+       rules left out), scan shift, own checks
+     - -0.622 placed, -1.349 after the global route's repair, -0.344 in
+       sign-off
+     - -32.34 placed, -104.65 after the global route, -2.553 in sign-off
+     - +0.006 in sign-off (fast corner)
+     - 0
+     - sign-off's routing, LVS and DRC (main rules) pass
+     - 58.8% routed; skew 0.438 ns slow (passes); fails only slack
+   * - make signoff on 0897594, final revision
+     - 0897594, as the base
+     - stopped in the repair after routing
+     - -0.523 placed, -1.204 after the global route's repair, -0.398 on
+       the flow's extraction before the repair after routing
+     - -38.36 placed, -82.90 after the global route
+     - -0.016 before the repair after routing (fast corner)
+     - -
+     - 0 router violations after the detailed route
+     - skew 0.611 ns slow on the global route
 
 Records
 -------
@@ -572,6 +593,10 @@ Records
   symbol count, the trunk's Metal5 blockages and the repair's congestion
   option, through the sign-off command with every check; the clock tree
   probe that moved tree buffers to their loads' middle
-* signoff.csv: the main sign-off figures of both revisions in the layout
-  run on 406ad51, written by ``signoff run --record``, against which later
-  runs are compared (before it, those of the fifth pass on 5b9253c)
+* make_signoff_0897594.rst: the first layout of the current RTL, both
+  revisions from synthesis; the base through every check (SIGNOFF FAIL on
+  slack alone), the final revision stopped in its repair after routing;
+  scratch trials of ABC's scripts and of accumulator select copies
+* signoff.csv: the main sign-off figures, written by ``signoff run
+  --record``: the base's from make signoff on 0897594, the final
+  revision's from the layout run on 406ad51

@@ -1,18 +1,18 @@
 name,figure,value
 xic,bench_cycles_per_symbol,13
-xic,cell_area_um2,1.42106e+06
+xic,cell_area_um2,1.41672e+06
 xic,core_area_um2,3.42998e+06
 xic,die_area_um2,3.53584e+06
-xic,excepted_endpoints,35076
+xic,excepted_endpoints,35052
 xic,exceptions,18
-xic,hold_slack_ns,0.055731
+xic,hold_slack_ns,0.006482
 xic,max_delays_ns,27.52
 xic,period_ns,7.52
-xic,power_mw,103.147
-xic,setup_slack_ns,-0.381527
-xic,synth_cells,163552
-xic,timed_endpoints,82722
-xic,wire_length_um,6.64589e+06
+xic,power_mw,102.843
+xic,setup_slack_ns,-0.344334
+xic,synth_cells,163239
+xic,timed_endpoints,82668
+xic,wire_length_um,6.56518e+06
 xic_final,bench_cycles_per_symbol,13
 xic_final,cell_area_um2,1.49008e+06
 xic_final,core_area_um2,3.42998e+06

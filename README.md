@@ -10,8 +10,8 @@ clk_core at 133 MHz, in an outline four times as wide as it is tall.
 
 ![Routed base revision](runs/route.png)
 
-The picture is the base revision's final database from the layout run on
-406ad51, built from synthesis, drawn by flow/image.py from
+The picture is the base revision's final database from make signoff on
+0897594, built from synthesis, drawn by flow/image.py from
 results/6_final.def: SRAMs grey-blue, flip-flops red, buffers and inverters
 orange, other logic green.
 
@@ -20,67 +20,46 @@ orange, other logic green.
 The block is **not signed off** as a hand-off, and release 1.0 has not
 been made.
 
-- **Current RTL** (since 0e708b2): a link in wait re-opens on every tag 0
-  that follows 256 stored samples while no link runs, so links within 256
-  symbols of each other join from the first aligned read in every order in
-  which they begin to deliver, with three links as well as two; a link sent
-  to lag at a start keeps a tag 0 presented one or two edges after it, and
-  a disabled lane stops its slots, so its datapath clock gate closes and a
-  tap access to it is made at once under traffic (specification, Alignment
-  and Link enable and disable). A delivering link that never presents a
-  tag 0 holds the start while it delivers. The function checks of both
-  revisions pass on b204c9a: base 15 of 15 bench items, 98.73% of lines
-  and 98.12% of branches, mutants 28 of 30 and 19 of 20; final revision
-  16 of 16, 99.31% and 98.82%, mutants 28 of 30 and 19 of 20; `make
-  gate-probe` passes on both (`make function` and `make final-function`).
-- **Layout of the current RTL:** both revisions were laid out from
-  synthesis on 406ad51 and pass sign-off's routing, LVS and DRC checks
-  (the kit's main rules; its extra rules are left out, as a release leaves
-  them out for a block of over 10,000 cells). The base fails slack by
-  0.382 ns on a tap write path of lane 2 (about 35 levels of logic), the
-  clk_cfg port skew (0.631 ns), its skew (0.619 ns) and the clock-tree
-  slew, and passes the insertion budgets and the SRAM clock order. The final revision fails slack by 3.088 ns
-  on a chain of 36 rebuffers that the repair after routing strung (that
-  pass is now left out of the flow), hold by 0.015 ns at the fast corner,
-  the tap SRAM input slew of lane 3 by 0.024 ns, its skew at 0.835 ns and
-  the clock-tree slew at 204.1 ps, and passes the frozen comparison, IR
-  drop (0.090%) and the insertion budgets (run record Layout run on
-  406ad51).
-- **Checks:** the clock-tree slew of both trees at both corners and in each
-  mode on sign-off's SPEF (`make check-clock-slew`), the slot-cycle reserve
-  by revision (1.5 ns base, 0 ns final), the trunk nets' Metal5 spacing,
-  and CI of the final revision's sources, function checks, placement and
-  early sign-off.
-- **Open** (signoff/pending): the layout of the current RTL (base setup,
-  final setup, hold and skew), the clock-tree slew, the insertion delay,
-  the SRAM clock order and IR-drop share until one layout passes them with
-  the rest, the run time of `make signoff`, the final layout's sign-off,
-  the late join of a link enabled while the others run, which holds a lead
-  of 256 symbols only in some phases (specification, Alignment, late join),
-  and three mutant survivors that no port shows in two-state simulation.
+- **RTL** (0e708b2): links within 256 symbols of each other join from the
+  first aligned read in every order in which they begin to deliver, two or
+  three of them, because a link in wait re-opens on every tag 0 that
+  follows 256 stored samples while no link runs; a link sent to lag at a
+  start keeps a tag 0 presented one or two edges after it; a disabled lane
+  stops its slots, so its datapath clock gate closes and a tap access to it
+  is made at once under traffic (specification, Alignment and Link enable
+  and disable). A delivering link that never presents a tag 0 holds the
+  start while it delivers. The function checks of both revisions pass
+  (figures in the tables below).
+- **Layout:** make signoff on 0897594 laid out both revisions of this RTL
+  from synthesis. The base went through the sign-off command, the scan
+  shift and the own checks, and fails only sign-off's slack check, by 0.344 ns
+  on 24 endpoints of lane 2's tap write path (u_lane2.capture[4] to
+  u_lane2.sram_data[1]), and the own clock-tree slew check (clk_core
+  166.1 ps at the slow corner, 4 pins); every other sign-off check and own
+  check passes, the clk_core skew (0.438 ns) and the clk_cfg port skew
+  (0.444 ns) among them. The final revision went through its detailed route (0 violations) and was in its repair
+  after routing when the working session ended, so it has no finished
+  layout of the current RTL and no sign-off verdict. Its flow's extraction
+  before that repair read -0.398 ns (TNS -2.45 ns), fast hold -0.016 ns,
+  u_lane4's tap SRAM A_WEN slew 0.67 ns (kit limit 0.60 ns) and tree pins
+  over 150 ps on both clocks, and its skew on the global routes was
+  0.611 ns slow (limit 0.6 ns). The last finished final layout is that of
+  the layout run on 406ad51, of earlier RTL, which fails slack by
+  3.088 ns, hold by 0.015 ns, the tap SRAM input slew of lane 3, the skew
+  (0.835 ns) and the clock-tree slew.
+- **Open** (signoff/pending): the base's setup on lane 2's tap write path,
+  the final revision's layout and sign-off, the clock-tree slew, the late
+  join of a link enabled while the others run, which holds a lead of 256
+  symbols only in some phases (specification, Alignment, late join), and three mutant
+  survivors that no port shows in two-state simulation.
 
 ## RTL freeze and outline
 
 The base RTL is frozen at commit 00cc6be. From then on an RTL change needs a
 reason from a report, a design review row or a failing test, and its commit
-message records it. Since the freeze the lane holds its tap read half in a
-register (67be7dc, after a sign-off setup miss), a link in lag joins the
-read on its tag 0 (d84a7d7, design review R3), and each lane keeps its own
-copy of the LMS update word (dde83ba and a9acc5b, design review I1, after
-the sign-off setup miss of the second pass), a lead of exactly 256 starts in
-all 13 phases of the trailing tag 0 with a one-cycle hold of the leader's
-next sample (9bd0941 and e2aaec8, design review R3), each alignment unit
-registers its own copy of the read spacing (ed59fe7, I3), and each lane has
-four copies of its LMS source select (5422765, I4), a waiting link re-opens
-on its next tag 0 and a link sent to lag at a start keeps a tag 0 one or two
-edges after it (e256f3f, after links that began to deliver after another
-link's tag 0 stayed out), and a disabled lane starts a slot only for its
-last joined symbol or a pending LMS write (98ccc83, after its clock gate
-stayed open under traffic), and a waiting link re-opens on every tag 0
-after 256 stored samples in place of once (0e708b2, after a third link
-brought back the 257-word start and left a leading link out for good).
-The second full pass is
-of 67be7dc, the third of d84a7d7 and the fourth of the current RTL.
+message records it; `git log 00cc6be.. -- rtl/` lists those commits. make
+signoff on 0897594 laid out the current RTL (0e708b2): the base through
+sign-off, the final revision up to its repair after routing.
 The outline was fixed at that freeze from the
 scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
 and 4:1): a core of 3,703.68 by 926.10 um (245 rows by 7,716 sites) and a die
@@ -89,69 +68,63 @@ and is repeated by `scripts/outline.tcl`.
 
 ## Targets and results
 
-The base revision's setup, routing, DRC and LVS figures are from the
-layout run on 406ad51 (the sign-off command with every check, the kit's
-extra DRC rules left out as a release leaves them out for a block of over
-10,000 cells). Its other layout figures are from the layout run on
-a353cb7 and are kept until the own checks and the rest are read on a layout
-of the current RTL. The function figures are from the repairs run on
-d761d86, and the base's bench, coverage and mutants pass again on 406ad51.
+Every figure below is from make signoff on 0897594 (run record of that
+name): the sign-off command with every check (the kit's extra DRC rules
+left out, as a release leaves them out for a block of over 10,000 cells),
+the scan shift and the own checks on sign-off's SPEF, unless the run
+column names another. The function checks of that run are of the current
+RTL; `make function` and `make final-function` on b204c9a gave the same
+bench, coverage and mutant figures, and `make gate-probe` passed there.
+
+Base revision:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 13 cycles per symbol per link | 13.00 | sign-off bench, test=workload, layout run on a353cb7 |
-| bench runs, coverage | all pass, 90% lines and branches | 15 of 15 items (11 runs), 98.73% of lines and 98.13% of branches; `make gate-probe` passes | `signoff run signoff/xic.toml --only lock,design,bench,coverage,mutants` on d761d86 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (two of the draw set aside by the command's rule); the two survivors are in the pending row mutant_survivors | the same run on d761d86, and the same figures in the layout run on a353cb7 |
-| clk_core setup, slow corner | 0 ns after extraction | **-0.382 ns**, u_lane2.capture[18] to u_lane2.sram_data[21], about 35 levels of logic; the other 56 of 57 slack items pass (-0.053 ns on a353cb7) | sign-off slack check, layout run on 406ad51 |
-| hold, all modes and corners | 0 ns | +0.056 ns worst | sign-off slack check, layout run on 406ad51 |
-| clk_core skew, every sink | 0.6 ns | **0.619 ns slow**, 0.264 ns fast on sign-off's SPEF, SRAM clock pins and gated sinks included | `make check-skew-slow`, `check-skew-fast`, layout run on 406ad51 |
-| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.109 to 2.728 ns slow, 0.956 to 1.220 ns fast | the skew check's report, layout run on 406ad51 |
-| clk_cfg port skew | 0.6 ns (sign-off's clocks check) | **0.631 ns** at slow, 4 of 76 port registers over (23 of 24 clocks items pass) | sign-off, layout run on 406ad51 |
-| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | passes on every SRAM at both corners | `make check-sram-order-slow`, `-fast`, layout run on 406ad51 |
-| slot cycle 6 and 7 reserve | 1.5 ns | 4.216 and 3.621 ns on sign-off's SPEF | `make check-slot-cycles`, layout run on a353cb7 |
-| clock-tree slew, every tree pin | 150 ps at slow and fast (specification, Clocking) | **fails**: clk_core 182.0 ps slow at clkbuf_4_14_0_clock_gated_net14495/A (10 pins over), 121.2 ps fast; clk_cfg 216.3 ps slow, 156.7 ps fast at clock_branch14548/A; the drawn trunk nets are no longer over (234.3 ps on a353cb7) | `make check-clock-slew`, layout run on 406ad51 |
-| placed setup, slow corner | trial target -0.38 ns | -0.360 ns, TNS -30.92 ns | 3_place, layout run on a353cb7 |
-| utilization | 51% at the outline | 51.9% for the scan netlist (the check allows 2 points); 58.7% routed, under the own check's bound of 60% | `make check-outline`, layout run on a353cb7 |
-| synthesized logic cells | about 31,000 (estimate) | 77,592 cells after buffer removal, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check on the second full pass |
-| global-route overflow | 0 | 0 (8 iterations) | 5_1_grt, layout run on a353cb7 |
-| routing DRC, antennas | 0 | 0 router violations after the detailed route's antenna round of 75 nets, 1 left by the repair after routing; sign-off's antenna and routing checks pass | layout run on 406ad51 |
-| TopMetal2 shapes | none | none | `make check-top-metal2`, layout run on a353cb7 |
-| slew, capacitance, fanout | kit limits | sign-off's electrical check passes (28 of 28 items) | sign-off, layout run on a353cb7 |
-| IR drop | 2% per rail, the block's share of 3% (integration notes) | 0.094% worst rail; static, each rail fed at its 49 TopMetal1 pin shapes (0.093% VSS, 0.083% VDD on a353cb7) | sign-off ir check, layout run on 406ad51 |
-| DRC, LVS | clean, no waiver | DRC passes on the main rules (3 of 3 items, 962 s; the extra rules, left out, passed on a353cb7); LVS passes (11 of 11) | sign-off, layout run on 406ad51 |
-| scan chains | 8 balanced, shift through each | 8 chains of 1,094 or 1,095, shift passes | `make scan-shift`, layout run on 406ad51 |
-| four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist`, layout run on a353cb7 |
+| throughput | 13 cycles per symbol per link | 13.00 | sign-off bench, test=workload |
+| bench runs, coverage | all pass, 90% lines and branches | 15 of 15 items (11 runs), 98.73% of lines (1,092 of 1,106) and 98.12% of branches (470 of 479) | sign-off bench and coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (two of the draw set aside by the command's rule) and 19 of 20; survivors 2, 23 and 103, in the pending row mutant_survivors | sign-off mutants |
+| clk_core setup, slow corner | 0 ns after extraction | **-0.344 ns**, 24 of 18,588 endpoints (TNS -2.553 ns), u_lane2.capture[4] to u_lane2.sram_data[1] (lane 2's tap write path); 56 of 57 slack items pass | sign-off slack check |
+| hold, all modes and corners | 0 ns | +0.006 ns worst, fast corner, scan_in[3] to u_lane1.tap_rdata[2] | sign-off slack check |
+| clk_core skew, every sink | 0.6 ns | 0.438 ns slow, 0.246 ns fast, SRAM clock pins and gated sinks included | `make check-skew-slow`, `check-skew-fast` |
+| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast (specification, Clocking) | 2.108 to 2.546 ns slow, 0.955 to 1.201 ns fast | the skew check's report |
+| clk_cfg port skew | 0.6 ns (sign-off's clocks check) | 0.444 ns at slow, 0 of 76 port registers over (24 of 24 clocks items pass) | sign-off clocks check |
+| SRAM clock order | each SRAM clocked no later than its drivers (design review B4) | passes on every SRAM; worst margin +0.162 ns slow, +0.061 ns fast (u_align0) | `make check-sram-order-slow`, `-fast` |
+| slot cycle 6 and 7 reserve | 1.5 ns | 4.401 and 3.725 ns | `make check-slot-cycles` |
+| clock-tree slew, every tree pin | 150 ps at slow and fast (specification, Clocking) | **fails**: clk_core 166.1 ps slow at clkbuf_4_0_0_clock_gated_net14098/A (4 of 12,091 pins over), 110.6 ps fast; clk_cfg 145.1 ps slow and 91.2 ps fast at clock_slew14406/A | `make check-clock-slew` |
+| placed setup, slow corner | trial target -0.38 ns | **-0.622 ns**, TNS -32.34 ns, u_lane5.in_cycle[5] to u_lane5.sum_b_i[23] | 3_place |
+| utilization | 51% at the outline | 51.9% for the scan netlist (the check allows 2 points); 58.8% routed, under the own check's bound of 60% | `make check-outline` |
+| synthesized logic cells | about 31,000 (estimate) | 77,907 logic cells, so the planned size was corrected from the measured netlist and the outline derived from it | sign-off size check |
+| global-route overflow | 0 | 0 | 5_1_grt |
+| routing DRC, antennas | 0 | 0 router violations after the detailed route's antenna rounds of 72 and 2 nets and the repair's round of 9; sign-off's antenna and routing checks pass | 5_2_route, 5_3_repair, sign-off |
+| TopMetal2 shapes | none | none | `make check-top-metal2` |
+| slew, capacitance, fanout | kit limits | sign-off's electrical check passes (28 of 28 items) | sign-off electrical check |
+| IR drop | 2% per rail, the block's share of 3% (integration notes) | 0.083% worst rail (VDD, 1.0 mV); static, each rail fed at its 49 TopMetal1 pin shapes | sign-off ir check |
+| DRC, LVS | clean, no waiver | DRC passes on the main rules (3 of 3 items, 1,446 s); LVS passes (11 of 11) | sign-off drc and lvs checks |
+| scan chains | 8 balanced, shift through each | 8 chains of 1,094 or 1,095, shift passes | `make scan-shift` |
+| four-state simulation | no control output unknown after reset | passes on the RTL and the netlist | `make xcheck-rtl`, `make xcheck-netlist` |
 
-The final revision's layout figures are from the layout run on 406ad51:
-the sign-off command with every check (the kit's extra DRC rules left out),
-the frozen comparison, the scan shift and the own checks on its SPEF. Its
-bench, coverage and mutants pass on 406ad51 as well.
+Final revision:
+
+The final revision of the current RTL has no finished layout: make
+signoff on 0897594 stopped it in its repair after routing. Its function
+figures and its flow figures up to that point are below; the last finished
+final layout, of earlier RTL, is that of the layout run on 406ad51 (run
+record of that name).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 13 cycles per symbol per link | 13.00 | sign-off bench, test=workload, layout run on a353cb7 |
-| bench runs, coverage | all pass, 90% lines and branches | 16 of 16 items (12 runs), 99.31% of lines and 98.82% of branches; `make gate-probe` on the final's sources passes | `signoff run signoff/xic_final.toml --only lock,design,bench,coverage,mutants` on d761d86 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (survivors 22 and 103, pending row mutant_survivors) | the same run on d761d86 |
-| outline, pins, macros and grid frozen | no difference | 0 differences in every class (547 outline, 1,182 pin, 12 macro and 64,836 grid lines); sign-off's frozen check passes (5 of 5) | `make check-frozen`, layout run on 406ad51 |
-| utilization at the outline | about 55% | 53.5% for the scan netlist, 58% placed, 60.7% routed (own check: 53 to 57% for the netlist, at most 64% placed or routed) | `make check-outline`, layout run on a353cb7 |
-| placed setup, slow corner | trial target -0.38 ns | -0.625 ns, TNS -36.12 ns | 3_place, layout run on 406ad51 |
-| clk_core setup, slow corner | 0 ns after extraction | **-3.088 ns**, 36 endpoints (TNS -13.51 ns), u_lane2.capture[17] to u_lane2.sram_data[18] through a chain of 36 rebuffers strung by the repair's buffering pass, now left out of the flow | sign-off slack check, layout run on 406ad51 |
-| hold | 0 ns | **-0.015 ns** at the fast corner, 8 scan data endpoints in u_lane2 | sign-off slack check, layout run on 406ad51 |
-| slot cycles 6 and 7 | 0 ns or more (specification, Final drop, Timing in the slot) | 1.070 and 1.944 ns on sign-off's SPEF | `make check-slot-cycles`, layout run on 406ad51 |
-| clk_core skew, every sink | 0.6 ns | **0.835 ns slow**, 0.366 ns fast | `make check-skew-slow`, `check-skew-fast`, layout run on 406ad51 |
-| clk_core insertion delay | 3.0 ns slow, 1.3 ns fast | 2.027 to 2.861 ns slow, 0.920 to 1.286 ns fast | the skew check's report, layout run on 406ad51 |
-| SRAM clock order | each SRAM clocked no later than its drivers | passes: worst margin +0.003 ns fast (u_lane0's tap SRAM) | `make check-sram-order-slow`, `-fast`, layout run on 406ad51 |
-| clock-tree slew, every tree pin | 150 ps at slow and fast | **fails** at slow: clk_core 204.1 ps at clock_right_upper_gate14764/A (14 pins over), clk_cfg 165.1 ps; fast 147.8 and 108.6 ps; the drawn trunk nets are no longer over | `make check-clock-slew`, layout run on 406ad51 |
-| slew, capacitance, fanout | kit limits | **fails**: u_lane3.u_taps.u_sram A_WEN 0.619 ns and A_MEN 0.599 ns at slow (limit 0.595 ns); 25 of 28 items pass | sign-off electrical check, layout run on 406ad51 |
-| global route | no overflow | setup -1.321 ns after the stage's repair | 5_1_grt, layout run on 406ad51 |
-| detailed route, antennas | 0 | 0 violations after antenna rounds of 85 nets in the route and 24 and 2 in the repair; sign-off's antenna and routing checks pass | layout run on 406ad51 |
-| IR drop | 2% per rail | 0.090% (1.08 mV) | sign-off ir check, layout run on 406ad51 |
-| DRC, LVS | clean, no waiver | DRC passes on the main rules (1,182 s; extra rules left out); LVS passes | sign-off, layout run on 406ad51 |
-| scan chains | 8 balanced, shift through each | 8 chains of 1,150 or 1,151, shift passes | `make scan-shift`, layout run on 406ad51 |
-| TopMetal2 shapes | none | none | `make check-top-metal2`, layout run on a353cb7 |
+| bench runs, coverage | all pass, 90% lines and branches | 16 of 16 items (12 runs), 99.31% of lines and 98.82% of branches; `make gate-probe` on the final's sources passes | `make final-function` on b204c9a |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (survivors 2, 23 and 104, pending row mutant_survivors) | `make final-function` on b204c9a |
+| placed setup, slow corner | trial target -0.38 ns | **-0.523 ns**, TNS -38.36 ns | 3_place |
+| global route | no overflow | 0 overflow; setup -1.204 ns (TNS -82.90 ns) after the stage's repair; skew 0.611 ns slow and 0.255 ns fast on its estimates | 5_1_grt |
+| detailed route, antennas | 0 | 0 violations after antenna rounds of 82 and 1 nets | 5_2_route |
+| clk_core setup, slow corner | 0 ns after extraction | not measured on a finished layout; -0.398 ns (TNS -2.45 ns) on the flow's extraction before the repair after routing, worst u_regs.address[2] to u_regs.core_rdata[25] | 5_3_repair, before its repair |
+| hold | 0 ns | not measured on a finished layout; -0.016 ns fast on the same extraction | 5_3_repair, before its repair |
+| slew, capacitance, fanout | kit limits | not measured on a finished layout; u_lane4.u_taps.u_sram A_WEN 0.67 ns at slow (limit 0.60 ns) on the same extraction | 5_3_repair, before its repair |
+| clk_core skew, insertion delay, SRAM clock order, clock-tree slew, IR drop, DRC, LVS, frozen comparison, scan chains | as for the base, and no difference in outline, pins, macros and grid | not measured on a layout of the current RTL | - |
 
-The run names refer to runs/README.rst. The design is about twice the
-estimated 31,000 cells, so the outline was derived from the measured netlist.
+The design is about twice the estimated 31,000 cells, so the outline was
+derived from the measured netlist.
 
 ## Using the repository
 
@@ -225,72 +198,30 @@ so a rebuild at 7 gives figures of its own.
 
 ## Runtime
 
-`make signoff` on f05f408 ran from an empty build folder, both levels side
-by side at 7 threads each and the sign-off command at eight parallel
-checks, with one scratch trial at one thread beside them. Stage times
-(run record make signoff on f05f408):
+make signoff on 0897594 ran from an empty build folder on a newly set-up
+machine, both levels side by side at 7 threads each and the sign-off
+command at eight parallel checks, with scratch trials at one thread beside
+them (run record make signoff on 0897594):
 
 | stage | base | final revision |
 |---|---|---|
-| synthesis | 237 s | 260 s |
-| floorplan, scan, macros, pins, grid, blockages | 42 s | 47 s (the frozen floorplan read from the base's) |
-| placement | 1,290 s | 1,470 s |
-| clock tree | 812 s | 866 s |
-| global route with balance, repair and antenna diodes | 3,272 s | 3,428 s |
-| detailed route with its antenna rounds | 6,738 s (one round) | 9,969 s (two rounds) |
-| repair after routing with its antenna round | 3,842 s | not ended (from 14:50) |
-| final database, GDS | 256 s, 23 s | not reached |
-| views at slow, typical and fast, each in a session of its own | 144 s, 91 s, 111 s | not reached |
-| sign-off command | more than 2 hours 13 minutes (not ended); 2 hours 52 minutes at three parallel checks when run again to its end on the same database, its DRC check 2 hours 44 minutes | not reached |
-| scan shift, own checks | 103 s, 9 minutes at 2 threads | not reached |
+| synthesis | 202 s | 227 s |
+| floorplan, scan, macros, pins, grid, blockages | 27 s | 41 s (the frozen floorplan read from the base's) |
+| placement | 1,072 s | 1,374 s |
+| clock tree | 785 s | 1,133 s |
+| global route with balance, repair and antenna diodes | 1,940 s | 1,816 s |
+| detailed route with its antenna rounds | 8,157 s (rounds of 72 and 2 nets) | 11,119 s (rounds of 82 and 1 nets) |
+| repair after routing with its antenna round | 4,964 s (one round, 9 nets) | not ended (from 10:56; its detailed route at 125 violations at 12:25) |
+| final database, GDS | 257 s, 26 s | not reached |
+| views at slow, typical and fast, each in a session of its own | 166 s, 100 s, 111 s | not reached |
+| sign-off command | 28 minutes (DRC on the main rules 1,446 s) | not reached |
+| scan shift, own checks | 11 minutes | not reached |
 
-The base's flow stages took 4 hours 41 minutes to the views (10:16 to
-14:57), against 3 hours 57 minutes on e8d23be, whose final level stopped
-in its global route and left the machine to the base: the detailed route
-took 6,738 s against 5,574 s and the repair 3,842 s against 3,269 s with
-the final level's routing beside them. With the sign-off command's
-more than 2 hours 13 minutes, the base alone comes to more than 6 hours 54 minutes, over the 6-hour
-target, and the two levels side by side to more than the 7-hour target:
-the final level's detailed route alone took 2.8 hours. Run again to its
-end on the same base database, the sign-off command took 2 hours 52
-minutes, so the base alone comes to about 7 hours 33 minutes from an empty
-build folder at these thread counts. The largest items are the detailed
-routes with their antenna rounds (each round reruns the router's pin
-access, about 10 minutes at 7 threads), the repairs after routing and the
-DRC deck's extra rules, which run single-threaded for about 1.8 hours.
-Since f2c9a8b the sign-off configuration leaves those extra rules out, as
-a release does for a block of over 10,000 cells; they found nothing on the
-base of a353cb7, and the main rules took 962 s on the base of 406ad51.
-
-`make signoff` on 43c8851 started at the clock tree from the build folder
-of f05f408 and reached the base's views in 4 hours 19 minutes (clock tree
-676 s, global route 2,957 s, detailed route 7,621 s with two antenna
-rounds, repair 3,501 s, final database and GDS 324 s, views 434 s); the
-final level's detailed route took 9,614 s with two antenna rounds (run
-record make signoff on 43c8851).
-
-In the trunk route run on 99ff8b7 (both levels from the clock tree, side
-by side at 7 threads), the base's clock tree took 828 s, its global route
-2,781 s (a first run of 2,821 s stopped on its own trunk check) and its
-detailed route 11,107 s: 89 minutes to the first complete route and four
-antenna rounds of 39, 4, 1 and 1 nets (the last two the same net), each
-rerunning the router's pin access (run record Trunk route run on
-99ff8b7).
-
-In the repairs run on d761d86 (both levels from an empty build folder, side
-by side at 7 threads), synthesis took 102 to 150 s, placement 759 s (base)
-and 816 s (final), the clock tree 502 s and 1,080 s, and the global route
-with the new capacity adjustments 993 s and 1,049 s (run record Repairs run
-on d761d86).
-
-Earlier runs: at 14 threads with the machine to itself (fourth pass and
-repair rework) the base's stages took about 3.2 hours to the views. The
-frozen comparison of the routed base against itself takes 15 s on one
-thread, and its self-test 72 s on the routed base (406c96e). CI took
-1,703 s on afdee63 with the base alone. With the final revision's sources,
-function checks, placement and early sign-off, `.ci/run` on a fresh clone
-of b8f074d with an empty HOME and build folder took 2,287 s and passed 8 of
-8 steps (placement 837 s for the base).
+The base took 4 hours 56 minutes from synthesis to its views (06:28 to
+11:24) and 5 hours 36 minutes to the end of its own checks; the final revision's
+detailed route alone took 3 hours 5 minutes.
+The detailed routes and their antenna rounds (each round reruns the
+router's pin access) and the repairs after routing are the largest items.
 
 ## Tools
 
