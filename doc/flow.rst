@@ -58,12 +58,13 @@ Base revision stages
      - clock tree
    * - global_route, route, repair
      - flow/global_route.tcl, flow/route.tcl, flow/repair.tcl,
-       flow/trunk_route.tcl
+       flow/repair_common.tcl, flow/eco.tcl, flow/trunk_route.tcl
      - 5_1_grt.odb, 5_2_route.odb, 5_3_repair.odb
-     - global and detailed routing, repair after routing; the clock trunk's
-       row nets are drawn on Metal5 before global routing, drawn again
-       after the stage's antenna repair, and checked after each of the
-       three stages
+     - global and detailed routing, repair after routing and its ECO
+       rounds (see ECO rounds after the repair); the clock trunk's row
+       nets are drawn on Metal5 before global routing, drawn again after
+       the stage's antenna repair, and checked after each of the three
+       stages and each ECO round
    * - finish, gds, views
      - flow/finish.tcl, flow/gds.py, flow/views.tcl
      - results/6_final.odb, results/6_final.gds, views/
@@ -175,6 +176,48 @@ The final revision's cells differ from the base's, but its SRAM instances
 keep the base's names (u_align0.buffer.memory to u_align5.buffer.memory and
 u_lane0.u_taps.u_sram to u_lane5.u_taps.u_sram), which is how the macro
 stage finds them.
+
+ECO rounds after the repair
+--------------------------
+
+The repair after routing sizes, buffers for slew and capacitance and
+repairs hold with the resizer, on the extraction of the detailed route
+and estimates for the nets it changes, then routes the changed nets again
+and extracts the result. What still misses on that extraction goes to up
+to two ECO rounds (flow/eco.tcl), each in a session of its own, and a
+third session prints the figures that stand. A round reads the database
+and its extraction and lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - edit
+   * - setup endpoint under +0.02 ns at the slow corner
+     - each driver on the endpoint's worst path whose output edge is
+       slower than 0.30 ns is strengthened; where the path has none, each
+       driver slower than 0.18 ns that has a larger size is sized up
+   * - pin over the kit's slew or capacitance limit at either corner, or
+       SRAM input slower than 0.55 ns at the slow corner (limit 0.5952 ns)
+     - the pin's driver is strengthened
+   * - hold endpoint under +0.02 ns at the fast corner, test pins free
+     - a sg13g2_dlygate4sd1_1 beside the endpoint, where its setup slack
+       at the slow corner is 0.8 ns or more
+   * - net in a violation of the router's last report
+     - its wires are routed again
+
+A driver is strengthened by the next size of its cell's family where the
+kit has one and its edge is under 0.60 ns, and otherwise by a
+sg13g2_buf_8 beside it that takes all its loads. Clock tree cells,
+clock gates, macros, ports and sg13g2_buf_16 or sg13g2_inv_16 drivers are
+left, and the round prints each miss that it leaves. The edits are made
+in the database, not by the resizer, whose second run on a repaired
+database stopped on RSZ-0074 (run record Layout run on a353cb7). The
+changed cells are legalized with every other cell locked, and their nets
+and the double-width clock nets are routed again inside an incremental
+global route, with the detailed route's antenna rounds, as in the repair.
+A round that stops keeps the database and extraction of the round before
+it. The rounds' figures are in reports/5_3_ecoN_* and in the stage's log.
 
 Clock tree slew
 ---------------

@@ -84,7 +84,7 @@ place: blockages
 flow: place
 
 # Clock tree, routing, GDS and hand-off views
-xic_progress := $(xic_progress)|^(clock|clk_core|route:|repair:|5_3_repair|extracting|finish:|peak memory|Total |.*Number of violations|cells used|vias:|shapes on|merging)
+xic_progress := $(xic_progress)|^(clock|clk_core|route:|repair:|eco|5_3_repair|extracting|finish:|peak memory|Total |.*Number of violations|cells used|vias:|shapes on|merging)
 xic_timed = /usr/bin/time -f 'peak memory %M kB' env
 xic_views = $(xic_flow_build)/views
 
@@ -101,7 +101,7 @@ route: global_route
 	$(call xic_stage,5_2_route,$(xic_timed) $(xic_openroad) flow/route.tcl,$(xic_flow_build)/5_1_grt.odb flow/common.tcl flow/route.tcl flow/trunk_route.tcl $(xic_constraints))
 
 repair: route
-	$(call xic_stage,5_3_repair,$(xic_timed) $(xic_openroad) flow/repair.tcl,$(xic_flow_build)/5_2_route.odb flow/common.tcl flow/repair.tcl flow/trunk_route.tcl $(xic_constraints))
+	$(call xic_stage,5_3_repair,$(xic_timed) $(xic_openroad) flow/repair.tcl,$(xic_flow_build)/5_2_route.odb flow/common.tcl flow/repair.tcl flow/repair_common.tcl flow/eco.tcl flow/trunk_route.tcl $(xic_constraints))
 
 finish: repair
 	$(call xic_stage,6_final,$(xic_timed) $(xic_openroad) flow/finish.tcl,$(xic_flow_build)/5_3_repair.odb flow/common.tcl flow/finish.tcl $(xic_constraints))

@@ -1,6 +1,7 @@
 # Mokpo-XIC repair after routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair_common.tcl]
 set ::clock_tree_built 1
 set stage_start [clock seconds]
 xic_read 5_2_route.odb
@@ -10,119 +11,14 @@ set reports $flow_build/reports
 file mkdir $reports
 set_dont_use $repair_dont_use
 
-# Print timing, electrical violations and scan hold at both corners
-proc repair_figures {stage} {
-    global reports
-    xic_timing_summary $stage
-    foreach corner {slow fast} {
-        set counts {}
-        foreach check {max_slew max_capacitance max_fanout} {
-            set report $reports/${stage}_${corner}_$check.rpt
-            report_check_types -$check -violators -scenes $corner > $report
-            set file [open $report]
-            lappend counts [regexp -all {\(VIOLATED\)} [read $file]]
-            close $file
-        }
-        puts "$stage $corner: [join $counts /] pins over the slew / capacitance / fanout limit"
-    }
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "%s %s: hold WNS %.3f ns TNS %.2f ns with the test pins free" $stage $corner \
-            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-    }
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-    report_parasitic_annotation -report_unannotated
-}
-
-# Record every cell and the pins of every signal net
-proc repair_snapshot {block} {
-    set cells {}
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [[$inst getMaster] getName]
-    }
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets]
-}
-
 # Extract the routed database in a separate session
-# Extraction drops the router's patches from the wires in memory, so it
-# must not run in the session that routes and writes the database.
 set spef $flow_build/5_2_route.spef
-puts "extracting 5_2_route.odb into 5_2_route.spef"
-exec openroad -no_init -no_splash -threads $::env(XIC_THREADS) >@ stdout 2>@ stderr << "
-read_db $flow_build/5_2_route.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $spef
-exit
-"
+repair_extract 5_2_route.odb $spef
 xic_read_spef $spef
 repair_figures 5_3_repair_before
 
-# Reopen the routes with the global-route stage's capacity adjustments
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-Metal5 0.0
-remove_fillers
-lassign [repair_snapshot $block] cells_before nets_before
-set placement_status {}
-foreach inst [$block getInsts] {
-    dict set placement_status [$inst getName] [$inst getPlacementStatus]
-}
-
-# Give the drawn trunk nets guides along their wires
-# The global-route stage leaves them without guides (trunk_route.tcl), and
-# the global router loads no guides at all from a database in which one
-# routed net has none, so that the incremental route below had nothing to
-# estimate from (EST-0005, trunk route run on 99ff8b7). Each wire segment
-# becomes a guide on its layer, with a Metal1 guide under each via stack.
-set trunk_guides 0
-set tech [ord::get_db_tech]
-foreach inst [$block getInsts] {
-    if {![regexp {^clock_(trunk_[1-9][0-9]*|centre)[0-9]*$} [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {[$net getWire] eq "NULL" || [llength [$net getGuides]]} {
-        error "trunk net [$net getName] has no wire, or guides already"
-    }
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                continue
-            }
-            set layer [$shape getTechLayer]
-            set box [odb::Rect]
-            $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-            set above [$tech findRoutingLayer [expr {min([$layer getRoutingLevel] + 1, 5)}]]
-            odb::dbGuide_create $net $layer $above $box 0
-            incr trunk_guides
-            if {[$layer getName] eq "Metal2"} {
-                odb::dbGuide_create $net [$tech findLayer Metal1] $layer $box 0
-                incr trunk_guides
-            }
-        }
-    }
-}
-puts "repair: $trunk_guides guides given to the drawn trunk nets"
-global_route -start_incremental
+# Reopen the routes
+lassign [repair_reopen $block repair 0] cells_before nets_before placement_status
 
 # Estimate the nets that the repairs make on their global routes
 # The extraction is read again over the estimates, so that only new and
@@ -300,100 +196,8 @@ foreach {driver net count} $slow_drivers {
     puts "clock net $net: driver [$driver getName] becomes sg13g2_buf_16 for $count slow pins"
 }
 
-# Legalize only new and resized cells
-lassign [repair_snapshot $block] cells_after nets_after
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed_cells $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $placement_status [$inst getName]] eq "PLACED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Count the cells added, removed and resized
-set added 0
-set resized 0
-dict for {name master} $cells_after {
-    if {![dict exists $cells_before $name]} {
-        incr added
-    } elseif {[dict get $cells_before $name] ne $master} {
-        incr resized
-    }
-}
-set removed 0
-dict for {name master} $cells_before {
-    if {![dict exists $cells_after $name]} {
-        incr removed
-    }
-}
-puts "repair: $added cells added, $resized resized, $removed removed"
-
-# Route again every net whose pins changed or moved
-set rerouted {}
-foreach {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set rerouted $name 1
-    }
-}
-foreach inst $changed_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set rerouted [$net getName] 1
-        }
-    }
-}
-set destroyed 0
-foreach name [dict keys $rerouted] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "repair: [dict size $rerouted] nets changed, $destroyed routed wires removed"
-
-# Route the double-width clock nets afresh
-# The detailed router rips up neighbouring nets in an ECO, and a net with a
-# non-default rule that it reroutes on its old guides can come back open
-# (five trunk and arm nets in the fourth pass, with no report from the
-# router). Their wires are removed, so that they get new guides too.
-set ruled 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr ruled
-    }
-}
-puts "repair: $ruled double-width clock nets routed afresh"
-
-# End the incremental global route even where it leaves overflow
-# The detailed router below resolves a few overflowed edges, and it
-# reports any violation it leaves. Without -allow_congestion the stage
-# stopped with GRT-0116 once the changed nets could not all fit their
-# global cells (1,305 changed nets on the base after the trunk route's
-# second track, where 1,113 had fitted on a353cb7).
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
-
-# Route the changed nets
-xic_detailed_route 5_3_repair repair
-source [file join [file dirname [info script]] trunk_route.tcl]
-xic_check_trunk_nets 5_3_repair
+# Legalize the changed cells and route their nets again
+repair_reroute $block 5_3_repair repair $cells_before $nets_before $placement_status
 
 xic_write 5_3_repair
 
@@ -409,4 +213,38 @@ set_max_transition 10.0 [current_design]
 repair_figures 5_3_repair
 xic_clock_slews 5_3_repair
 report_design_area
+
+# ECO rounds on the extraction
+# What still misses at sign-off's limits on this extraction is mended by
+# database edits in up to two rounds (eco.tcl), each in a session of its
+# own that routes, writes and extracts the database again; a third round
+# only prints the figures. On the base of make signoff on 0897594 this
+# stage's extraction left 24 setup endpoints at -0.344 ns, and on the final
+# revision of 3204579 it left a slew and a capacitance miss and a short
+# that sign-off found. A round that stops keeps the database and the
+# extraction of the round before, and says so; sign-off judges what stands.
+set eco_rounds 2
+set kept_odb $flow_build/5_3_eco_kept.odb
+set kept_spef $flow_build/5_3_eco_kept.spef
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
+    set edit [expr {$round <= $eco_rounds}]
+    file copy -force $flow_build/5_3_repair.odb $kept_odb
+    file copy -force $flow_build/5_3_repair.spef $kept_spef
+    file delete -force $flow_build/5_3_eco.status
+    if {[catch {exec env XIC_ECO_ROUND=$round XIC_ECO_EDIT=$edit openroad -no_init -no_splash -threads $::env(XIC_THREADS) \
+            -exit [file join $repair_flow_dir eco.tcl] >@ stdout 2>@ stderr} message]} {
+        puts "eco: round $round stopped ($message); the database and extraction before it are kept"
+        file copy -force $kept_odb $flow_build/5_3_repair.odb
+        file copy -force $kept_spef $flow_build/5_3_repair.spef
+        break
+    }
+    set file [open $flow_build/5_3_eco.status]
+    set status [string trim [read $file]]
+    close $file
+    puts "eco: round $round: $status"
+    if {![string match "edited *" $status]} {
+        break
+    }
+}
+file delete -force $kept_odb $kept_spef
 puts "repair: done in [expr {[clock seconds] - $stage_start}] s"
