@@ -181,7 +181,12 @@ foreach {name slack} $hold_pins {
         lappend left [format "hold %.3f ns at port %s" $slack $name]
         continue
     }
+    # An endpoint that no setup path reaches in function mode (a scan data
+    # input under scan_en = 0) reads no number and has room.
     set room [get_property [get_pins $name] slack_max]
+    if {![string is double -strict $room]} {
+        set room 1e3
+    }
     if {$room < $hold_setup_room} {
         lappend left [format "hold %.3f ns at %s: setup slack %.3f ns leaves no room for a delay cell" $slack $name $room]
     } else {
