@@ -203,7 +203,8 @@ and its extraction and lists:
    * - hold endpoint under +0.02 ns at the fast corner, test pins free
      - a sg13g2_dlygate4sd1_1 beside the endpoint, where its setup slack
        at the slow corner is 0.8 ns or more
-   * - net in a violation of the router's last report
+   * - net in a violation of the router's last report, or in a short
+       that a fresh check of the whole database (drt::check_drc) finds
      - its wires are routed again
 
 A driver is strengthened by the next size of its cell's family where the

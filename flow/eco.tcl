@@ -28,8 +28,8 @@
 #   are both of this kind.
 # - a hold miss gets a sg13g2_dlygate4sd1_1 beside its endpoint, where the
 #   endpoint's setup slack at the slow corner is at least hold_setup_room.
-# - a net named in the router's last violations has its wires routed
-#   again.
+# - a net named in the router's last violations, or in a short of a
+#   fresh check of the database, has its wires routed again.
 # A miss that no edit applies to is printed and left to sign-off.
 
 source [file join [file dirname [info script]] common.tcl]
@@ -242,30 +242,52 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     }
 }
 
-# The router's violations of the last route
-set drc_report $reports/[expr {$round == 1 ? "5_3_repair" : "5_3_eco[expr {$round - 1}]"}]_drc.rpt
-if {![file exists $drc_report]} {
-    error "$label: the router's report $drc_report is missing"
-}
-set drc_nets {}
-set violations 0
-set file [open $drc_report]
-foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
+# Router violations in a report: their count, and the signal nets named
+# in those of the given types (all types where types is empty)
+proc eco_drc_nets {report types} {
+    if {![file exists $report]} {
+        error "the router's report $report is missing"
     }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source [split [string trim $sources]] {
-            if {[regexp {^net:(\S+)$} $source -> name] && $name ni {VDD VSS}} {
-                lappend drc_nets $name
+    set nets {}
+    set count 0
+    set type ""
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*violation type:\s*(\S+)} $line -> type]} {
+            incr count
+        }
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources] && ($types eq "" || $type in $types)} {
+            foreach source [split [string trim $sources]] {
+                # The report escapes the brackets of bus bits
+                if {[regexp {^net:(\S+)$} $source -> name] && $name ni {VDD VSS}} {
+                    lappend nets [regsub -all {\\(.)} $name {\1}]
+                }
             }
         }
     }
+    close $file
+    return [list $count [lsort -unique $nets]]
 }
-close $file
-set drc_nets [lsort -unique $drc_nets]
 
-puts [format "%s: %d setup endpoints under %.2f ns, %d hold endpoints under %.2f ns, %d drivers to strengthen, %d router violations on %d signal nets" \
+# The router's violations of the last route
+lassign [eco_drc_nets $reports/[expr {$round == 1 ? "5_3_repair" : "5_3_eco[expr {$round - 1}]"}]_drc.rpt {}] violations drc_nets
+
+# Shorts that the router's report leaves out
+# The router reports on its own wires; a fresh check of the whole
+# database also finds shorts against drawn and supply shapes (the trunk
+# nets were shorted on the base of a353cb7 after a route of 0
+# violations). Only shorts are taken from it, since the bare check also
+# reports markers at the edges of its tiles.
+drt::check_drc -output_file $reports/${stage}_check_drc.rpt
+lassign [eco_drc_nets $reports/${stage}_check_drc.rpt Short] markers short_nets
+set shorts [llength $short_nets]
+puts "$label: the fresh check reports $markers markers, shorts on $shorts signal nets"
+set drc_nets [lsort -unique [concat $drc_nets $short_nets]]
+if {$violations && ![llength $drc_nets]} {
+    lappend left "$violations router violations that name no signal net"
+}
+
+puts [format "%s: %d setup endpoints under %.2f ns, %d hold endpoints under %.2f ns, %d drivers to strengthen, %d router violations, %d signal nets to route again" \
     $label [llength $setup_ends] $setup_target [llength $hold_pins] $hold_target [dict size $drivers] $violations [llength $drc_nets]]
 foreach line $left {
     puts "$label: left: $line"
@@ -279,8 +301,8 @@ if {!$misses || !$edit} {
     puts "$label: [expr {$edit ? "nothing to edit" : "check only"}], done in [expr {[clock seconds] - $stage_start}] s"
     exit
 }
-if {$misses > $max_edits} {
-    error "$label: $misses edits, more than $max_edits; the repair before this round needs a look"
+if {[dict size $drivers] + [llength $holds] > $max_edits} {
+    error "$label: [expr {[dict size $drivers] + [llength $holds]}] cell edits, more than $max_edits; the repair before this round needs a look"
 }
 
 # Reopen the routes, as repair.tcl does
