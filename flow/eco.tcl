@@ -278,11 +278,13 @@ lassign [eco_drc_nets $reports/[expr {$round == 1 ? "5_3_repair" : "5_3_eco[expr
 # nets were shorted on the base of a353cb7 after a route of 0
 # violations). Only shorts are taken from it, since the bare check also
 # reports markers at the edges of its tiles.
-drt::check_drc -output_file $reports/${stage}_check_drc.rpt
-lassign [eco_drc_nets $reports/${stage}_check_drc.rpt Short] markers short_nets
-set shorts [llength $short_nets]
-puts "$label: the fresh check reports $markers markers, shorts on $shorts signal nets"
-set drc_nets [lsort -unique [concat $drc_nets $short_nets]]
+# The check round leaves it to sign-off's routing check.
+if {$edit} {
+    drt::check_drc -output_file $reports/${stage}_check_drc.rpt
+    lassign [eco_drc_nets $reports/${stage}_check_drc.rpt Short] markers short_nets
+    puts "$label: the fresh check reports $markers markers, shorts on [llength $short_nets] signal nets"
+    set drc_nets [lsort -unique [concat $drc_nets $short_nets]]
+}
 if {$violations && ![llength $drc_nets]} {
     lappend left "$violations router violations that name no signal net"
 }
