@@ -178,7 +178,7 @@ u_lane0.u_taps.u_sram to u_lane5.u_taps.u_sram), which is how the macro
 stage finds them.
 
 ECO rounds after the repair
---------------------------
+---------------------------
 
 The repair after routing sizes, buffers for slew and capacitance and
 repairs hold with the resizer, on the extraction of the detailed route

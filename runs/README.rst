@@ -514,6 +514,19 @@ A dash means the figure was not measured in that run.
      - -
      - 0 router violations after the detailed route
      - skew 0.611 ns slow on the global route
+   * - make signoff on 38bf2e2, both revisions
+     - 38bf2e2 (started on 3204579, whose stages before the repair are
+       the same) from an empty build folder, 7 threads
+     - both revisions stopped in the repair after routing, before its
+       ECO rounds
+     - as make signoff on 0897594 through the detailed route (-0.331 and
+       -0.398 on the flow's extraction before the repair)
+     - as make signoff on 0897594
+     - as make signoff on 0897594
+     - 0
+     - 0 router violations after the detailed routes (9,636 s and
+       13,447 s)
+     - -
 
 Records
 -------
@@ -597,6 +610,9 @@ Records
   revisions from synthesis; the base through every check (SIGNOFF FAIL on
   slack alone), the final revision stopped in its repair after routing;
   scratch trials of ABC's scripts and of accumulator select copies
+* make_signoff_38bf2e2.rst: both revisions of the current RTL from
+  synthesis with the ECO rounds after the repair, stopped in both repairs
+  after routing; scratch tests of the ECO script on earlier databases
 * signoff.csv: the main sign-off figures, written by ``signoff run
   --record``: the base's from make signoff on 0897594, the final
   revision's from the layout run on 406ad51

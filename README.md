@@ -30,28 +30,38 @@ been made.
   and disable). A delivering link that never presents a tag 0 holds the
   start while it delivers. The function checks of both revisions pass
   (figures in the tables below).
-- **Layout:** make signoff on 0897594 laid out both revisions of this RTL
-  from synthesis. The base went through the sign-off command, the scan
-  shift and the own checks, and fails only sign-off's slack check, by 0.344 ns
-  on 24 endpoints of lane 2's tap write path (u_lane2.capture[4] to
-  u_lane2.sram_data[1]), and the own clock-tree slew check (clk_core
-  166.1 ps at the slow corner, 4 pins); every other sign-off check and own
-  check passes, the clk_core skew (0.438 ns) and the clk_cfg port skew
-  (0.444 ns) among them. The final revision went through its detailed route (0 violations) and was in its repair
-  after routing when the working session ended, so it has no finished
-  layout of the current RTL and no sign-off verdict. Its flow's extraction
-  before that repair read -0.398 ns (TNS -2.45 ns), fast hold -0.016 ns,
-  u_lane4's tap SRAM A_WEN slew 0.67 ns (kit limit 0.60 ns) and tree pins
-  over 150 ps on both clocks, and its skew on the global routes was
-  0.611 ns slow (limit 0.6 ns). The last finished final layout is that of
-  the layout run on 406ad51, of earlier RTL, which fails slack by
-  3.088 ns, hold by 0.015 ns, the tap SRAM input slew of lane 3, the skew
-  (0.835 ns) and the clock-tree slew.
-- **Open** (signoff/pending): the base's setup on lane 2's tap write path,
-  the final revision's layout and sign-off, the clock-tree slew, the late
-  join of a link enabled while the others run, which holds a lead of 256
-  symbols only in some phases (specification, Alignment, late join), and three mutant
-  survivors that no port shows in two-state simulation.
+- **Layout:** the repair after routing now ends in up to two ECO rounds
+  (flow/eco.tcl) that mend what still misses on its extraction: drivers
+  on failing setup paths and of pins over the kit's slew or capacitance
+  limits are sized up or get a buffer beside them, hold misses get a delay
+  cell, and nets that the router's report or a fresh check shows shorted
+  are routed again (doc/flow.rst, ECO rounds after the repair). No layout
+  with these rounds has reached sign-off yet: make signoff on 38bf2e2,
+  from an empty build folder, repeated make signoff on 0897594 figure for
+  figure up to the detailed route and was in both revisions' repairs after
+  routing, before their ECO rounds, when the working session ended (run
+  record make signoff on 38bf2e2).
+- **Last sign-off figures:** the base of make signoff on 0897594 fails only
+  sign-off's slack check, by 0.344 ns on 24 endpoints of lane 2's tap
+  write path (u_lane2.capture[4] to u_lane2.sram_data[1]), and the own
+  clock-tree slew check (clk_core 166.1 ps at the slow corner, 4 pins);
+  every other sign-off check and own check passes, the clk_core skew
+  (0.438 ns) and the clk_cfg port skew (0.444 ns) among them. No final
+  revision of the current RTL has reached sign-off in this project's runs.
+  A make signoff on 3204579 from a clean checkout on another machine
+  finished it and failed setup by 0.141 ns (10 of 19,476 endpoints,
+  u_lane1.in_cycle[1] to u_lane1.sum_x_q[24]), u_lane4's tap SRAM A_WEN
+  slew (0.6805 ns, limit 0.5952 ns) and fanout17611's load (311.4 fF,
+  limit 300 fF) in the function and shift modes, a Metal5 short of
+  net17545 to VSS (routing and LVS), and the record, since runs/signoff.csv
+  still holds the final revision's figures of the layout run on 406ad51.
+- **Open** (signoff/pending): the base's setup on lane 2's tap write path;
+  the final revision's setup, electrical, routing, LVS and record items;
+  the final revision's layout and sign-off in this project's runs; the
+  clock-tree slew; the late join of a link enabled while the others run,
+  which holds a lead of 256 symbols only in some phases (specification,
+  Alignment, late join); and three mutant survivors that no port shows in
+  two-state simulation.
 
 ## RTL freeze and outline
 
@@ -59,7 +69,8 @@ The base RTL is frozen at commit 00cc6be. From then on an RTL change needs a
 reason from a report, a design review row or a failing test, and its commit
 message records it; `git log 00cc6be.. -- rtl/` lists those commits. make
 signoff on 0897594 laid out the current RTL (0e708b2): the base through
-sign-off, the final revision up to its repair after routing.
+sign-off, the final revision up to its repair after routing; make signoff
+on 38bf2e2 laid it out again up to the repairs after routing (see Status).
 The outline was fixed at that freeze from the
 scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
 and 4:1): a core of 3,703.68 by 926.10 um (245 rows by 7,716 sites) and a die
@@ -68,8 +79,9 @@ and is repeated by `scripts/outline.tcl`.
 
 ## Targets and results
 
-Every figure below is from make signoff on 0897594 (run record of that
-name): the sign-off command with every check (the kit's extra DRC rules
+The base's figures below are the last that reached sign-off, from make
+signoff on 0897594 (run record of that name), before the ECO rounds after
+the repair were added. Every figure is from that run: the sign-off command with every check (the kit's extra DRC rules
 left out, as a release leaves them out for a block of over 10,000 cells),
 the scan shift and the own checks on sign-off's SPEF, unless the run
 column names another. The function checks of that run are of the current
@@ -105,11 +117,15 @@ Base revision:
 
 Final revision:
 
-The final revision of the current RTL has no finished layout: make
-signoff on 0897594 stopped it in its repair after routing. Its function
-figures and its flow figures up to that point are below; the last finished
-final layout, of earlier RTL, is that of the layout run on 406ad51 (run
-record of that name).
+No final revision of the current RTL has reached sign-off in this
+project's runs: make signoff on 0897594 stopped it in its repair after
+routing, and make signoff on 38bf2e2 was in it when its working session
+ended. Its function figures
+and the flow figures of make signoff on 0897594 up to its repair are
+below; the failures of a make signoff on 3204579 on another machine are
+under Status. The last finished final layout of this project's runs, of
+earlier RTL, is that of the layout run on 406ad51 (run record of that
+name).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -134,7 +150,7 @@ derived from the measured netlist.
 | `make function` | `signoff run` with lock, design, bench, coverage and mutants |
 | `make gate-probe` | builds the bench inside a probe that reads lane 5's datapath and tap clock gate enables and runs test=enable (GATE_PROBE_DESIGN=build/final/design.json for the final revision) |
 | `make place` | synthesis and the project's floorplan, scan, macro, pin, grid, blockage and placement stages |
-| `make views` | the clock tree, global and detailed routing, the repair after routing, the final database, GDS and the hand-off views |
+| `make views` | the clock tree, global and detailed routing, the repair after routing with its ECO rounds, the final database, GDS and the hand-off views |
 | `make signoff` | rebuilds both revisions to their views side by side, then runs the sign-off command on xic and xic_final, the scan shift simulation and the own checks of each, and the frozen comparison; with SIGNOFF_RECORD=1 both sign-off runs write their figures to runs/signoff.csv |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make own-checks` | skew, SRAM clock order, clock-tree slew, slot cycle reserve, TopMetal2, outline, floorplan, trunk route and four-state checks; XIC_REVISION=final holds the outline and floorplan checks to the final drop's utilization target and the slot cycles to a reserve of 0 ns |
@@ -222,6 +238,14 @@ The base took 4 hours 56 minutes from synthesis to its views (06:28 to
 detailed route alone took 3 hours 5 minutes.
 The detailed routes and their antenna rounds (each round reruns the
 router's pin access) and the repairs after routing are the largest items.
+make signoff on 38bf2e2, on the same kind of machine with scratch tests
+beside it, took 9,636 s for the base's detailed route and 13,447 s for
+the final revision's, and neither revision's repair after routing had
+ended 2 hours later (run record make signoff on 38bf2e2).
+A full rebuild of the final revision from an empty build folder takes
+longer than a working session, so a layout of it needs a build folder
+kept from an earlier session, in which the stages up to its detailed
+route are found unchanged.
 
 ## Tools
 
