@@ -290,7 +290,7 @@ if {$violations && ![llength $drc_nets]} {
 }
 
 puts [format "%s: %d setup endpoints under %.2f ns, %d hold endpoints under %.2f ns, %d drivers to strengthen, %d router violations, %d signal nets to route again" \
-    $label [llength $setup_ends] $setup_target [llength $hold_pins] $hold_target [dict size $drivers] $violations [llength $drc_nets]]
+    $label [llength $setup_ends] $setup_target [expr {[llength $hold_pins] / 2}] $hold_target [dict size $drivers] $violations [llength $drc_nets]]
 foreach line $left {
     puts "$label: left: $line"
 }
