@@ -517,8 +517,8 @@ A dash means the figure was not measured in that run.
    * - make signoff on 38bf2e2, both revisions
      - 38bf2e2 (started on 3204579, whose stages before the repair are
        the same) from an empty build folder, 7 threads
-     - both revisions stopped in the repair after routing, before its
-       ECO rounds
+     - the base stopped in its first ECO round, the final revision in its
+       repair after routing
      - as make signoff on 0897594 through the detailed route (-0.331 and
        -0.398 on the flow's extraction before the repair)
      - as make signoff on 0897594
@@ -611,8 +611,9 @@ Records
   slack alone), the final revision stopped in its repair after routing;
   scratch trials of ABC's scripts and of accumulator select copies
 * make_signoff_38bf2e2.rst: both revisions of the current RTL from
-  synthesis with the ECO rounds after the repair, stopped in both repairs
-  after routing; scratch tests of the ECO script on earlier databases
+  synthesis with the ECO rounds after the repair, stopped in the base's
+  first ECO round and the final revision's repair; scratch tests of the
+  ECO script; the register output nets that the flow marks as clock nets
 * signoff.csv: the main sign-off figures, written by ``signoff run
   --record``: the base's from make signoff on 0897594, the final
   revision's from the layout run on 406ad51

@@ -14,15 +14,14 @@ therefore ran the files of 38bf2e2. The RTL is that of 0e708b2, as in
 make signoff on 0897594. Figures are from the stage logs. Scratch tests
 of the ECO script ran beside it at one to four threads (below).
 
-Neither revision reached its ECO rounds. When the run was stopped at the
-end of the working session, at about 13:10, the base was in the antenna
-round of its repair after routing (that round's detailed route at 41
-violations at 12:40), and the final revision was in its repair after
-routing, which it began at 12:24 after a detailed route of 13,447 s. No
-views were written, the sign-off command did not run, ``make signoff``
-gave no summary line or verdict, and runs/signoff.csv was not written.
-The ECO rounds have run only in the scratch tests below, on earlier
-databases with a stubbed detailed route.
+The base's repair after routing ended at 12:45 where make signoff on
+0897594 ended, and its first ECO round began: it read the misses and
+made its edits (below), and was routing them when the run was stopped at
+the end of the working session. The final revision was in its repair
+after routing, which it began at 12:24 after a detailed route of
+13,447 s. No views were written, the sign-off command did not run,
+``make signoff`` gave no summary line or verdict, and runs/signoff.csv
+was not written.
 
 Stage times
 -----------
@@ -90,15 +89,58 @@ slow, and -1.204 ns after the global route's repair.
        +0.116 ns slow and -0.016 ns fast, 1 pin over the slew limit and
        22 over the fanout limit, clk_core 171.4 ps at slow (17 tree pins
        over 150 ps) and clk_cfg 266.8 ps (5 over)
-   * - repair after routing, before its route
+   * - repair after routing
      - 137 cells added, 256 resized, 1,136 nets changed, 7 double-width
-       clock nets routed afresh; 0 violations at 12:07 and an antenna
-       round of 9 nets
+       clock nets routed afresh; 0 violations after an antenna round of 9
+       nets; on its extraction -0.344 ns (TNS -2.55 ns), hold +0.162 ns
+       slow and +0.007 ns fast with the test pins free, 0 pins over the
+       slew, capacitance and fanout limits, clk_core 166.1 ps at slow (4
+       tree pins over 150 ps)
+     - not ended
+   * - first ECO round, its list and edits
+     - 28 setup endpoints under +0.02 ns and 4 hold endpoints under
+       +0.02 ns; 36 drivers strengthened (30 get a sg13g2_buf_8 beside
+       them, 6 a larger size) and 4 delay cells; 2 setup endpoints left
+       with no driver slower than the rules (u_lane5.sum_b_q[25] at
+       -0.073 ns, u_lane5.sum_b_q[19] at -0.002 ns); 0 router
+       violations, and the fresh check found 5 markers (Min Width and
+       Metal Spacing on Metal2) and no short; 82 nets changed, routing
+       when the run was stopped
      - not reached
 
 The base's repair made the same changes as in make signoff on 0897594
-(137 added, 256 resized), so the scripts' move into
-flow/repair_common.tcl left its edits as they were.
+(137 added, 256 resized) and ended on the same figures, so the move of
+its procedures into flow/repair_common.tcl left it as it was. The worst
+endpoint, u_lane2.sram_data[1], was listed by its last gate, the
+sg13g2_a21oi_2 _173015_ with a 0.825 ns edge, which got a sg13g2_buf_8
+beside it. The round listed no capture register. A scratch report of
+the repair's database with ideal clocks starts that endpoint's worst path
+at u_lane2.capture[2], which the repair had made a sg13g2_sdfrbpq_2 and
+which drives 0.141 pF with a 0.462 ns edge, over the round's 0.30 ns;
+the round passed it over because its output net is of type CLOCK (see
+Clock-typed data nets).
+
+Clock-typed data nets
+---------------------
+
+A read of the repair's database (5_3_repair.odb before the ECO round) at
+the end of the session shows u_lane2.capture[2], [12], [20] and [21] with
+their Q, D and scan data nets of signal type CLOCK. The flow's
+xic_mark_clock_nets (flow/common.tcl) marks the output nets of every
+instance that has a clock tree pin, and xic_clock_tree_pins returns the
+sinks' clock pins as well as the tree cells', so each register's and
+SRAM's output net is marked a clock net, where only the outputs of tree
+buffers, inverters and clock gates were meant. The ECO rounds leave a
+driver of a clock net alone, which is why no capture register was
+listed. The same marking takes the clock wire values in the estimates and
+the clock layers (Metal4 and Metal5) in the global routes of those nets,
+and the resizer does not repair clock nets, which fits the repairs
+leaving the capture registers' 0.86 ns edges on 0.14 pF (make signoff on
+0897594) and the final revision's A_WEN pin behind the register
+u_lane4.sram_write at 0.67 ns. This was read, not yet run: marking only
+the outputs of tree cells changes every stage from the clock tree on. The summary line
+of this round printed 8 hold endpoints for the 4 that it delayed, since
+it counted name and slack apiece (a44d9d7 counts them once).
 
 Scratch tests of the ECO script
 -------------------------------
@@ -142,5 +184,10 @@ Next
   session has it back, make signoff starts at the two repairs. From an
   empty build folder the final revision alone takes longer than a working
   session (detailed route 13,447 s here).
-* Whether the ECO rounds clear the base's 24 setup endpoints and the final
-  revision's setup, slew, capacitance and short is unmeasured.
+* Mark only the outputs of clock tree cells as clock nets
+  (xic_mark_clock_nets), and lay both revisions out again from the clock
+  tree on; the ECO rounds then reach register drivers too.
+* Whether the ECO rounds clear the base's setup endpoints and the final
+  revision's setup, slew, capacitance and short is unmeasured: the base's
+  first round had not ended its route, and the final revision had not
+  reached its rounds.

@@ -38,9 +38,12 @@ been made.
   are routed again (doc/flow.rst, ECO rounds after the repair). No layout
   with these rounds has reached sign-off yet: make signoff on 38bf2e2,
   from an empty build folder, repeated make signoff on 0897594 figure for
-  figure up to the detailed route and was in both revisions' repairs after
-  routing, before their ECO rounds, when the working session ended (run
-  record make signoff on 38bf2e2).
+  figure up to the detailed route; the base was routing the edits of its
+  first ECO round and the final revision was in its repair after routing
+  when the working session ended (run record make signoff on 38bf2e2).
+  That run's record also shows that the flow marks every register's and
+  SRAM's output net as a clock net (xic_mark_clock_nets), so that the
+  repairs leave those drivers alone; the fix is not yet made or run.
 - **Last sign-off figures:** the base of make signoff on 0897594 fails only
   sign-off's slack check, by 0.344 ns on 24 endpoints of lane 2's tap
   write path (u_lane2.capture[4] to u_lane2.sram_data[1]), and the own
