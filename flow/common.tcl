@@ -285,29 +285,45 @@ proc xic_clock_tree_pins {port} {
     return $pins
 }
 
-# Mark every net of the clock trees as a clock net
+# Type the nets of the clock trees, and only those, as clock nets
 # Parasitic estimation and the global router take the clock wire values
 # and layers only for nets of type CLOCK, and inserted buffers leave their
-# new nets as signals.
+# new nets as signals. A tree net is a clock port's net or the output net
+# of a buffer, inverter or clock gate on the tree; the outputs of the
+# registers, latches and SRAMs that the tree clocks are signals, and a net
+# typed CLOCK that is not on a tree is typed SIGNAL again.
 proc xic_mark_clock_nets {} {
-    set marked 0
+    set tree_nets {}
     foreach port {clk_core clk_cfg} {
-        set nets [list [[ord::get_db_block] findNet $port]]
+        lappend tree_nets [[ord::get_db_block] findNet $port]
         foreach iterm [xic_clock_tree_pins $port] {
-            foreach output [[$iterm getInst] getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
+                    lappend tree_nets [$output getNet]
                 }
             }
         }
-        foreach net [lsort -unique $nets] {
-            if {[$net getSigType] ne "CLOCK"} {
-                $net setSigType CLOCK
-                incr marked
-            }
+    }
+    set marked 0
+    set unmarked 0
+    set tree_nets [lsort -unique $tree_nets]
+    foreach net $tree_nets {
+        if {[$net getSigType] ne "CLOCK"} {
+            $net setSigType CLOCK
+            incr marked
         }
     }
-    puts "clock nets marked: $marked"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [lsearch -exact -sorted $tree_nets $net] < 0} {
+            $net setSigType SIGNAL
+            incr unmarked
+        }
+    }
+    puts "clock nets marked: $marked, typed as signals again: $unmarked, on the trees: [llength $tree_nets]"
 }
 
 # Print and save the worst slew at the pins of each clock tree, by corner,
