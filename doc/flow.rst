@@ -302,6 +302,18 @@ with the driver of the slowest load pin swapped for a sg13g2_buf_1. It
 passes only when the check fails below the worst pin, passes above it and
 fails on the swapped driver's net.
 
+``make check-clock-nets`` reads the clock tree stage's database
+(4_cts.odb) and the final one. It traces both trees from the ports
+clk_core and clk_cfg through buffers, inverters and clock gates on its
+own, and fails on a net of type CLOCK that is not on a tree, naming its
+driver, and on a tree net of another type, since the global router gives
+clock nets the clock layers and the resizer leaves their drivers alone.
+On the final database it then types one register output net CLOCK and
+one tree net SIGNAL, in its session only, and fails unless each damage
+fails the check. It fails on the clock tree database of make signoff on
+38bf2e2, whose flow typed 10,334 register, latch and SRAM output nets
+CLOCK beside 1,642 tree nets.
+
 ``make check-slot-cycles`` holds cycles 6 and 7 of the symbol slot to their
 reserve of setup slack at the slow corner (specification, Timing budgets
 and Final drop). The reserve is 1.5 ns in the base revision and 0 ns in

@@ -13,7 +13,7 @@ XIC_SCAN_ODB ?= $(XIC_FLOW_BUILD)/2_scan.odb
 XIC_REVISION ?= base
 
 xic_own_checks := check-skew-slow check-skew-fast check-sram-order-slow check-sram-order-fast check-clock-slew \
-	check-slot-cycles check-top-metal2 check-outline check-floorplan-final check-trunk-route xcheck-rtl xcheck-netlist
+	check-slot-cycles check-top-metal2 check-outline check-floorplan-final check-trunk-route check-clock-nets xcheck-rtl xcheck-netlist
 
 .PHONY: own-checks $(xic_own_checks)
 
@@ -91,6 +91,15 @@ check-floorplan-final:
 # The flow's trunk route check on the layout and on two damaged copies
 check-trunk-route:
 	$(call xic_check,$@,XIC_CHECK_ODB=$(XIC_FINAL_ODB) $(FLOW_OPENROAD) -exit scripts/trunk_bad_inputs.tcl)
+
+# Clock-net typing on the clock tree's database and on the final one, the
+# final one also with a register output typed CLOCK and a tree net typed
+# SIGNAL, each of which must fail
+XIC_CTS_ODB ?= $(XIC_FLOW_BUILD)/4_cts.odb
+
+check-clock-nets:
+	$(call xic_check,$@-cts,XIC_CHECK_ODB=$(XIC_CTS_ODB) $(FLOW_OPENROAD) -exit scripts/clock_nets.tcl)
+	$(call xic_check,$@-final,XIC_CHECK_ODB=$(XIC_FINAL_ODB) XIC_CHECK_SELFTEST=1 $(FLOW_OPENROAD) -exit scripts/clock_nets.tcl)
 
 # Frozen outline, pins, macros and grid against the base revision
 XIC_FROZEN_BASE ?= $(XIC_FLOW_BUILD)/results/6_final.odb

@@ -156,7 +156,7 @@ derived from the measured netlist.
 | `make views` | the clock tree, global and detailed routing, the repair after routing with its ECO rounds, the final database, GDS and the hand-off views |
 | `make signoff` | rebuilds both revisions to their views side by side, then runs the sign-off command on xic and xic_final, the scan shift simulation and the own checks of each, and the frozen comparison; with SIGNOFF_RECORD=1 both sign-off runs write their figures to runs/signoff.csv |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
-| `make own-checks` | skew, SRAM clock order, clock-tree slew, slot cycle reserve, TopMetal2, outline, floorplan, trunk route and four-state checks; XIC_REVISION=final holds the outline and floorplan checks to the final drop's utilization target and the slot cycles to a reserve of 0 ns |
+| `make own-checks` | skew, SRAM clock order, clock-tree slew, slot cycle reserve, TopMetal2, outline, floorplan, trunk route, clock-net typing and four-state checks; XIC_REVISION=final holds the outline and floorplan checks to the final drop's utilization target and the slot cycles to a reserve of 0 ns |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make final-sources` | copies the base sources to build/final/src, applies the final drop's patches in eco/ and regenerates the copy's cases |
