@@ -93,6 +93,21 @@ proc check_typing {block label} {
     return $failures
 }
 
+# Give a net a wrong type, expect the check to fail, and restore it;
+# returns 1 when the check passed anyway
+proc damaged_case {block net type label} {
+    set old [$net getSigType]
+    $net setSigType $type
+    set failures [check_typing $block $label]
+    $net setSigType $old
+    if {$failures == 0} {
+        puts "UNEXPECTED  $label: [$net getName] typed $type passed"
+        return 1
+    }
+    puts "AS EXPECTED  $label fails"
+    return 0
+}
+
 set failed [expr {[check_typing $block clock_nets] > 0}]
 
 if {[info exists ::env(XIC_CHECK_SELFTEST)] && $::env(XIC_CHECK_SELFTEST) eq "1"} {
@@ -113,26 +128,9 @@ if {[info exists ::env(XIC_CHECK_SELFTEST)] && $::env(XIC_CHECK_SELFTEST) eq "1"
         puts "FAIL  selftest       no scan register with an output net found"
         exit 1
     }
-    set type [$register_net getSigType]
-    $register_net setSigType CLOCK
-    if {[check_typing $block register_q] == 0} {
-        puts "UNEXPECTED  register_q: a register output net typed CLOCK passed"
-        incr unexpected
-    } else {
-        puts "AS EXPECTED  register_q fails"
-    }
-    $register_net setSigType $type
+    incr unexpected [damaged_case $block $register_net CLOCK register_q]
     # A tree net typed SIGNAL
-    set tree_net [$block findNet [lindex [dict keys $tree] end]]
-    set type [$tree_net getSigType]
-    $tree_net setSigType SIGNAL
-    if {[check_typing $block tree_signal] == 0} {
-        puts "UNEXPECTED  tree_signal: a tree net typed SIGNAL passed"
-        incr unexpected
-    } else {
-        puts "AS EXPECTED  tree_signal fails"
-    }
-    $tree_net setSigType $type
+    incr unexpected [damaged_case $block [$block findNet [lindex [dict keys $tree] end]] SIGNAL tree_signal]
     puts "selftest: [expr {2 - $unexpected}] of 2 damaged cases failed as expected"
     if {$unexpected} {
         exit 1
