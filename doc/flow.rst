@@ -55,7 +55,10 @@ Base revision stages
    * - cts
      - flow/cts.tcl
      - 4_cts.odb
-     - clock tree
+     - clock tree; from here on the clock tree stage, the global route
+       and the repair type the trees' nets, and only those, as clock
+       nets (the ports' nets and the outputs of tree buffers, inverters
+       and clock gates), which take the clock layers Metal4 and Metal5
    * - global_route, route, repair
      - flow/global_route.tcl, flow/route.tcl, flow/repair.tcl,
        flow/repair_common.tcl, flow/eco.tcl, flow/trunk_route.tcl
@@ -312,7 +315,8 @@ On the final database it then types one register output net CLOCK and
 one tree net SIGNAL, in its session only, and fails unless each damage
 fails the check. It fails on the clock tree database of make signoff on
 38bf2e2, whose flow typed 10,334 register, latch and SRAM output nets
-CLOCK beside 1,642 tree nets.
+CLOCK beside 1,642 tree nets, and passes on the clock tree databases of
+both revisions of make signoff on 99d9842 (1,642 and 1,631 tree nets).
 
 ``make check-slot-cycles`` holds cycles 6 and 7 of the symbol slot to their
 reserve of setup slack at the slow corner (specification, Timing budgets

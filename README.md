@@ -30,20 +30,24 @@ been made.
   and disable). A delivering link that never presents a tag 0 holds the
   start while it delivers. The function checks of both revisions pass
   (figures in the tables below).
-- **Layout:** the repair after routing now ends in up to two ECO rounds
-  (flow/eco.tcl) that mend what still misses on its extraction: drivers
-  on failing setup paths and of pins over the kit's slew or capacitance
-  limits are sized up or get a buffer beside them, hold misses get a delay
-  cell, and nets that the router's report or a fresh check shows shorted
-  are routed again (doc/flow.rst, ECO rounds after the repair). No layout
-  with these rounds has reached sign-off yet: make signoff on 38bf2e2,
-  from an empty build folder, repeated make signoff on 0897594 figure for
-  figure up to the detailed route; the base was routing the edits of its
-  first ECO round and the final revision was in its repair after routing
-  when the working session ended (run record make signoff on 38bf2e2).
-  That run's record also shows that the flow marks every register's and
-  SRAM's output net as a clock net (xic_mark_clock_nets), so that the
-  repairs leave those drivers alone; the fix is not yet made or run.
+- **Layout:** the flow types only the clock trees' nets as clock nets
+  (the ports' nets and the outputs of tree buffers, inverters and clock
+  gates), so register and SRAM outputs are signals that the resizer, the
+  repair after routing and its ECO rounds (flow/eco.tcl) repair and that
+  the global route gives all four signal layers; `make check-clock-nets`
+  holds the databases to it. The repair after routing ends in up to two
+  ECO rounds that mend what still misses on its extraction: drivers on
+  failing setup paths and of pins over the kit's slew or capacitance
+  limits are sized up or get a buffer beside them, hold misses get a
+  delay cell, and nets that the router's report or a fresh check shows
+  shorted are routed again (doc/flow.rst, ECO rounds after the repair).
+  No layout of the current RTL with these has reached sign-off. In the
+  latest, of make signoff on 99d9842, both revisions are routed with 0
+  violations and neither repair after routing has ended; its base reads
+  -0.357 ns after the repair, with two endpoints of u_lane5.sum_b_q
+  (-0.225 and -0.120 ns) that the ECO rounds' rules do not reach, and its
+  final revision -0.510 ns before the repair (run record make signoff on
+  99d9842).
 - **Last sign-off figures:** the base of make signoff on 0897594 fails only
   sign-off's slack check, by 0.344 ns on 24 endpoints of lane 2's tap
   write path (u_lane2.capture[4] to u_lane2.sram_data[1]), and the own
@@ -58,13 +62,14 @@ been made.
   limit 300 fF) in the function and shift modes, a Metal5 short of
   net17545 to VSS (routing and LVS), and the record, since runs/signoff.csv
   still holds the final revision's figures of the layout run on 406ad51.
-- **Open** (signoff/pending): the base's setup on lane 2's tap write path;
-  the final revision's setup, electrical, routing, LVS and record items;
-  the final revision's layout and sign-off in this project's runs; the
-  clock-tree slew; the late join of a link enabled while the others run,
-  which holds a lead of 256 symbols only in some phases (specification,
-  Alignment, late join); and three mutant survivors that no port shows in
-  two-state simulation.
+- **Open** (signoff/pending): the base's setup, with lane 5's
+  u_lane5.sum_b_q endpoints out of the ECO rounds' reach; the final
+  revision's setup, electrical, routing, LVS and record items; the final
+  revision's layout and sign-off in this project's runs; the clock-tree
+  slew; the late join of a link enabled while the others run, which holds
+  a lead of 256 symbols only in some phases (specification, Alignment,
+  late join); and three mutant survivors that no port shows in two-state
+  simulation. The current RTL has no signed-off layout.
 
 ## RTL freeze and outline
 
@@ -73,7 +78,8 @@ reason from a report, a design review row or a failing test, and its commit
 message records it; `git log 00cc6be.. -- rtl/` lists those commits. make
 signoff on 0897594 laid out the current RTL (0e708b2): the base through
 sign-off, the final revision up to its repair after routing; make signoff
-on 38bf2e2 laid it out again up to the repairs after routing (see Status).
+on 99d9842, with the clock-net typing mended, laid it out again up to the
+repairs after routing (see Status).
 The outline was fixed at that freeze from the
 scan-replaced netlist (1,149,324 um2 of cells and 599,866 um2 of SRAM at 51%
 and 4:1): a core of 3,703.68 by 926.10 um (245 rows by 7,716 sites) and a die
@@ -122,8 +128,9 @@ Final revision:
 
 No final revision of the current RTL has reached sign-off in this
 project's runs: make signoff on 0897594 stopped it in its repair after
-routing, and make signoff on 38bf2e2 was in it when its working session
-ended. Its function figures
+routing, and make signoff on 99d9842 was in it when its working session
+ended (its flow figures are in the run record make signoff on 99d9842).
+Its function figures
 and the flow figures of make signoff on 0897594 up to its repair are
 below; the failures of a make signoff on 3204579 on another machine are
 under Status. The last finished final layout of this project's runs, of
@@ -241,14 +248,15 @@ The base took 4 hours 56 minutes from synthesis to its views (06:28 to
 detailed route alone took 3 hours 5 minutes.
 The detailed routes and their antenna rounds (each round reruns the
 router's pin access) and the repairs after routing are the largest items.
-make signoff on 38bf2e2, on the same kind of machine with scratch tests
-beside it, took 9,636 s for the base's detailed route and 13,447 s for
-the final revision's, and neither revision's repair after routing had
-ended 2 hours later (run record make signoff on 38bf2e2).
-A full rebuild of the final revision from an empty build folder takes
-longer than a working session, so a layout of it needs a build folder
-kept from an earlier session, in which the stages up to its detailed
-route are found unchanged.
+make signoff on 99d9842, with only the clock trees' nets typed as clock
+nets, took 8,279 s for the base's detailed route and 8,844 s for the
+final revision's, against 9,636 s and 13,447 s with every register's
+output net typed CLOCK (make signoff on 38bf2e2); its final revision
+reached its repair after routing 3 hours 43 minutes after its floorplan
+stage began (14:09 to 17:52)
+(run record make signoff on 99d9842). Its repairs and ECO rounds had not
+ended when its working session ended, so the time of a full rebuild to
+the verdict is not measured.
 
 ## Tools
 
