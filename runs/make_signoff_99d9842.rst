@@ -14,7 +14,7 @@ and change no stage's input. Figures are from the stage logs and
 reports in the build folder.
 
 The run was stopped by the end of the working session, with the base in
-its first ECO round after the repair (routing its edits) and the final
+its second ECO round after the repair (routing its edits) and the final
 revision in its repair after routing. No views were written, the
 sign-off command did not run, ``make signoff`` gave no verdict, and
 runs/signoff.csv was not written. The stages through the detailed route
@@ -54,7 +54,8 @@ Stage times
      - from 17:28 to 18:59 (one round, 16 nets)
      - from 17:52; in its antenna round (22 nets) when the run was stopped
    * - ECO rounds
-     - first round from 19:00, routing its edits when the run was stopped
+     - first round 1,876 s (19:00 to 19:27) and its extraction; second
+       round from 19:32, routing its edits when the run was stopped
      - not reached
 
 In make signoff on 38bf2e2, with every register's and SRAM's output net
@@ -126,20 +127,37 @@ its routes, repair on the flow's extraction).
        under +0.02 ns and no hold endpoint; 18 drivers strengthened (17
        get a buffer beside them, among them _173015_ at -0.357 ns, and
        the register u_lane3.sram_write becomes a sg13g2_sdfrbpq_2 for
-       its SRAM's A_WEN pin at 0.656 ns); 40 nets changed, routing when
-       the run was stopped
+       its SRAM's A_WEN pin at 0.656 ns); 40 nets changed; 0 violations
+       and 0 nets over the antenna ratio after its route; on its
+       extraction -0.224 ns (TNS -1.27 ns), hold +0.191 ns slow and
+       +0.030 ns fast, 0 pins over the slew and capacitance limits (3 over
+       the fanout limit), clk_core 164.9 ps at clock_left_upper_gate14084/A
+       (2 tree pins over) and clk_cfg 183.1 ps at wire14378/A (1 over) at
+       slow
+     - not reached
+   * - second ECO round, its list and edits
+     - the fresh check found 1 marker and no short; 17 setup endpoints
+       under +0.02 ns, 6 of them failing, all in lane 5's B adder:
+       u_lane5.sum_b_q[25] -0.224 ns, sum_b_i[23] -0.222 ns, sum_b_i[24]
+       -0.182 ns, sum_b_i[25] -0.165 ns, sum_b_i[21] -0.162 ns and
+       sum_b_q[19] -0.120 ns, each left with no driver that the rules
+       strengthen; 2 drivers strengthened on lane 2's sram_data[2] path
+       (+0.020 ns); 3 nets changed, routing when the run was stopped
      - not reached
 
-The first ECO round left two setup endpoints that its rules do not
-reach: u_lane5.sum_b_q[25] at -0.225 ns and u_lane5.sum_b_q[19] at
--0.120 ns, whose worst paths have no driver with an edge over 0.30 ns,
-or over 0.18 ns with a larger size. The repair's report of the first
+The first ECO round cleared lane 2's tap write path, the base's worst
+path before it (u_lane2.sram_data[1] from -0.357 ns to above +0.02
+ns). It left the setup endpoints of lane 5's B adder, which its rules
+do not reach: u_lane5.sum_b_q[25] at -0.225 ns and u_lane5.sum_b_q[19]
+at -0.120 ns in its list, and six endpoints from -0.224 to -0.120 ns in
+the second round's, whose worst paths have no driver with an edge over
+0.30 ns, or over 0.18 ns with a larger size. The repair's report of the first
 runs 46 cells from u_lane5.in_cycle[5], a slot-cycle register whose net
 passes through six buffers of the fanout trees (0.71 ns to the first
 gate), and the capture register is clocked 0.24 ns before the launching
-one (2.06 against 2.30 ns). The ECO rounds repeat their rules, so these
-endpoints would stay in the second round too; the base's setup is not
-met on this layout by the flow as it stands.
+one (2.06 against 2.30 ns). The second round repeats the first one's rules and
+left them as they were, so the base's setup is not met on this layout
+by the flow as it stands.
 
 The own check check-clock-nets passes on both revisions' clock tree
 databases of this run (1,642 and 1,631 tree nets, each of type CLOCK,
@@ -152,6 +170,12 @@ Next
   rounds, views, sign-off command, scan shift and own checks, with
   SIGNOFF_RECORD=1. Where a later session has the build folder back,
   make signoff starts at both revisions' repairs after routing.
-* The two endpoints of u_lane5.sum_b_q that the ECO rounds cannot reach
-  need another repair: the fanout tree of in_cycle[5] or the clock
-  arrival of the capture registers.
+* The six endpoints of lane 5's B adder that the ECO rounds cannot reach
+  need another repair. in_cycle[5] (cycle5 in rtl/xic_lane.v) selects
+  the eight 26-bit B operands of the lane's adder (b_first to b_fourth,
+  I and Q), so its net is a buffer tree of about 210 loads. A register
+  of its own for those selects, loaded with next_cycle[5] as
+  history_pick is for cycle 1, would keep the function and shorten the
+  tree, but reruns every stage of both revisions; an ECO edit that
+  moves the critical load nearer the register, or upsizes the path's
+  gates, keeps the routes.

@@ -44,10 +44,11 @@ been made.
   No layout of the current RTL with these has reached sign-off. In the
   latest, of make signoff on 99d9842, both revisions are routed with 0
   violations and neither repair after routing has ended; its base reads
-  -0.357 ns after the repair, with two endpoints of u_lane5.sum_b_q
-  (-0.225 and -0.120 ns) that the ECO rounds' rules do not reach, and its
-  final revision -0.510 ns before the repair (run record make signoff on
-  99d9842).
+  -0.224 ns (TNS -1.27 ns) after the first ECO round, on six endpoints of
+  lane 5's B adder (u_lane5.sum_b_i and sum_b_q, behind the slot-cycle
+  register u_lane5.in_cycle[5]) that the rounds' rules do not reach, with
+  0 pins over the slew and capacitance limits, and its final revision
+  -0.510 ns before the repair (run record make signoff on 99d9842).
 - **Last sign-off figures:** the base of make signoff on 0897594 fails only
   sign-off's slack check, by 0.344 ns on 24 endpoints of lane 2's tap
   write path (u_lane2.capture[4] to u_lane2.sram_data[1]), and the own
@@ -62,8 +63,8 @@ been made.
   limit 300 fF) in the function and shift modes, a Metal5 short of
   net17545 to VSS (routing and LVS), and the record, since runs/signoff.csv
   still holds the final revision's figures of the layout run on 406ad51.
-- **Open** (signoff/pending): the base's setup, with lane 5's
-  u_lane5.sum_b_q endpoints out of the ECO rounds' reach; the final
+- **Open** (signoff/pending): the base's setup, with lane 5's B adder
+  endpoints out of the ECO rounds' reach; the final
   revision's setup, electrical, routing, LVS and record items; the final
   revision's layout and sign-off in this project's runs; the clock-tree
   slew; the late join of a link enabled while the others run, which holds
