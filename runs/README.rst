@@ -529,14 +529,14 @@ A dash means the figure was not measured in that run.
      - -
    * - make signoff on 99d9842, both revisions
      - 99d9842 (clock-net typing mended), from the floorplan, 7 threads
-     - the base stopped in its second ECO round, the final revision in
-       its repair after routing
+     - the base stopped in its final database stage after its repair
+       and ECO rounds, the final revision in its repair after routing
      - base -0.622 placed, -1.246 after the global route's repair,
-       -0.357 after the repair after routing, -0.224 after the first ECO
-       round; final -0.523, -1.045 and -0.510 on the flow's extraction
+       -0.357 after the repair after routing, -0.224 after the ECO
+       rounds; final -0.523, -1.045 and -0.510 on the flow's extraction
        before its repair
-     - base -32.34, -90.65, -2.28, -1.27; final -38.36, -80.02, -2.36
-     - base +0.030 after the first ECO round, final -0.024 before its
+     - base -32.34, -90.65, -2.28, -1.23; final -38.36, -80.02, -2.36
+     - base +0.030 after the ECO rounds, final -0.024 before its
        repair (fast corner)
      - 0
      - 0 router violations after the detailed routes (8,279 s and
@@ -631,7 +631,8 @@ Records
   ECO script; the register output nets that the flow marks as clock nets
 * make_signoff_99d9842.rst: both revisions of the current RTL from the
   floorplan with the clock trees' nets alone typed as clock nets, stopped
-  in the base's second ECO round and the final revision's repair; the six
+  after the base's repair and ECO rounds and in the final revision's
+  repair; the six
   endpoints of lane 5's B adder that the ECO rounds do not reach
 * signoff.csv: the main sign-off figures, written by ``signoff run
   --record``: the base's from make signoff on 0897594, the final

@@ -14,13 +14,13 @@ and change no stage's input. Figures are from the stage logs and
 reports in the build folder.
 
 The run was stopped by the end of the working session, with the base in
-its second ECO round after the repair (routing its edits) and the final
-revision in its repair after routing. No views were written, the
+its final database stage, after its repair stage ended with its ECO
+rounds at 19:54, and the final revision in its repair after routing. No views were written, the
 sign-off command did not run, ``make signoff`` gave no verdict, and
 runs/signoff.csv was not written. The stages through the detailed route
-of both revisions ended and are stamped in the build folder; the repair
-stage, whose ECO rounds are part of it, is stamped only when they end,
-so neither revision's repair is.
+of both revisions and the base's repair stage, with its ECO rounds,
+ended and are stamped in the build folder; the final revision's repair
+is not.
 
 Stage times
 -----------
@@ -54,8 +54,8 @@ Stage times
      - from 17:28 to 18:59 (one round, 16 nets)
      - from 17:52; in its antenna round (22 nets) when the run was stopped
    * - ECO rounds
-     - first round 1,876 s (19:00 to 19:27) and its extraction; second
-       round from 19:32, routing its edits when the run was stopped
+     - first round 1,876 s (19:00 to 19:27), second round to 19:52, check
+       round 124 s; repair stage 8,763 s in all
      - not reached
 
 In make signoff on 38bf2e2, with every register's and SRAM's output net
@@ -142,7 +142,15 @@ its routes, repair on the flow's extraction).
        -0.182 ns, sum_b_i[25] -0.165 ns, sum_b_i[21] -0.162 ns and
        sum_b_q[19] -0.120 ns, each left with no driver that the rules
        strengthen; 2 drivers strengthened on lane 2's sram_data[2] path
-       (+0.020 ns); 3 nets changed, routing when the run was stopped
+       (+0.020 ns); 3 nets changed
+     - not reached
+   * - check round, the figures that stand
+     - -0.224 ns (TNS -1.23 ns) on 11 endpoints: the six of lane 5's B
+       adder and u_lane2.sram_data[12], [8], [7], [13] and [10] (-0.054
+       to -0.003 ns), none with a driver that the rules strengthen; hold
+       +0.191 ns slow and +0.030 ns fast; 0 pins over the slew and
+       capacitance limits; clk_core 164.7 ps (2 tree pins over) and
+       clk_cfg 183.1 ps (1 over) at slow
      - not reached
 
 The first ECO round cleared lane 2's tap write path, the base's worst
@@ -166,10 +174,11 @@ and no other net of that type).
 Next
 ----
 
-* The final revision's repair after routing and both revisions' ECO
-  rounds, views, sign-off command, scan shift and own checks, with
-  SIGNOFF_RECORD=1. Where a later session has the build folder back,
-  make signoff starts at both revisions' repairs after routing.
+* The final revision's repair after routing with its ECO rounds, and
+  both revisions' views, sign-off command, scan shift and own checks,
+  with SIGNOFF_RECORD=1. Where a later session has the build folder back,
+  make signoff starts at the base's final database and the final
+  revision's repair after routing.
 * The six endpoints of lane 5's B adder that the ECO rounds cannot reach
   need another repair. in_cycle[5] (cycle5 in rtl/xic_lane.v) selects
   the eight 26-bit B operands of the lane's adder (b_first to b_fourth,

@@ -43,10 +43,12 @@ been made.
   shorted are routed again (doc/flow.rst, ECO rounds after the repair).
   No layout of the current RTL with these has reached sign-off. In the
   latest, of make signoff on 99d9842, both revisions are routed with 0
-  violations and neither repair after routing has ended; its base reads
-  -0.224 ns (TNS -1.27 ns) after the first ECO round, on six endpoints of
-  lane 5's B adder (u_lane5.sum_b_i and sum_b_q, behind the slot-cycle
-  register u_lane5.in_cycle[5]) that the rounds' rules do not reach, with
+  violations, the base's repair after routing has ended and the final
+  revision's has not; its base reads
+  -0.224 ns (TNS -1.23 ns) after its repair and ECO rounds, on six
+  endpoints of lane 5's B adder (u_lane5.sum_b_i and sum_b_q, behind the
+  slot-cycle register u_lane5.in_cycle[5]) and five of lane 2's sram_data
+  (-0.054 to -0.003 ns) that the rounds' rules do not reach, with
   0 pins over the slew and capacitance limits, and its final revision
   -0.510 ns before the repair (run record make signoff on 99d9842).
 - **Last sign-off figures:** the base of make signoff on 0897594 fails only
